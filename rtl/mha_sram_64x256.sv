@@ -1,0 +1,21 @@
+// 64 x 256 single-port SRAM. Inputs are held off during scan shift.
+module mha_sram_64x256 (
+  input  logic          clk,
+  input  logic          scan_en,
+  input  logic          ce,
+  input  logic          we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  fakeram7_64x256 u_macro (
+    .clk(clk),
+    .ce_in(ce & ~scan_en),
+    .we_in(we & ~scan_en),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
