@@ -434,16 +434,20 @@ The agent's side:
   request and every later request of that domain, with the new epoch.
   Answers whose epoch no longer matches (stale) are dropped.
 * A request that has been sent ``RETRY_LIMIT`` + 1 times and is retried
-  again gets a cancel (class 0, same transaction ID) in place of another
-  attempt, and the requests after it are sent again as usual. When the
+  again gets a cancel (class 0, its entry under the domain's new epoch) in
+  place of another attempt, and the requests after it are sent again as usual. When the
   cancel completes, the request completes to the mesh with status cancelled
   (or, for an early-acknowledged posted write, sets ``POSTED_ERROR``), and
   ``CANCELLED`` is set in ``STATUS``.
 * A completion of status error completes the request with status device
   error.
-* An answer whose transaction ID names no live entry, or whose epoch is
-  stale, is dropped, and an answer with no live entry sets
-  ``UNEXPECTED`` in ``STATUS``.
+* Every answer carries the ``domain`` and ``transaction`` of its request.
+  An answer is taken only when its entry is live, belongs to the answer's
+  domain, and carries that domain's current epoch. Otherwise it is
+  dropped, and an answer with no live entry, or with a live entry of
+  another domain, sets ``UNEXPECTED`` in ``STATUS``. The domain compare
+  matters where a stale answer of one domain meets its entry already
+  reused by another domain under the same epoch value.
 
 Register port
 -------------
@@ -557,7 +561,11 @@ flight.
 Resets
 ------
 
-Each reset must be held for at least four cycles of both clocks.
+Each reset must be held for at least four cycles of both clocks. A reset pin
+is sampled by two flops in each clock domain, so the logic enters and leaves
+reset at the second rising edge after the pin changes, and the registered
+outputs follow one edge later. A transfer can therefore still complete in
+the first three cycles after ``rst_n`` falls.
 
 Core reset (``rst_n``). Every request in flight is discarded without a
 response or acknowledge, and the mesh stop and the link controller are reset

@@ -1,0 +1,153 @@
+Ulithi-MHA design review
+========================
+
+Before design work the plan was worked through with concrete cases, and each
+fault that could be shown by a failing case is listed below with its severity,
+the fix that the design now carries and the test or run that covers it. The
+runs named are those of the testbench, the Murphi models, the placed timing
+report, the CI floorplan check and the sign-off drop analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - DR1
+     - With data carried in whole flits, an 8-byte read completion takes one
+       and a half receive flits, so reads run at two every three cycles
+       (request rate 0.67). Small posted writes meet the same limit on
+       transmit.
+     - high
+     - Data follows its header in 16-byte slots, and a message may run on
+       into the next flit. A completion or write of up to 16 bytes inside one
+       chunk is one flit, and a read request is one slot.
+     - ``workload`` (8-byte reads at one a cycle to one domain,
+       ``request_rate`` at least 1.0), ``early_ack`` (8-byte posted writes at
+       one a cycle)
+   * - DR2
+     - Domain 3 has A, B and C in flight, and Retry(A) and Retry(B) arrive in
+       one flit. Without a fresh tag after the first rewind, Retry(B) still
+       matches and starts a second go-back-N from B (or is taken first), so B
+       and C are performed twice or A is never sent again.
+     - high
+     - A 3-bit replay epoch per domain, in flops. The first matching Retry
+       steps it, which makes every later attempt of the domain stale at once,
+       and sets the restart entry. A Retry and any other answer of its domain
+       keep their order in the completion queue.
+     - ``model/messages.m`` (two Retries in one flit), ``order_retry`` (the
+       link model retries the oldest of four in flight and counts how often
+       each transaction is performed, once each and in order)
+   * - DR3
+     - With the attempt tag kept in the write-once tracker record, the
+       completion of a resent request fails the compare and never retires.
+       Rewriting the record would take a fourth tracker access a cycle, and
+       three order-memory accesses a cycle where the two banks give two.
+     - high
+     - The epoch is in flops and the tracker record is written only at
+       allocation. Replay rewinds the packer and follows the next fields of
+       the records. The order record is rewritten only for the entry that a
+       Retry names, through a write buffer.
+     - ``order_retry`` (a Retry followed by an OK completion of the resend),
+       ``workload`` (a Retry injected in the read phase, ``request_rate``
+       held at 1.0), ``model/pipeline.m`` (accesses per bank and cycle)
+   * - DR4
+     - At the retry limit the request was completed with an error and never
+       sent again, but the link waits for it and keeps answering Retry to
+       every later request of the domain, and of every domain with the same
+       target.
+     - high
+     - Past the limit the agent sends a Cancel for the transaction under the
+       new epoch. The link completes it without performing it and leaves its
+       Retry state, and the request completes as cancelled (an
+       early-acknowledged write sets ``POSTED_ERROR``). The message header
+       carries the domain number.
+     - ``model/messages.m`` (limit 1), ``retry_limit`` (one request retried
+       past the limit, then later requests to that domain and to another
+       domain with the same target complete)
+   * - DR5
+     - The last entry of domain 2 retires in the cycle in which the next
+       request of the domain is allocated. The entry goes back to the free
+       list while a request still links to it, and a later allocation
+       overwrites it.
+     - high
+     - Every domain holds one reserved free entry at all times (entries 0 to
+       ``DOMAINS``-1 after reset), so at most 512 - ``DOMAINS`` entries carry
+       requests.
+     - ``model/pipeline.m`` (retire and allocate to one domain in one cycle),
+       ``early_ack`` (each request arrives in the cycle in which its
+       predecessor completes), with the testbench assertion that no entry is
+       both free and live
+   * - DR6
+     - An early-acknowledged write retires in the cycle in which a new posted
+       write to the same domain updates the count. One of the +1 and -1 is
+       lost, and the count drifts until the domain sits at its limit.
+     - high
+     - One merged update a cycle (count plus increment minus decrement) in the
+       one-cycle count path.
+     - ``model/pipeline.m``, ``early_ack`` (a completion lined up with a new
+       posted write to one domain, the count read back through
+       ``DOMAIN_STATUS``)
+   * - DR7
+     - One domain issues at half rate, because the next field of each record
+       is registered before it can address the next read, so records come out
+       in cycles 0, 2 and 4.
+     - high
+     - The next field drives the tracker address inputs from the bank mux
+       without a register (about 670 ps at ``SS_aged``). A domain whose issue
+       pointer has caught up takes its next entry from its own registers.
+     - ``workload`` (one domain, ``request_rate`` at least 1.0), placed timing
+       report (tracker read data to tracker address pins)
+   * - DR8
+     - Eight receive credits against a credit loop of 10 to 14 cycles through
+       the link controller hold completions to 0.57 to 0.8 a cycle.
+     - high
+     - A 32-message completion queue of about 40 bits a message, with 16
+       receive credits for each class.
+     - ``workload`` (link model round trip about 24 cycles)
+   * - DR9
+     - A core reset clears the acknowledge toggle while the request toggle
+       keeps its value. A register write during the reset is acknowledged
+       while the core is in reset and then lost, or the previous command is
+       performed again.
+     - high
+     - The crossing is reset as one unit. Each reset is synchronized into
+       both clock domains, either reset clears both toggles and their
+       synchronizers, an access waits while the core is in reset, and the
+       command holding register has no reset.
+     - ``resets`` (after an odd number of accesses, a write during the core
+       reset and another in the first ``reg_clk`` cycle after it, both read
+       back, and the same for the register-port reset)
+   * - DR10
+     - An address is moved from domain 5 to domain 2 while a write to it
+       waits in domain 5 on a Retry. A new write to that address goes out
+       first on the idle domain 2, and the device ends with the older value.
+     - high
+     - Base, limit and target are shadow registers that take effect when
+       ``CONTROL`` is written. Each domain has a busy bit, and a commit that
+       would move addresses of a busy domain is refused with ``reg_error``.
+     - ``range_change`` (a range moved while a Retry holds a write to it,
+       checking the write order at the device and the ``reg_error``)
+   * - DR11
+     - The block took the whole 2.5% drop budget, but the chiplet grid from
+       the bumps to the M9 pins of the block adds its own drop, and 17 mV in
+       the block plus 5 mV in the top exceed the 17.5 mV allowed.
+     - medium
+     - The block takes 2.0% (14 mV of 0.7 V), which is its sign-off limit,
+       and leaves 0.5% to the chiplet top. The integration notes state the
+       split.
+     - sign-off ``ir`` at 2.0%
+   * - DR12
+     - The floorplan figures did not add up. Four tiers of tracker macros with
+       4 um gaps are 98.4 um tall, not 84, the north row needed 245.8 um of a
+       243 um outline, and the aged clock to output of an SDFH flop is 131
+       ps, not 100.
+     - low
+     - The tracker macros stand in two tiers of two face-to-face pairs (90.9
+       um wide) with the order-link pair under them, the row widths are
+       recomputed, and the flop overhead is 131 ps plus 35 ps of setup.
+     - CI floorplan check after global placement, placed timing report at
+       ``SS_aged``

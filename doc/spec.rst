@@ -1,0 +1,733 @@
+Ulithi-MHA specification
+========================
+
+Ulithi-MHA (top module ``mha``) is the MMIO home agent between a mesh stop and
+one die-to-die link controller of the host chiplet, which places four copies of
+it as a hard macro, one for each link. Requests that the snoop filter has
+already resolved as uncached or device arrive from the mesh on the west edge.
+The agent checks each one, decodes its address into one of 32 ordering
+domains, holds it in a 512-entry home tracker and sends it east as protocol
+messages packed into 256-bit flits. Completions come back on the same link and
+are matched by transaction ID, and the agent answers the mesh with a response
+or, for a posted write, an acknowledge. The block is one flat level on ASAP7,
+clocked at 850 MHz and closed with the ten-year grade set-up.
+
+The ports, message formats and registers are specified in the Ulithi-MHA
+interface, and their tables are not repeated here.
+
+Operation
+---------
+
+A request is one or two 256-bit beats with the 128-bit header repeated on each
+beat, and it is accepted in the cycle in which its last beat is taken. From
+there it goes through these steps.
+
+#. Acceptance. The beats enter the mesh port registers and an eight-beat
+   ingress queue. The mesh stop sends only against credits, and the agent
+   returns a credit for each beat that leaves the queue, so the queue cannot
+   overflow.
+#. Checks. The opcode, the word range, the beat count and the byte enables are
+   checked in the order given in the Ulithi-MHA interface, section Checks. A
+   request that fails is completed with its error status and is not sent to
+   the link.
+#. Domain decode. The page address (bits 47:12) is compared with the base and
+   limit of each enabled domain, and the lowest matching domain number is
+   registered. A miss completes the request with a decode miss.
+#. Allocation. The request takes a tracker entry and joins the tail of its
+   domain list. A write also takes a line of the write buffer.
+#. Early acknowledge. A posted write whose memory type allows it is
+   acknowledged at once if its domain is below its early-acknowledge limit.
+#. Issue. The link packer picks a domain with work, reads the next record of
+   that domain, builds the message and packs it into flits while the transmit
+   credit of its class allows.
+#. Link. The link controller performs the requests of one domain in the order
+   in which they arrive, and answers each with a completion or a Retry.
+#. Completion. The link receiver unpacks the answer into the completion queue.
+   The response unit reads the tracker record, compares the transaction ID,
+   and then retires the entry, rewinds the domain on a Retry, or drops a stale
+   answer.
+#. Response or acknowledge. A read returns its data from the read buffer on
+   the mesh response channel, a non-posted write gets a response without
+   data, and a posted write that was not acknowledged early is acknowledged
+   now. The entry and its line are then free again.
+
+Throughput
+~~~~~~~~~~
+
+The mesh port takes one request a cycle, and the link moves one flit a cycle
+each way, which is 32 bytes a cycle or 27.2 GB/s at 850 MHz. A flit holds two
+128-bit slots. A message is a header slot followed by one data slot for each
+16-byte chunk of the line that it touches, and it may start in either slot and
+run on into the next flit. The slot count of each message type sets the rate,
+as these three cases show.
+
+* An 8-byte read request is a single header slot, so two of them fit in one
+  transmit flit. Its completion is a header and one data slot, which is one
+  receive flit. Reads of up to 16 bytes inside one chunk therefore run at one
+  a cycle, limited by the receive side.
+* A 64-byte posted write is a header and four data slots, which is five slots
+  or two and a half flits. Two such writes fill five flits, and the second
+  starts in slot 1 of the third flit. The link carries 32 flit bytes a cycle
+  (25.6 bytes of write data). The mesh could send a write every two cycles, so
+  the write buffer fills, and from then on the ingress credits hold the mesh to
+  one write every 2.5 cycles.
+* A 64-byte read completion is also five slots, so 64-byte reads run at 0.4 a
+  cycle with the receive link full.
+
+If data were carried in whole flits, an 8-byte completion would take one and a
+half flits and reads would run at two every three cycles. The number of
+domains has no effect on any of these rates.
+
+The rates also need enough credits. The eight mesh credits keep a beat a cycle
+flowing while the loop through the agent port registers and the mesh stop is
+eight cycles or less, which the chiplet must provide. The receive loop through
+the link controller is about 10 to 14 cycles, and the agent grants 16 credits
+of each class, so one message a cycle of either class keeps flowing. The
+transmit credits are whatever the far side grants at start-up, written through
+the register port.
+
+Pipeline
+--------
+
+Cycles are counted from acceptance. Cycle 0 is the cycle at whose closing edge
+the last beat is taken. With the ingress queue empty, the port register is the
+head of the queue and a request moves as follows.
+
+.. list-table:: Request path
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - The last beat is taken into the mesh port registers.
+   * - 1
+     - The header and byte-enable checks run, and the range decoder compares
+       the registered address with each domain. The check result and the
+       domain number are registered.
+   * - 2
+     - The request takes the reserved entry of its domain and reserves a new
+       one, and a write takes its write-buffer line. The record goes into the
+       write buffer of its tracker bank. The early-acknowledge unit reads,
+       checks and updates the count of the domain, and the acknowledge is
+       registered.
+   * - 3
+     - The acknowledge is on ``mesh_ack_valid``. The entry can be read for
+       issue, from the bank write buffer if it has not reached the SRAM yet.
+
+The count check and update take one cycle, so a posted write accepted one
+cycle after another to the same domain sees the count that the first one left.
+The write beats are moved from the ingress queue into their line one a cycle
+once the line is allocated.
+
+The issue side reads one record a cycle, also for a single domain. In the table
+below, cycle I is the cycle in which the packer drives an entry number to the
+tracker.
+
+.. list-table:: Issue path
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - I
+     - The scheduler picks a domain and drives the entry number to its bank.
+       It comes from the domain registers when the issue pointer has caught up
+       with the tail, and otherwise from the next field of the record read in
+       the cycle before.
+   * - I+1
+     - The record comes out of the bank, through the bank mux and the
+       write-buffer bypass. Its next field drives the bank address inputs
+       directly, so the next record comes out in cycle I+2. The record is
+       registered for the message builder.
+   * - I+2 on
+     - The message is built, checked against the transmit credit of its
+       class, and packed into slots. The flit leaves through the link port
+       register.
+
+On the receive side, a flit taken into the link port registers in cycle C is
+unpacked in cycle C+1. Its answers go into the completion queue, and any read
+data is paired into 32-byte beats and written into the read buffer. In the
+cycle in which the response unit takes an answer from the queue, it reads the
+tracker record, and the bank mux and the epoch and state compare finish inside
+that read cycle. The decision (retire, rewind or drop) is registered at its
+end, and the retirement, the response or late acknowledge, and any order
+record update follow in the next cycles.
+
+Units
+-----
+
+Every unit is one module in one file. Macros, clock gates and synchronizers
+are instantiated only through wrappers (``mha_sram_128x64``,
+``mha_sram_256x128``, ``mha_sram_64x256``, ``mha_sram_256x64``,
+``mha_clock_gate``, ``mha_sync`` and ``mha_reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - unit
+     - module
+     - contents
+   * - ingress
+     - ``mha_ingress``
+     - mesh port registers, the eight-beat ingress queue and its credits,
+       header and byte-enable checks, write beats into the write buffer
+   * - range decoder
+     - ``mha_range_decode``
+     - base and limit compares of all domains on the registered address,
+       priority select, the registered domain number
+   * - home tracker
+     - ``mha_tracker``
+     - entry allocation and free lists, the four tracker banks and their
+       write buffers, per-domain lists and replay state, retirement
+   * - order and retry
+     - ``mha_order``
+     - order-link and retry-state memory, retry counts, the Cancel decision
+   * - early acknowledge
+     - ``mha_early_ack``
+     - per-domain outstanding counts and limits, ``mesh_ack`` and its late
+       queue
+   * - write buffer
+     - ``mha_write_buffer``
+     - posted write data, line free list, beat placement
+   * - link packer
+     - ``mha_link_packer``
+     - issue scheduler over the domains, message build, flit packing,
+       transmit credits
+   * - link receiver
+     - ``mha_link_rx``
+     - flit unpack, the 32-message completion queue, receive credits per
+       class
+   * - response unit
+     - ``mha_response``
+     - completion match, retire, rewind or drop, read data into the read
+       buffer, mesh responses
+   * - read buffer
+     - ``mha_read_buffer``
+     - read return data and the ``mesh_rsp`` output
+   * - register port
+     - ``mha_reg_port``, ``mha_config``
+     - the ``reg_clk`` front end, the toggle handshake into ``clk``, domain
+       and global registers, shadow range registers, status
+
+Memories
+--------
+
+All 18 macros are single-port fakerams with one typical timing view, 16,136
+um2 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 36 30
+
+   * - memory
+     - macros
+     - organization
+     - use per cycle at full rate
+   * - tracker state, 512 x 128 bits
+     - 8 x ``fakeram7_128x64``
+     - four banks of two macros side by side, bank picked by entry bits 1:0,
+       row by entry bits 8:2
+     - 1 write (allocation) and 2 reads (issue, completion), of 4 banks
+   * - posted write data, 256 lines of 64 bytes
+     - 4 x ``fakeram_256x128``
+     - two pairs, each pair one 256-bit beat, row = line, beat *b* of line
+       *l* in pair *b* xor *l*\[0]
+     - 1 beat write and up to 1 beat read, of 2 pairs
+   * - read return data, 128 lines of 64 bytes
+     - 4 x ``fakeram7_64x256``
+     - one beat per macro, the two beats of a line in two macros picked by
+       *l*\[1:0], so one-beat lines spread over all four
+     - 1 write and 1 read, of 4 macros
+   * - order links and retry state, 512 x 64 bits
+     - 2 x ``fakeram_256x64``
+     - two banks by entry bit 0, row by entry bits 8:1
+     - 1 write (allocation), plus 1 read and 1 write for each Retry or Cancel
+
+The tracker record is written once, at allocation. It holds the request fields
+that the link message and the mesh response need, the write-buffer line and
+the next entry of the domain. As a check on its width, the address (bits 47:2,
+46 bits), opcode, memory type, QoS, length, first and last byte enables, mesh
+transaction and source, poison and domain take 98 bits. The line (8 bits), the
+next entry (9 bits) and an early-acknowledged flag bring it to 116 of the 128
+bits.
+
+The packer reads the record at issue and the response unit reads it at
+completion. The issue read has priority. The response unit takes from its
+queue the oldest answer whose bank is free, within the order rule given under
+Ordering and replay. An allocation write waits in a two-entry buffer per bank,
+and both readers look in that buffer first. The bank mux and the compare of
+the completion read sit in the channel between the tracker macros, because
+they must finish within the SRAM read cycle.
+
+The order record holds a copy of the next entry, the retry count and a backoff
+time. It is written at allocation and otherwise read and rewritten only for
+the entry that a Retry names or for a Cancel, through a two-entry write
+buffer, so retries never compete with the issue read.
+
+The write buffer allocator picks a line whose first beat avoids the pair that
+the packer reads in that cycle, and from then on the write and read streams
+alternate between the pairs in opposite phase. The read buffer allocator works
+the same way against the macro that the mesh response reads. A read line is
+taken when the data arrives, and the completion queue entry carries its
+number. A read is sent to the link only while a line is left for it, counting
+the lines that earlier reads still hold, so arriving data always finds a line.
+With a 24-cycle round trip and one read a cycle, about 24 lines are in use
+plus those waiting for the mesh, well inside the 128.
+
+The completion queue holds 32 messages of about 40 bits (opcode, transaction
+ID, status, poison and read-buffer line), with 16 receive credits for each
+class, sized from the receive credit loop above.
+
+Ordering and replay
+-------------------
+
+Each domain keeps its entries in a linked list in acceptance order, and the
+packer issues each list in order. To know the successor of a request when its
+record is written, every domain holds one reserved free entry at all times
+(entries 0 to ``DOMAINS``-1 after reset). A new request takes that entry and
+reserves the next one from the free lists, so the record is written once,
+already holding its successor. For example, domain 2 starts with entry 2
+reserved. Its first request takes entry 2, reserves entry 40 and writes record
+2 with next = 40, and its second request takes entry 40 and reserves another.
+Because a new request always takes an entry that its domain already holds, a
+retirement in the same cycle cannot hand that entry back to the free list. At
+most 512 - ``DOMAINS`` entries carry requests, which is 480 at 32 domains.
+
+The link performs and answers the requests of one domain in order, and after a
+Retry it answers Retry to every later request of that domain until the retried
+one arrives again. We therefore replay with go-back-N. The link transaction ID
+is the 9-bit entry under a 3-bit replay epoch of the domain, which is held in
+flops. The first Retry whose epoch matches the current epoch steps it, so every
+later attempt of the domain already on the link becomes stale at once and its
+answer is dropped by the compare. That Retry also sets the restart entry of the
+domain, and the packer rewinds to it and sends again in order, following the
+next fields of the records with the new epoch.
+
+Two Retries in one flit show why the epoch is needed. Domain 3 has A, B and C
+in flight under epoch 5, and one receive flit brings Retry(A) in slot 0 and
+Retry(B) in slot 1. Retry(A) matches, steps the epoch to 6 and rewinds the
+domain to A. Retry(B) still carries epoch 5, so it is stale and dropped, and so
+is the Retry for C that follows. The packer sends A, B and C again under epoch
+6, the link performs them once each, and their completions match.
+
+The completion queue may let answers pass each other to avoid a busy bank, but
+a Retry and any other answer of the same domain leave the queue in the order in
+which they arrived. A Retry must not pass an earlier completion, because once
+it steps the epoch that completion would be dropped as stale. A completion must
+not pass an earlier stale Retry either, because it could retire its entry and
+let another domain reuse the entry before the stale Retry is compared, and that
+Retry could then match the new owner.
+
+The order record counts the Retries of its entry. A request that has been sent
+``RETRY_LIMIT`` + 1 times and is retried again is not dropped silently. The
+Retry rewinds the domain as usual, and the packer sends a Cancel in place of
+the request, with its entry under the new epoch so that the answer matches. The
+link completes the Cancel without performing the request and leaves its Retry
+state, and the later requests of the domain follow as usual. The request then
+completes as cancelled (status and acknowledge as in the Ulithi-MHA interface,
+section What the agent sends and expects). With the reset limit of 3, a
+request is sent four times and the fourth Retry produces the Cancel.
+
+A range change must not reorder traffic to one address. Base, limit and target
+of a domain are shadow registers that take effect when ``CONTROL`` is written,
+and a commit that would move addresses of a busy domain is refused with
+``reg_error`` (registers and commit rules in the Ulithi-MHA interface, section
+Register port). The outcome of each case in which requests meet is given in the
+Ulithi-MHA interface, section Where requests meet.
+
+Early acknowledge
+-----------------
+
+The mesh write-credit timing needs the early acknowledge of a posted write at
+most five cycles after acceptance. The check and the update of the domain
+count are one step in cycle 2, so the acknowledge is on ``mesh_ack_valid`` in
+cycle 3 with two cycles to spare. A completion can retire an early-acknowledged
+write of the same domain in the same cycle, so the update is merged (count plus
+increment minus decrement) to avoid losing either. Early acknowledges have
+priority on ``mesh_ack``. A write that is not acknowledged early (its limit is
+reached, or its memory type forbids it) is acknowledged from a late queue when
+it completes, and while that queue is full the response unit holds back the
+completions that would add to it. If an early-acknowledged write later
+completes with an error or is cancelled, the sticky ``POSTED_ERROR`` status bit
+is set.
+
+Clocks
+------
+
+``clk`` (850 MHz, 1176 ps) clocks the whole block except the register-port
+front end, which runs on ``reg_clk`` (100 MHz, asynchronous to ``clk``). In the
+``shift`` mode both clocks run at 100 MHz.
+
+``clk`` enters at the south pin gap and rises on M7 to the middle of the die,
+where an H-tree on M6 and M7 feeds four quadrant taps. Trunks are the clock
+nets that drive buffers or clock gates, and their wire stays on M6 and M7,
+apart from vias and pin access, with a double-width, double-spacing rule.
+Leaves are the nets that drive only flops and SRAM clock pins, and they use M2
+to M5. The clock transition limit is 60 ps at every corner. Wide data registers
+sit behind ``mha_clock_gate`` (the kit cell ``ICGx1_ASAP7_75t_R``, with
+``test_mode`` on its test enable), and the gates are placed at the leaves. Each
+SRAM clock pin hangs on the leaf net of the interface registers of that macro,
+which keeps its hold margins small. ``reg_clk`` drives only the front end
+beside the south pins.
+
+Commands cross from ``reg_clk`` to ``clk`` by a request toggle, and answers
+come back by an acknowledge toggle, each through a two-flop ``mha_sync``. The
+command and the read data are held steady while the toggles travel, so they
+cross without synchronizers. Their paths keep a delay bound in the
+constraints rather than being cut.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pin and active low. Each
+one passes a ``mha_reset_sync`` in its own clock domain and is also
+synchronized into the other domain. All other registers take the
+synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset, so the clocks must run while a reset is asserted. The
+synchronized reset follows the pin at the second rising edge, and the
+registered port outputs one edge after that.
+
+A core reset alone discards every request in flight without a response or
+acknowledge, returns all registers to their reset values and hands out the mesh
+and receive credits again after it ends. The mesh stop and the link controller
+are reset with the core. While the core is in reset, no port accepts a
+transfer and a register access waits without ``reg_ack`` until the reset has
+ended.
+
+A register-port reset alone ends only the access in progress, and a write in
+progress takes full effect or none. The registers and the mesh and link
+traffic are not touched.
+
+The crossing is reset as one unit, because a toggle pair reset on one side only
+would lose a command or perform one twice. Either reset clears both toggles
+and their synchronizers. The command holding register has no reset, so an
+access that waits through a core reset keeps its command and completes when
+the reset ends.
+
+Test
+----
+
+Scan uses the kit SDFH flops, which have only an inverted output, so a chain
+may invert its data. ``SCAN_CHAINS`` is 48. Each chain holds flops of one clock
+domain and at most 500 of them. One chain holds the ``reg_clk`` front end and
+47 chains hold the ``clk`` flops, with room for 23,500, and the flop count of
+the first synthesis is checked against that. A chain of 500 loads in 5 us at
+the 100 MHz shift clock. ``test_mode`` holds the clock gates open and the
+synchronized resets inactive. Scan outputs are gated by ``scan_en`` and scan
+inputs reach only scan multiplexers, so both are constant in the ``func`` mode.
+The SRAMs are held idle while ``scan_en`` is high, and ``scan_en`` gets a
+buffer tree. The chains are stitched by location after the first global
+placement.
+
+Timing budgets
+--------------
+
+The slow corner is SS at 0.63 V and 100 C, and hold is also checked at FF. The
+``SS_aged`` Liberty is the kit SS Liberty with cell delays scaled by 1.06, made
+by the grade set-up script from the installed kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - period, setup uncertainty
+     - 1176 ps less 35 ps leaves 1141 ps for a path
+   * - hold uncertainty
+     - 8 ps
+   * - slow corner derates
+     - cells x1.06 aging (in ``SS_aged``) and x1.05 late OCV, nets x1.05
+   * - SRAM arcs
+     - typical view only, derated 10% early and late at every corner and by
+       1.06 at ``SS_aged``, so clock to output 218 ps becomes 254 ps and setup
+       50 ps becomes 58 ps
+   * - flop overhead
+     - SDFH clock to output 118 ps at SS, 131 ps aged and derated
+       (118 x 1.06 x 1.05), plus about 35 ps setup
+   * - logic per stage
+     - 1141 - 131 - 35 = 975 ps, about 35 gates of 25 ps after wire
+   * - mesh ports
+     - 1176 - 470 - 35 = 671 ps from pin to flop and from flop to pin
+   * - link ports
+     - 1176 - 590 - 35 = 551 ps
+   * - register port and scan
+     - 3.5 ns in and out on a 10 ns clock
+   * - transitions
+     - 90 ps on data nets, 60 ps on clock nets, at every corner
+   * - wires
+     - about 32 ohm/um and 0.17 fF/um, so the 90 ps limit needs a repeater
+       about every 70 um on M4 and M5 and every 100 um on M6 and M7
+   * - Vt mix
+     - SLVT at most 28% of cells
+
+Each port is registered at the boundary, so a port budget covers only the
+wire to the port register. An output to the mesh spends 131 ps in the flop and
+leaves 540 ps for wire, and a link output leaves 420 ps. The port registers sit
+in 28 um strips at the edges, where the wire is shorter than one repeater
+span.
+
+Three paths are the tightest of the design. Each fits in about 700 ps if its
+logic is placed beside its memory or table, which leaves about 440 ps of the
+1141 ps for placement spread and for the buffers that the aging derate and the
+transition limits add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - path
+     - parts at ``SS_aged``
+     - estimate
+   * - issue next address
+     - SRAM 254, bank mux 60, write-buffer bypass 50, bank arbitration 75,
+       address mux 40 and SRAM setup 58 (537 ps), plus wire and the hold
+       buffers on the SRAM inputs
+     - about 670 ps
+   * - completion compare
+     - SRAM 254, bank mux 60, epoch and state compare 100 (414 ps), plus wire
+       and 35 ps setup
+     - under 700 ps
+   * - domain count update
+     - flop 131, a 32-way select, an 8-bit compare, the merged increment and
+       decrement, the write decode, 35 ps setup
+     - about 700 ps
+
+The range decoder fans the address out to 64 comparators (base and limit of 32
+domains, 36 bits each), so its buffer tree is the deepest of the request path.
+No path inside one clock is declared multicycle or false. Before the RTL is
+frozen, placed timing at ``SS_aged`` (with scan flops, clock gates, OCV and
+uncertainty) must show no path worse than about 60 ps of negative slack. The
+measured figures are in the runs table.
+
+Floorplan
+---------
+
+The outline is derived from planned estimates below. It is recomputed from the
+first synthesis and fixed at RTL freeze, and the measured cell area, outline
+and utilization are then taken from the runs table, each with the run that
+made it. Utilization counts standard cells, taps and macros over the core
+area, but not fill or decap.
+
+.. list-table:: Planned estimates
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - estimate
+   * - standard cells after scan
+     - 50,000 cells, about 9,000 um2
+   * - macros
+     - 18, 16,136 um2
+   * - core area at 56% utilization
+     - (9,000 + 16,136) / 0.56 = about 45,000 um2
+   * - outline at 1.3:1
+     - 243 x 187 um, planned utilization 55.3%
+
+At 1.3:1 an area of 44,900 um2 is 241.6 x 185.8 um. The north row below needs
+241.8 um, so the outline is rounded up to 243 x 187 um.
+
+One macro of each kind is 16.72 x 21.6 um (128x64), 16.72 x 84 um (256x128),
+33.25 x 46.8 um (64x256) and 16.72 x 42 um (256x64), with its pins on M4 along
+one side. The macros stand in face-to-face pairs, the second one mirrored, and
+each pair faces its pins into a 10 um channel that holds the interface
+registers and the hold buffers. The fakerams want 50 ps of hold on each input,
+which is about two buffers at FF. Other gaps between macros are 4 um with hard
+placement blockages. The macros are flush with the north and south edges, so
+no short row lies between a macro and the edge.
+
+::
+
+   north +-------------------------------------------------------------------+
+         |mesh | write buf | write buf |  tracker state, 2 tiers   | link    |
+         |req  | pair A    | pair B    |  of 2 pairs, 90.9 x 47.2  | tx      |
+         |pins | 43.4 x 84 | 43.4 x 84 +-------------+-------------+ pins    |
+         |     |           |           | order links | tracker     |         |
+         |-----+-----------+-----------+ 43.4 x 42   | logic       +---------|
+         | ingress, range decode,      +-------------+  packer, issue,       |
+         | early ack, mesh response        middle band    response, rx     |
+         |-----+-------------+  south   +-------------+                    |
+         |mesh | read buf    |  pins,   | read buf    |   link rx pins     |
+         |rsp  | pair A      |  clocks  | pair B      |                    |
+         |pins | 76.5 x 46.8 |  20 um   | 76.5 x 46.8 |                    |
+   south +-------------------------------------------------------------------+
+
+A pair of 128x64, 256x128 or 256x64 macros is 16.72 + 10 + 16.72 = 43.44 um
+wide, and a pair of 64x256 macros is 33.25 + 10 + 33.25 = 76.5 um. The tracker
+block is two tiers, each of two 128x64 pairs side by side (43.44 + 4 + 43.44 =
+90.88 um), and 21.6 + 4 + 21.6 = 47.2 um deep. The north row, from west to
+east, holds a 28 um port strip, the two write-buffer pairs, the tracker block
+and another 28 um strip, which add up to 28 + 43.44 + 4 + 43.44 + 4 + 90.88 +
+28 = 241.8 um of the 243. The bank mux, the compare and the next-address
+logic sit in the pair channels, and the order-link pair sits under the west
+half of the block, so the tracker column is 47.2 + 4 + 42 = 93.2 um deep. The
+south row is 28 + 76.5 + 20 + 76.5 + 28 = 229 um, with the south pins in the
+20 um gap. The middle band is therefore 187 - 93.2 - 46.8 = 47 um under the
+tracker and 56.2 um under the write buffer. These margins are thin, so the
+first floorplan is redrawn from the measured cell area, and the 28 um port
+strips are the first thing to check.
+
+Long west-to-east buses run on M6, which also crosses the macros because the
+fakerams block only M1 to M4. A bus crossing the 90.9 um tracker block stays
+inside the 100 um repeater span of M6, so it needs no repeater over the macros.
+
+Each port sits beside the memory that it feeds. The pin counts below come from
+the port list in the Ulithi-MHA interface, section Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 12 26
+
+   * - edge
+     - ports
+     - pins
+     - length per pin
+   * - west, upper half
+     - mesh request
+     - 420
+     - 0.22 um
+   * - west, lower half
+     - mesh response and acknowledge
+     - 343
+     - 0.27 um
+   * - east, upper half
+     - link transmit
+     - 260
+     - 0.36 um
+   * - east, lower half
+     - link receive
+     - 259
+     - 0.36 um
+   * - south, 20 um gap
+     - register port, test, clocks and resets
+     - 180
+     - 0.11 um
+
+West and east pins use the horizontal layers (M4 and M6). The south gap is the
+tightest, and M5 alone gives 208 places there at every second track (0.096
+um), with M7 free as well.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps over cells and macros (the fakeram
+power pins are on M4), and an M8 and M9 mesh whose M9 straps are the supply
+pins of the block. M6 and M7 carry no straps, only the via stacks from M5 to
+M8, and are left to the clock trunks and the long buses.
+
+The static drop limit of 2.5% a rail is shared with the chiplet top, whose
+grid from the bumps to our M9 pins adds its own drop. The block takes 2.0%
+(14 mV of 0.7 V at TT) and leaves 0.5% (3.5 mV) to the top, as the Ulithi-MHA
+design review records under DR11. The analysis takes each macro at 1.5 mW,
+27 mW for all 18, and the cells at the activity of the ``workload`` run. The
+measured drop is in the runs table.
+
+Sizing
+------
+
+``DOMAINS`` moves the cell count most, and throughput does not depend on it. It
+is planned at 32 and may be set from 16 to 48 after the first synthesis. The
+range decoder grows with two 36-bit comparators per domain. Each domain also
+holds about 220 flops (active and shadow base and limit alone are 144, and
+target, limits, count, epoch and list pointers make up the rest), so 32 domains
+hold about 7,000 flops and 48 about 10,600. The interface has room for 48
+domains. The busy status registers cover domains 0 to 47, the domain field of
+the message has 6 bits, and 48 domains of eight registers from 0x100 end at
+0x27F, inside the 10-bit register address. The value chosen, with the synthesis
+run that decided it, is recorded in the runs table.
+
+Verification
+------------
+
+The self-checking top-level testbench and its reference model are written from
+the Ulithi-MHA interface and this document, not from the RTL. The testbench
+drives the mesh and link sides with models of the mesh stop and the link
+controller, including Retry and credit stalls. It has the runs below, under 40
+seconds together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it drives and checks
+   * - ``workload``
+     - Three phases of at least 2,000 cycles each in steady state, with a link
+       round trip of about 24 cycles: 8-byte reads at one a cycle to a single
+       domain, then 64-byte posted writes, then 64-byte reads. It prints
+       ``FIGURE request_rate`` (requests accepted a cycle in the first phase,
+       at least 1.0), ``FIGURE link_tx_bytes_per_cycle`` (flit bytes sent a
+       cycle in the second, at least 32) and ``FIGURE
+       link_rx_bytes_per_cycle`` (flit bytes taken a cycle in the third, at
+       least 32). One Retry is injected in the first phase, and the rate must
+       hold. The run also gives the activity for power.
+   * - ``order_retry``
+     - Ordering and Retry per domain. The link model retries the oldest of
+       four in flight, sends two Retries in one flit, and counts how often
+       each transaction is performed, which must be once, in order per
+       domain. A Retry followed by an OK completion of the resend must retire.
+   * - ``retry_limit``
+     - A request retried past ``RETRY_LIMIT``, then more traffic to that domain
+       and to another domain with the same target, which must complete.
+   * - ``early_ack``
+     - Early-acknowledge limits and memory types, the three-cycle latency, a
+       completion and a new posted write to one domain in the same cycle (count
+       read back through the status register), requests arriving in the cycle
+       in which their predecessor completes, and 8-byte posted writes at one a
+       cycle.
+   * - ``credits``
+     - Credit exhaustion on the mesh request channel and on each link class in
+       both directions, and a stalled mesh response.
+   * - ``errors``
+     - Range misses, byte-enable and length errors, the reserved opcode, device
+       errors from the link and answers for no live entry.
+   * - ``range_change``
+     - Range changes under traffic, among them a range moved while a Retry
+       holds a write to it, checking the write order at the device and the
+       refused commit.
+   * - ``registers``
+     - Every register, its reset value and access type, and addresses at or
+       above ``DOMAINS``.
+   * - ``resets``
+     - Each reset alone in mid-traffic and an access in the first cycle after
+       each reset ends, among them a register write during a core reset after
+       an odd number of earlier accesses.
+   * - ``random``
+     - Random mixes of all the above against the reference model.
+
+An assertion in the testbench checks in all runs that no tracker entry or
+buffer line is both free and held by a request.
+
+The ordering and replay protocol and the tracker pipeline are model-checked in
+Murphi before the tracker RTL is written. The message model
+(``model/messages.m``) covers two domains, two requesters and three entries,
+with Retry (two in one flit among them), Cancel, credits and both resets, and
+treats a message that a state does not expect as an error. It checks ownership
+of entries and lines, data, per-domain order, single execution of each request
+and deadlock. The pipeline model (``model/pipeline.m``) follows the tracker
+pipeline cycle by cycle with its memory tables, write buffers, bypasses, bank
+stalls and same-cycle retire and allocate, with only the stalls and bypasses
+stated here. ``make model`` runs both outside CI. A model that runs past five
+minutes is cut down, and this section then lists what it leaves out, what the
+models find and the choices made in writing them. Each counterexample becomes a
+testbench case. Neither model has been run yet.
+
+The sign-off command checks the testbench on RTL and netlists, coverage,
+mutants, equivalence, clock-domain crossings, timing in both modes at all
+corners, the electrical limits, the layout and the static drop. The project
+adds scripts for what that command does not measure:
+
+* a scan shift simulation through every chain,
+* a four-state simulation showing that no control output is unknown after
+  reset,
+* the clock trunk wire length by layer from the routed database, against the
+  M6 and M7 target,
+* the SLVT share of cells,
+* utilization and aspect ratio,
+* the CI floorplan check, which holds the placed design and the flow settings
+  to the floorplan and scan targets (utilization, keep-outs, pin sides, macro
+  orientation, chains and routing layers).
+
+The block is one flat level, so no timing across a hierarchy is needed.
