@@ -1,0 +1,46 @@
+# Build of the block mha. The tools and their own options are named in tools/tools.mk.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.PHONY: grade synth FORCE
+
+DOMAINS ?= 32
+BUILD := build
+GRADE_DIR := $(BUILD)/grade
+SYNTH_DIR ?= $(BUILD)/synth
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACROS := fakeram7_128x64 fakeram_256x128 fakeram7_64x256 fakeram_256x64
+
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten only
+# when that hash changes. A stage that depends on its stamp then reruns when the
+# content of its inputs changes, and not when only their dates do.
+define write_stamp
+@mkdir -p $(@D)
+@{ $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Grade set-up: SS_aged Liberty and clock layer rules, made from the kit
+grade: $(GRADE_DIR)/clock_layers.tcl
+
+GRADE_INPUTS = flow/grade_setup.tcl $(MACROS:%=$(KIT_LIB_DIR)/%.lib) \
+  $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+    $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*)))
+
+$(GRADE_DIR)/inputs.sha256: FORCE
+	$(call write_stamp,sha256sum $(GRADE_INPUTS))
+
+$(GRADE_DIR)/clock_layers.tcl: $(GRADE_DIR)/inputs.sha256
+	tclsh flow/grade_setup.tcl $(GRADE_DIR)
+
+FORCE:
+
+# Synthesis
+synth: $(SYNTH_DIR)/mha.v
+
+include tools/tools.mk
+-include flow/stages.mk
+-include model/model.mk
