@@ -1,0 +1,84 @@
+# Layout settings of the block mha, by stage
+
+# kit
+set site asap7sc7p5t
+set tech_lef asap7_tech_1x_201209.lef
+set cell_lefs {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef}
+set macro_masters {fakeram7_128x64 fakeram_256x128 fakeram7_64x256 fakeram_256x64}
+set supply_nets {VDD VSS}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# timing
+set slow_corner SS_aged
+
+# routing
+set signal_layers {M2 M7}
+set supply_only_layers {M8 M9}
+
+# floorplan
+set utilization 0.56
+set aspect_ratio 1.3
+set pair_channel 10.0
+set macro_gap 4.0
+set halo_pin_side 1.0
+set halo_other_sides 2.0
+set south_pin_gap_min 20.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 2.0
+set pin_regions {
+  mesh_req_*  left   upper
+  mesh_rsp_*  left   lower
+  mesh_ack_*  left   lower
+  link_tx_*   right  upper
+  link_rx_*   right  lower
+  reg_*       bottom between_read_pairs
+  scan_*      bottom between_read_pairs
+  test_mode   bottom between_read_pairs
+  clk         bottom between_read_pairs
+  rst_n       bottom between_read_pairs
+}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_piece_min 3.0
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m8_width 1.6
+set m8_pitch 10.8
+set m8_offset 2.0
+set m9_width 1.6
+set m9_pitch 10.8
+set m9_offset 2.0
+set stack_cut_pitch 0.078
+set top_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_chains 48
+set scan_chain_max 500
+set scan_flop_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_exempt_masters ICGx*
+set test_ports {scan_en test_mode}
+set asynchronous_inputs {rst_n reg_rst_n}
+
+# placement
+set place_density 0.60
+set setup_margin 0
