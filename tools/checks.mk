@@ -1,0 +1,36 @@
+# Four-state reset check of the RTL on Poppy
+
+XCHECK_DIR ?= build/xcheck
+XCHECK_SIM := poppy sim --threads 4 --build-threads 4 -nospecify
+XCHECK_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_SOURCES = $(RTL_FILES) $(sort $(wildcard models/*.sv))
+.PHONY: xcheck xcheck-selftest
+
+# The clock gate runs on the kit's own model, so its latch is simulated in
+# four states. Poppy exits 1 on a failed check and on any error alike, so the
+# verdict line tells a failure from a run that could not finish.
+# Arguments: log, extra sources and defines.
+define xcheck_run
+mkdir -p $(XCHECK_DIR); \
+status=0; \
+$(XCHECK_SIM) -G DOMAINS=$(DOMAINS) -v $(XCHECK_CELL_MODELS) $(XCHECK_SOURCES) $(2) scripts/xcheck_tb.sv \
+  --top xcheck_tb > $(1) 2>&1 || status=$$?; \
+if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(1); then verdict=pass; \
+elif grep -q '^XCHECK FAIL' $(1); then verdict=fail; \
+else verdict=error; fi
+endef
+
+xcheck:
+	@started=$$SECONDS; \
+	$(call xcheck_run,$(XCHECK_DIR)/xcheck.log,); \
+	{ grep -E ' is [xz]$$|unknown in|^XCHECK|ERROR|FATAL' $(XCHECK_DIR)/xcheck.log || true; } | head -n 30; \
+	echo "xcheck: $$verdict in $$((SECONDS - started)) s"; \
+	[ $$verdict = pass ]
+
+# The bad case wraps mha with link_tx_valid undriven. The self-test passes
+# only if the check fails on that output.
+xcheck-selftest:
+	@$(call xcheck_run,$(XCHECK_DIR)/selftest.log,tests/cases/xcheck_undriven_output.sv +define+XCHECK_DUT=mha_undriven_output); \
+	if [ $$verdict = fail ] && grep -q '^link_tx_valid unknown' $(XCHECK_DIR)/selftest.log; then \
+	  echo "xcheck-selftest: the undriven link_tx_valid fails, as it must"; \
+	else echo "xcheck-selftest: expected link_tx_valid unknown, got $$verdict"; tail -n 10 $(XCHECK_DIR)/selftest.log; exit 1; fi
