@@ -44,3 +44,13 @@ synth: $(SYNTH_DIR)/mha.v
 include tools/tools.mk
 -include flow/stages.mk
 -include model/model.mk
+include tools/equiv.mk
+include tools/checks.mk
+include scripts/checks.mk
+
+# Continuous integration: the function groups of sign-off, the flow through
+# global placement, equivalence, the early sign-off checks and the floorplan
+# check. scripts/ci.sh runs every step and prints one summary line.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

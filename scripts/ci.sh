@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# CI steps in order; every step runs, and the summary line counts them
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - started)) s)"
+  fi
+}
+
+signoff_verdict() {
+  local log=$1
+  shift
+  signoff "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return 1
+  tail -n 1 "$log" | grep -qE "SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
+mkdir -p build/ci
+
+step "sign-off lock, design, bench, mutants" \
+  signoff_verdict build/ci/function.log run signoff/mha.toml --only lock,design,bench,mutants
+step "synthesis through stitched global placement" make ci-place
+step "equivalence of the placed netlist with the RTL" make equiv
+step "sign-off early checks on the placed DEF" \
+  signoff_verdict build/ci/early.log run signoff/mha.toml --early build/pnr/scan_stitch.def
+step "floorplan check fails on a bad input" make check-floorplan-selftest
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
