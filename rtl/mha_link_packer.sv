@@ -1,0 +1,389 @@
+// Link packer. Records issued by the tracker wait in a four-message queue.
+// The head message puts its header slot into an eight-slot queue once its
+// class has a transmit credit (and, for a read, a read-buffer line is
+// reserved), then reads its write data one beat a cycle and adds the 16-byte
+// chunks that the message covers. Each flit takes the next two slots, so
+// messages run on from one flit into the next without gaps.
+module mha_link_packer #(
+  parameter int DOMAINS = 32
+) (
+  input  logic                    clk,
+  input  logic                    core_rst_n,
+
+  // issue from the tracker
+  output logic                    issue_enable,
+  input  logic                    issue_valid,
+  input  logic [127:0]            issue_record,
+  input  logic [8:0]              issue_entry,
+  input  logic [2:0]              issue_epoch,
+  input  logic                    issue_cancel,
+
+  // write data; the claim names the pair that a read may use this cycle
+  output logic                    data_claim,
+  output logic                    data_claim_pair,
+  output logic                    data_read,
+  output logic [7:0]              data_line,
+  output logic                    data_half,
+  input  logic [255:0]            data_beat,
+
+  // link transmit port
+  output logic                    link_tx_valid,
+  input  logic                    link_tx_ready,
+  output logic [255:0]            link_tx_flit,
+  input  logic [1:0]              link_tx_credit,
+
+  // transmit credits
+  input  logic                    credit_add_valid,
+  input  logic [1:0][7:0]         credit_add,
+  output logic [1:0][7:0]         credit_count,
+
+  // read-buffer line reservations
+  input  logic                    reserve_release_response,
+  input  logic                    reserve_release_buffer,
+
+  // configuration
+  input  logic [5:0]              agent_id,
+  input  logic [DOMAINS-1:0][5:0] domain_target
+);
+
+  localparam int MESSAGE_BITS = 101;
+  localparam int SLOT_DEPTH = 8;
+
+  // Message queue
+  logic [MESSAGE_BITS-1:0] message_in;
+  logic [MESSAGE_BITS-1:0] message;
+  logic [MESSAGE_BITS-1:0] message_second;
+  logic                    message_valid;
+  logic                    message_pop;
+  logic [2:0]              message_count;
+
+  assign message_in = {issue_cancel, issue_epoch, issue_entry, issue_record[105:84], issue_record[65:0]};
+
+  mha_fifo #(.WIDTH(MESSAGE_BITS), .DEPTH(4)) u_messages (
+    .clk        (clk),
+    .core_rst_n (core_rst_n),
+    .push       (issue_valid),
+    .push_data  (message_in),
+    .pop        (message_pop),
+    .head       (message),
+    .head_valid (message_valid),
+    .second     (message_second),
+    .count      (message_count)
+  );
+
+  // A read issued now lands one cycle later, so two places are kept free.
+  assign issue_enable = message_count <= 3'd2;
+
+  // Head message fields
+  logic [1:0]  request_opcode;
+  logic [1:0]  memory_type;
+  logic [3:0]  qos;
+  logic [3:0]  length;
+  logic [47:2] address;
+  logic [3:0]  first_be;
+  logic [3:0]  last_be;
+  logic [7:0]  poison;
+  logic [5:0]  domain;
+  logic [7:0]  line;
+  logic [8:0]  entry;
+  logic [2:0]  epoch;
+  logic        cancel;
+
+  assign request_opcode = message[1:0];
+  assign memory_type = message[3:2];
+  assign qos = message[7:4];
+  assign length = message[11:8];
+  assign address = message[57:12];
+  assign first_be = message[61:58];
+  assign last_be = message[65:62];
+  assign poison = message[73:66];
+  assign domain = message[79:74];
+  assign line = message[87:80];
+  assign entry = message[96:88];
+  assign epoch = message[99:97];
+  assign cancel = message[100];
+
+  logic       has_data;
+  logic       is_read;
+  logic [3:0] link_opcode;
+  logic [3:0] last_word;
+  logic [1:0] first_chunk;
+  logic [1:0] last_chunk;
+
+  assign has_data = ~cancel & (request_opcode != 2'd0);
+  assign is_read = ~cancel & (request_opcode == 2'd0);
+  assign last_word = address[5:2] + length;
+  assign first_chunk = address[5:4];
+  assign last_chunk = last_word[3:2];
+
+  always_comb begin
+    if (cancel) begin
+      link_opcode = 4'd4;
+    end else begin
+      case (request_opcode)
+        2'd0:    link_opcode = 4'd1;
+        2'd1:    link_opcode = 4'd2;
+        default: link_opcode = 4'd3;
+      endcase
+    end
+  end
+
+  // Header slot
+  logic [5:0]   target_view [64];
+  logic [127:0] header;
+
+  for (genvar d = 0; d < 64; d++) begin : g_target
+    if (d < DOMAINS) begin : g_used
+      assign target_view[d] = domain_target[d];
+    end else begin : g_spare
+      assign target_view[d] = '0;
+    end
+  end
+
+  always_comb begin
+    header = '0;
+    header[3:0] = link_opcode;
+    header[9:4] = target_view[domain];
+    header[15:10] = agent_id;
+    header[27:16] = {epoch, entry};
+    header[32:28] = {1'b0, length} + 5'd1;
+    header[36:33] = first_be;
+    header[40:37] = last_be;
+    header[42:41] = memory_type;
+    header[46:43] = qos;
+    header[52:47] = domain;
+    header[60:53] = has_data ? poison : 8'd0;
+    header[108:61] = {address, 2'b00};
+  end
+
+  // Slot queue state; each slot carries a flag that its message goes on
+  logic [128:0] slot_store [SLOT_DEPTH];
+  logic [2:0]   slot_read;
+  logic [2:0]   slot_write;
+  logic [3:0]   slot_count;
+
+  // Data beat read last cycle
+  logic       pending_valid;
+  logic       pending_last;
+  logic [1:0] pending_mask;
+  logic [1:0] pending_slots;
+
+  assign pending_slots = pending_valid ? (2'(pending_mask[0]) + 2'(pending_mask[1])) : 2'd0;
+
+  // Credits, reservations and the claimed pair
+  logic [1:0][9:0] credit_sum;
+  logic            claim;
+  logic            claim_pair;
+  logic [7:0] reservations;
+  logic       class_credit;
+  logic       header_allowed;
+  logic       header_done;
+  logic       next_beat;
+  logic       push_header;
+  logic       read_now;
+  logic       read_beat;
+  logic       last_read;
+  logic [4:0] room_needed;
+
+  assign class_credit = has_data ? (credit_count[1] != 8'd0) : (credit_count[0] != 8'd0);
+  assign header_allowed = class_credit & (~is_read | (reservations != 8'd0));
+  assign room_needed = 5'(slot_count) + 5'(pending_slots) + (header_done ? 5'd2 : (has_data ? 5'd3 : 5'd1));
+  assign push_header = message_valid & ~header_done & header_allowed & (room_needed <= 5'(SLOT_DEPTH));
+  assign read_beat = header_done ? next_beat : first_chunk[1];
+  assign read_now = message_valid & has_data & (header_done | push_header) & (room_needed <= 5'(SLOT_DEPTH))
+                  & claim & (claim_pair == (read_beat ^ line[0]));
+  assign last_read = read_beat == last_chunk[1];
+
+  // A header may go out in a cycle without its first read, so the beat to
+  // read next is then the first one.
+  logic beat_after;
+
+  assign beat_after = read_now ? ~read_beat : (push_header ? first_chunk[1] : next_beat);
+  assign message_pop = (push_header & ~has_data) | (read_now & last_read);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      header_done <= 1'b0;
+      next_beat <= 1'b0;
+    end else begin
+      if (message_pop) begin
+        header_done <= 1'b0;
+      end else if (push_header) begin
+        header_done <= 1'b1;
+      end
+      next_beat <= beat_after;
+    end
+  end
+
+  // Write-data read. The claim names, from registers, the pair that the
+  // head message may read this cycle, and a read happens only inside it.
+  // It is formed a cycle ahead from the message that will be at the head,
+  // so the ingress can test it early in the cycle.
+  logic [MESSAGE_BITS-1:0] next_message;
+  logic                    next_valid;
+  logic                    next_header_done;
+  logic                    next_has_data;
+  logic                    next_read_beat;
+  logic [7:0]              next_credit_data;
+
+  always_comb begin
+    next_header_done = 1'b0;
+    if (message_valid & ~message_pop) begin
+      next_message = message;
+      next_valid = 1'b1;
+      next_header_done = header_done | push_header;
+    end else if ((message_count >= 3'd2) & message_pop) begin
+      next_message = message_second;
+      next_valid = 1'b1;
+    end else begin
+      next_message = message_in;
+      next_valid = issue_valid;
+    end
+  end
+
+  assign next_has_data = ~next_message[100] & (next_message[1:0] != 2'd0);
+  assign next_read_beat = next_header_done ? beat_after : next_message[15];
+  assign next_credit_data = (credit_sum[1] > 10'd255) ? 8'd255 : credit_sum[1][7:0];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      claim <= 1'b0;
+    end else begin
+      claim <= next_valid & next_has_data & (next_header_done | (next_credit_data != 8'd0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    claim_pair <= next_read_beat ^ next_message[80];
+  end
+
+  assign data_claim = claim;
+  assign data_claim_pair = claim_pair;
+  assign data_read = read_now;
+  assign data_line = line;
+  assign data_half = read_beat;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= read_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      pending_last <= last_read;
+      pending_mask[0] <= {read_beat, 1'b0} >= first_chunk;
+      pending_mask[1] <= {read_beat, 1'b1} <= last_chunk;
+    end
+  end
+
+  // Slots entering this cycle, data before the next header
+  logic [2:0][128:0] slot_in;
+  logic [1:0]        slot_in_count;
+
+  always_comb begin
+    slot_in = '0;
+    slot_in_count = '0;
+    if (pending_valid & pending_mask[0]) begin
+      slot_in[slot_in_count] = {~pending_last | pending_mask[1], data_beat[127:0]};
+      slot_in_count = slot_in_count + 2'd1;
+    end
+    if (pending_valid & pending_mask[1]) begin
+      slot_in[slot_in_count] = {~pending_last, data_beat[255:128]};
+      slot_in_count = slot_in_count + 2'd1;
+    end
+    if (push_header) begin
+      slot_in[slot_in_count] = {has_data, header};
+      slot_in_count = slot_in_count + 2'd1;
+    end
+  end
+
+  // Flit output. A lone slot goes out only when it ends its message,
+  // because the receiver takes the slots after a header as its data.
+  logic       flit_load;
+  logic [1:0] slot_out_count;
+  logic       lone_slot_ends;
+
+  assign lone_slot_ends = ~slot_store[slot_read][128];
+  assign flit_load = (~link_tx_valid | link_tx_ready) & ((slot_count >= 4'd2) | ((slot_count == 4'd1) & lone_slot_ends));
+  assign slot_out_count = flit_load ? ((slot_count >= 4'd2) ? 2'd2 : 2'd1) : 2'd0;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      if (2'(j) < slot_in_count) begin
+        slot_store[3'(slot_write + 3'(j))] <= slot_in[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      slot_read <= '0;
+      slot_write <= '0;
+      slot_count <= '0;
+      link_tx_valid <= 1'b0;
+    end else begin
+      slot_write <= slot_write + 3'(slot_in_count);
+      slot_read <= slot_read + 3'(slot_out_count);
+      slot_count <= slot_count + 4'(slot_in_count) - 4'(slot_out_count);
+      if (flit_load) begin
+        link_tx_valid <= 1'b1;
+      end else if (link_tx_ready) begin
+        link_tx_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flit_load) begin
+      link_tx_flit[127:0] <= slot_store[slot_read][127:0];
+      link_tx_flit[255:128] <= (slot_count >= 4'd2) ? slot_store[3'(slot_read + 3'd1)][127:0] : 128'd0;
+    end
+  end
+
+  slots_within_depth : assert property (@(posedge clk) disable iff (!core_rst_n)
+    slot_count <= 4'(SLOT_DEPTH));
+
+  // Transmit credits
+  logic [1:0]      credit_pin;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      credit_pin <= '0;
+    end else begin
+      credit_pin <= link_tx_credit;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_credit
+    logic used;
+
+    assign used = push_header & (has_data == 1'(c));
+    assign credit_sum[c] = 10'(credit_count[c]) + (credit_add_valid ? 10'(credit_add[c]) : 10'd0) + 10'(credit_pin[c]) - 10'(used);
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        credit_count[c] <= '0;
+      end else begin
+        credit_count[c] <= (credit_sum[c] > 10'd255) ? 8'd255 : credit_sum[c][7:0];
+      end
+    end
+  end
+
+  // Read-buffer reservations
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reservations <= 8'd128;
+    end else begin
+      reservations <= reservations - 8'(push_header & is_read) + 8'(reserve_release_response) + 8'(reserve_release_buffer);
+    end
+  end
+
+  read_within_claim : assert property (@(posedge clk) disable iff (!core_rst_n)
+    !read_now || data_claim);
+  reservations_within_buffer : assert property (@(posedge clk) disable iff (!core_rst_n)
+    reservations <= 8'd128);
+
+endmodule

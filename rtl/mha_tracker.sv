@@ -1,0 +1,561 @@
+// Home tracker. Each of the 512 entries has a 128-bit record in one of four
+// banks (entry bits [1:0]), written once at allocation through a two-entry
+// write buffer per bank. Every domain keeps its entries as a list in
+// acceptance order and always holds one reserved free entry, so a new record
+// is written with its successor already in it. The packer's issue read
+// follows those next fields straight from the bank outputs to the address
+// pins; the response unit's read takes any bank that the issue leaves free
+// and is compared with the domain's replay epoch in the same cycle.
+module mha_tracker #(
+  parameter int DOMAINS = 32
+) (
+  input  logic         clk,
+  input  logic         core_rst_n,
+  input  logic         scan_en,
+
+  // allocation
+  input  logic         alloc_valid,
+  input  logic [5:0]   alloc_domain,
+  input  logic [127:0] alloc_record,
+  input  logic         order_room,
+  output logic         alloc_ready,
+  output logic [8:0]   alloc_entry,
+  output logic [8:0]   alloc_next,
+
+  // issue to the packer
+  input  logic         issue_enable,
+  output logic         issue_valid,
+  output logic [127:0] issue_record,
+  output logic [8:0]   issue_entry,
+  output logic [2:0]   issue_epoch,
+  output logic         issue_cancel,
+
+  // completion reads
+  input  logic         resp0_valid,
+  input  logic [8:0]   resp0_entry,
+  input  logic         resp1_valid,
+  input  logic [8:0]   resp1_entry,
+  output logic         resp0_grant,
+  output logic         resp1_grant,
+
+  // completion compare, the cycle after the read
+  input  logic         r1_valid,
+  input  logic         r1_retry,
+  input  logic [2:0]   r1_epoch,
+  input  logic [8:0]   r1_entry,
+  input  logic [3:0]   retry_count,
+  input  logic [3:0]   retry_limit,
+  output logic [127:0] r1_record,
+  output logic         r1_live,
+  output logic         r1_match,
+  output logic         retry_step,
+
+  // retirement
+  input  logic         retire_valid,
+  input  logic [8:0]   retire_entry
+);
+
+  localparam int NEXT_LOW = 107;
+
+  // Domain state
+  logic [8:0] reserved [DOMAINS];
+  logic [8:0] issue_pointer [DOMAINS];
+  logic [2:0] epoch [DOMAINS];
+  logic       cancel_pending [DOMAINS];
+
+  logic [8:0] reserved_view [64];
+  logic [2:0] epoch_view [64];
+
+  for (genvar d = 0; d < 64; d++) begin : g_view
+    if (d < DOMAINS) begin : g_used
+      assign reserved_view[d] = reserved[d];
+      assign epoch_view[d] = epoch[d];
+    end else begin : g_spare
+      assign reserved_view[d] = '0;
+      assign epoch_view[d] = '0;
+    end
+  end
+
+  // Entry state
+  logic [511:0] free_map;
+  logic [511:0] live_map;
+
+  // Bank write buffers
+  logic [3:0][1:0]         buffer_valid;
+  logic [3:0][1:0][6:0]    buffer_address;
+  logic [3:0][1:0][127:0]  buffer_data;
+  logic [3:0]              buffer_head;
+  logic [3:0][1:0]         buffer_count;
+  logic [3:0][127:0]       bank_rdata;
+
+  // Replay step from the completion compare
+  logic       rewind_now;
+  logic [5:0] rewind_domain;
+  logic       rewind_cancel;
+
+  // Allocation
+  logic [3:0]       bank_free_found;
+  logic [3:0][6:0]  bank_free_index;
+  logic [3:0]       candidate_free;
+  logic [3:0][6:0]  candidate_free_index;
+  logic [3:0]       bank_eligible;
+  logic             last_taken;
+  logic [1:0]       last_bank;
+  logic [1:0]       alloc_rotor;
+  logic [1:0]       alloc_bank;
+  logic [1:0]       successor_bank;
+  logic [127:0]     alloc_word;
+
+  for (genvar b = 0; b < 4; b++) begin : g_free
+    logic [127:0] bank_free;
+
+    for (genvar i = 0; i < 128; i++) begin : g_bit
+      assign bank_free[i] = free_map[4 * i + b];
+    end
+
+    mha_find_first #(.WIDTH(128)) u_find (
+      .bits  (bank_free),
+      .found (bank_free_found[b]),
+      .index (bank_free_index[b])
+    );
+  end
+
+  // Each bank offers its lowest free entry from a register. The search
+  // runs on the map of the cycle before, so a bank that gave the last
+  // successor sits out one cycle while its offer catches up.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      candidate_free <= '0;
+      last_taken <= 1'b0;
+    end else begin
+      candidate_free <= bank_free_found;
+      last_taken <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_free_index <= bank_free_index;
+    last_bank <= successor_bank;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_eligible
+    assign bank_eligible[b] = candidate_free[b] & ~(last_taken & (last_bank == 2'(b)));
+  end
+
+  // Successor entry taken from the banks in turn
+  always_comb begin
+    successor_bank = alloc_rotor;
+    for (int step = 3; step >= 0; step--) begin
+      if (bank_eligible[2'(alloc_rotor + 2'(step))]) begin
+        successor_bank = 2'(alloc_rotor + 2'(step));
+      end
+    end
+  end
+
+  assign alloc_entry = reserved_view[alloc_domain];
+  assign alloc_bank = alloc_entry[1:0];
+  assign alloc_next = {candidate_free_index[successor_bank], successor_bank};
+  assign alloc_ready = (bank_eligible != 4'd0) & (buffer_count[alloc_bank] != 2'd2) & order_room;
+
+  always_comb begin
+    alloc_word = alloc_record;
+    alloc_word[NEXT_LOW +: 9] = alloc_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      alloc_rotor <= '0;
+    end else if (alloc_valid) begin
+      alloc_rotor <= successor_bank + 2'd1;
+    end
+  end
+
+  // Issue stream
+  logic         stream_valid;
+  logic         stream_kill;
+  logic [5:0]   stream_domain;
+  logic [8:0]   stream_entry;
+  logic [2:0]   stream_epoch;
+  logic         stream_cancel;
+  logic         stream_bypass;
+  logic [127:0] stream_bypass_data;
+  logic [3:0]   stream_burst;
+
+  logic [127:0] stream_data;
+  logic [8:0]   stream_next;
+  logic         stream_live;
+  logic         stream_continue;
+
+  assign stream_data = stream_bypass ? stream_bypass_data : bank_rdata[stream_entry[1:0]];
+  assign stream_next = stream_data[NEXT_LOW +: 9];
+  assign stream_live = stream_valid & ~stream_kill;
+
+  // Domains with entries to send. The flag is registered from the next
+  // pointers, and domains being read now or chosen to start are left out.
+  logic [DOMAINS-1:0] work;
+  logic [DOMAINS-1:0] has_work;
+  logic               other_work;
+
+  logic               start_valid;
+  logic [5:0]         start_domain;
+  logic [8:0]         start_address;
+  logic [2:0]         start_epoch;
+  logic               start_cancel;
+
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_work
+    assign has_work[d] = work[d]
+                       & ~(stream_valid & (stream_domain == 6'(d)))
+                       & ~(start_valid & (start_domain == 6'(d)));
+  end
+
+  assign other_work = (has_work != '0) | start_valid;
+
+  // A stream yields after sixteen entries when another domain waits
+  assign stream_continue = stream_live
+                         & (stream_next != reserved_view[stream_domain])
+                         & issue_enable
+                         & ((stream_burst != 4'hF) | ~other_work);
+
+  // Start candidate, chosen round robin one cycle ahead so that its
+  // address comes from a register
+  localparam int DW = $clog2(DOMAINS);
+
+  logic [DOMAINS-1:0] upper_mask;
+  logic [DOMAINS-1:0] upper_work;
+  logic               upper_found;
+  logic [DW-1:0]      upper_index;
+  logic               any_found;
+  logic [DW-1:0]      any_index;
+  logic [5:0]         start_rotor;
+  logic [5:0]         candidate_domain;
+  logic [8:0]         candidate_address;
+  logic               start_go;
+
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_mask
+    assign upper_mask[d] = 6'(d) >= start_rotor;
+  end
+
+  assign upper_work = has_work & upper_mask;
+
+  mha_find_first #(.WIDTH(DOMAINS)) u_find_upper (
+    .bits  (upper_work),
+    .found (upper_found),
+    .index (upper_index)
+  );
+
+  mha_find_first #(.WIDTH(DOMAINS)) u_find_any (
+    .bits  (has_work),
+    .found (any_found),
+    .index (any_index)
+  );
+
+  assign candidate_domain = upper_found ? 6'(upper_index) : 6'(any_index);
+  assign candidate_address = issue_pointer[candidate_domain[DW-1:0]];
+
+  // A rewind of the candidate's domain in this cycle makes it stale.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      start_valid <= 1'b0;
+      start_rotor <= '0;
+    end else begin
+      start_valid <= any_found & ~(rewind_now & (rewind_domain == candidate_domain));
+      if (any_found) begin
+        start_rotor <= (candidate_domain == 6'(DOMAINS - 1)) ? 6'd0 : candidate_domain + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (any_found) begin
+      start_domain <= candidate_domain;
+      start_address <= candidate_address;
+      start_epoch <= epoch[candidate_domain[DW-1:0]];
+      start_cancel <= cancel_pending[candidate_domain[DW-1:0]];
+    end
+  end
+
+  assign start_go = ~stream_continue & start_valid & issue_enable;
+
+  // Issue read
+  logic       issue_read;
+  logic [8:0] issue_address;
+  logic [1:0] issue_bank;
+  logic [5:0] read_domain;
+
+  assign issue_read = stream_continue | start_go;
+  assign issue_address = stream_continue ? stream_next : start_address;
+  assign issue_bank = issue_address[1:0];
+  assign read_domain = stream_continue ? stream_domain : start_domain;
+
+  // Buffered records that a read must take instead of the bank, looked up
+  // separately for the two address sources to keep the late one short
+  logic         next_hit;
+  logic [127:0] next_hit_data;
+  logic [1:0]   next_bank;
+  logic         start_hit;
+  logic [127:0] start_hit_data;
+  logic [1:0]   start_bank;
+
+  assign next_bank = stream_next[1:0];
+  assign start_bank = start_address[1:0];
+
+  always_comb begin
+    next_hit = 1'b0;
+    next_hit_data = buffer_data[next_bank][0];
+    start_hit = 1'b0;
+    start_hit_data = buffer_data[start_bank][0];
+    for (int s = 0; s < 2; s++) begin
+      if (buffer_valid[next_bank][s] & (buffer_address[next_bank][s] == stream_next[8:2])) begin
+        next_hit = 1'b1;
+        next_hit_data = buffer_data[next_bank][s];
+      end
+      if (buffer_valid[start_bank][s] & (buffer_address[start_bank][s] == start_address[8:2])) begin
+        start_hit = 1'b1;
+        start_hit_data = buffer_data[start_bank][s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stream_valid <= 1'b0;
+      stream_kill <= 1'b0;
+      stream_burst <= '0;
+    end else begin
+      stream_valid <= issue_read;
+      stream_kill <= rewind_now & (rewind_domain == read_domain);
+      stream_burst <= stream_continue ? stream_burst + 4'(stream_burst != 4'hF) : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_read) begin
+      stream_domain <= read_domain;
+      stream_entry <= issue_address;
+      stream_epoch <= stream_continue ? stream_epoch : start_epoch;
+      stream_cancel <= stream_continue ? 1'b0 : start_cancel;
+      stream_bypass <= stream_continue ? next_hit : start_hit;
+      stream_bypass_data <= stream_continue ? next_hit_data : start_hit_data;
+    end
+  end
+
+  assign issue_valid = stream_live;
+  assign issue_record = stream_data;
+  assign issue_entry = stream_entry;
+  assign issue_epoch = stream_epoch;
+  assign issue_cancel = stream_cancel;
+
+  // Completion read arbitration: the issue read has the bank first
+  assign resp0_grant = resp0_valid & ~(issue_read & (issue_bank == resp0_entry[1:0]));
+  assign resp1_grant = ~resp0_grant & resp1_valid & ~(issue_read & (issue_bank == resp1_entry[1:0]));
+
+  logic [1:0]   resp_bank;
+  logic         resp0_hit;
+  logic         resp1_hit;
+  logic [127:0] resp0_hit_data;
+  logic [127:0] resp1_hit_data;
+
+  assign resp_bank = resp0_grant ? resp0_entry[1:0] : resp1_entry[1:0];
+
+  always_comb begin
+    resp0_hit = 1'b0;
+    resp1_hit = 1'b0;
+    resp0_hit_data = buffer_data[resp0_entry[1:0]][0];
+    resp1_hit_data = buffer_data[resp1_entry[1:0]][0];
+    for (int s = 0; s < 2; s++) begin
+      if (buffer_valid[resp0_entry[1:0]][s] & (buffer_address[resp0_entry[1:0]][s] == resp0_entry[8:2])) begin
+        resp0_hit = 1'b1;
+        resp0_hit_data = buffer_data[resp0_entry[1:0]][s];
+      end
+      if (buffer_valid[resp1_entry[1:0]][s] & (buffer_address[resp1_entry[1:0]][s] == resp1_entry[8:2])) begin
+        resp1_hit = 1'b1;
+        resp1_hit_data = buffer_data[resp1_entry[1:0]][s];
+      end
+    end
+  end
+
+  logic [1:0]   compare_bank;
+  logic         compare_bypass;
+  logic [127:0] compare_bypass_data;
+
+  always_ff @(posedge clk) begin
+    if (resp0_grant | resp1_grant) begin
+      compare_bank <= resp_bank;
+      compare_bypass <= resp0_grant ? resp0_hit : resp1_hit;
+      compare_bypass_data <= resp0_grant ? resp0_hit_data : resp1_hit_data;
+    end
+  end
+
+  // Banks
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic       issue_here;
+    logic       candidate0_here;
+    logic       candidate1_here;
+    logic       resp_here;
+    logic       write_here;
+    logic [6:0] other_address;
+    logic [6:0] bank_address;
+    logic [127:0] write_word;
+
+    assign issue_here = issue_read & (issue_bank == 2'(b));
+    assign candidate0_here = resp0_valid & (resp0_entry[1:0] == 2'(b));
+    assign candidate1_here = resp1_valid & (resp1_entry[1:0] == 2'(b));
+    assign resp_here = (resp0_grant & candidate0_here) | (resp1_grant & candidate1_here);
+
+    // A waiting completion keeps the bank's address, so the buffered write
+    // waits too; this keeps the late issue decision to one mux level.
+    assign write_here = (buffer_count[b] != 2'd0) & ~issue_here & ~candidate0_here & ~candidate1_here;
+    assign other_address = candidate0_here ? resp0_entry[8:2] : (candidate1_here ? resp1_entry[8:2] : buffer_address[b][buffer_head[b]]);
+    assign bank_address = issue_here ? issue_address[8:2] : other_address;
+    assign write_word = buffer_data[b][buffer_head[b]];
+
+    mha_sram_128x64 u_low (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (issue_here | resp_here | write_here),
+      .we      (write_here),
+      .addr    (bank_address),
+      .wdata   (write_word[63:0]),
+      .rdata   (bank_rdata[b][63:0])
+    );
+
+    mha_sram_128x64 u_high (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (issue_here | resp_here | write_here),
+      .we      (write_here),
+      .addr    (bank_address),
+      .wdata   (write_word[127:64]),
+      .rdata   (bank_rdata[b][127:64])
+    );
+
+    // Write buffer of this bank
+    logic push_here;
+    logic tail;
+
+    assign push_here = alloc_valid & (alloc_bank == 2'(b));
+    assign tail = buffer_head[b] ^ (buffer_count[b] == 2'd1);
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        buffer_valid[b] <= '0;
+        buffer_head[b] <= 1'b0;
+        buffer_count[b] <= '0;
+      end else begin
+        if (write_here) begin
+          buffer_valid[b][buffer_head[b]] <= 1'b0;
+          buffer_head[b] <= ~buffer_head[b];
+        end
+        if (push_here) begin
+          buffer_valid[b][tail] <= 1'b1;
+        end
+        buffer_count[b] <= buffer_count[b] + 2'(push_here) - 2'(write_here);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push_here) begin
+        buffer_address[b][tail] <= alloc_entry[8:2];
+        buffer_data[b][tail] <= alloc_word;
+      end
+    end
+
+    buffer_within_depth : assert property (@(posedge clk) disable iff (!core_rst_n)
+      !push_here || (buffer_count[b] != 2'd2) || write_here);
+  end
+
+  // Completion compare
+  logic live_now;
+
+  assign r1_record = compare_bypass ? compare_bypass_data : bank_rdata[compare_bank];
+  assign live_now = live_map[r1_entry] & ~(retire_valid & (retire_entry == r1_entry));
+  assign r1_live = live_now;
+  assign r1_match = live_now & (epoch_view[r1_record[97:92]] == r1_epoch);
+
+  assign rewind_now = r1_valid & r1_retry & r1_match;
+  assign rewind_domain = r1_record[97:92];
+  assign rewind_cancel = retry_count >= retry_limit;
+  assign retry_step = rewind_now & ~rewind_cancel;
+
+  // Domain state update. The work flag compares each possible next pointer
+  // early and picks among them last, because the rewind and the stream's
+  // next entry both arrive late in the cycle.
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
+    logic       rewind_here;
+    logic       stream_here;
+    logic [8:0] reserved_next;
+    logic       rewind_work;
+    logic       stream_work;
+    logic       still_work;
+    logic       pointer_behind;
+
+    assign rewind_here = rewind_now & (rewind_domain == 6'(d));
+    assign stream_here = stream_live & (stream_domain == 6'(d));
+    assign reserved_next = (alloc_valid & (alloc_domain == 6'(d))) ? alloc_next : reserved[d];
+    assign rewind_work = r1_entry != reserved_next;
+    assign stream_work = stream_next != reserved_next;
+    assign still_work = issue_pointer[d] != reserved_next;
+    assign pointer_behind = issue_pointer[d] != reserved[d];
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        reserved[d] <= 9'(d);
+        issue_pointer[d] <= 9'(d);
+        work[d] <= 1'b0;
+        epoch[d] <= '0;
+        cancel_pending[d] <= 1'b0;
+      end else begin
+        reserved[d] <= reserved_next;
+        if (rewind_here) begin
+          issue_pointer[d] <= r1_entry;
+          work[d] <= rewind_work;
+        end else if (stream_here) begin
+          issue_pointer[d] <= stream_next;
+          work[d] <= stream_work;
+        end else begin
+          work[d] <= still_work;
+        end
+        if (rewind_here) begin
+          epoch[d] <= epoch[d] + 3'd1;
+        end
+        if (rewind_here) begin
+          cancel_pending[d] <= rewind_cancel;
+        end else if (start_go & (start_domain == 6'(d))) begin
+          cancel_pending[d] <= 1'b0;
+        end
+      end
+    end
+
+    work_matches_pointers : assert property (@(posedge clk) disable iff (!core_rst_n)
+      work[d] == pointer_behind);
+  end
+
+  // Free and live maps
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      for (int e = 0; e < 512; e++) begin
+        free_map[e] <= e >= DOMAINS;
+      end
+      live_map <= '0;
+    end else begin
+      if (alloc_valid) begin
+        free_map[alloc_next] <= 1'b0;
+        live_map[alloc_entry] <= 1'b1;
+      end
+      if (retire_valid) begin
+        free_map[retire_entry] <= 1'b1;
+        live_map[retire_entry] <= 1'b0;
+      end
+    end
+  end
+
+  no_entry_free_and_live : assert property (@(posedge clk) disable iff (!core_rst_n)
+    (free_map & live_map) == '0);
+  allocation_needs_free_entry : assert property (@(posedge clk) disable iff (!core_rst_n)
+    !alloc_valid || (free_map[alloc_next] && !live_map[alloc_entry]));
+  retire_only_live_entry : assert property (@(posedge clk) disable iff (!core_rst_n)
+    !retire_valid || live_map[retire_entry]);
+  issue_only_live_entry : assert property (@(posedge clk) disable iff (!core_rst_n)
+    !issue_valid || live_map[issue_entry]);
+
+endmodule
