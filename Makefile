@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 .PHONY: grade synth FORCE
 
-DOMAINS ?= 32
+DOMAINS ?= 16
 BUILD := build
 GRADE_DIR := $(BUILD)/grade
 SYNTH_DIR ?= $(BUILD)/synth

@@ -1,7 +1,7 @@
 // MMIO home agent: mesh requests in on the west edge, die-to-die link
 // messages out on the east edge, configuration on the south edge.
 module mha #(
-  parameter int DOMAINS     = 32,
+  parameter int DOMAINS     = 16,
   parameter int SCAN_CHAINS = 48
 ) (
   // clocks and resets

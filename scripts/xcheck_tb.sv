@@ -7,7 +7,7 @@
 `endif
 
 module xcheck_tb #(
-  parameter int DOMAINS = 32
+  parameter int DOMAINS = 16
 );
 
   localparam int SCAN_CHAINS = 48;

@@ -1,7 +1,7 @@
 // Bad case for the four-state reset check: mha with link_tx_valid left
 // undriven, so the port floats at z
 module mha_undriven_output #(
-  parameter int DOMAINS     = 32,
+  parameter int DOMAINS     = 16,
   parameter int SCAN_CHAINS = 48
 ) (
   input  logic                   clk,
