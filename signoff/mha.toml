@@ -10,7 +10,7 @@ gds = "build/pnr/final.gds"
 # Slow corner: the grade set-up writes the aged Liberty of the cells and macros
 [[corner]]
 name = "SS_aged"
-lib = ["build/grade/*.lib"]
+lib = ["build/grade/asap7sc7p5t_*_SS_aged_nldm_*.lib"]
 
 [[mode]]
 name = "func"
@@ -22,18 +22,22 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"
+lib = { SS_aged = "build/grade/fakeram7_128x64_SS_aged.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
 model = ["models/fakeram7_128x64.sv", "models/mha_fakeram_model.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+lib = { SS_aged = "build/grade/fakeram_256x128_SS_aged.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["models/fakeram_256x128.sv", "models/mha_fakeram_model.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
+lib = { SS_aged = "build/grade/fakeram7_64x256_SS_aged.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["models/fakeram7_64x256.sv", "models/mha_fakeram_model.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { SS_aged = "build/grade/fakeram_256x64_SS_aged.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["models/fakeram_256x64.sv", "models/mha_fakeram_model.sv"]
 
 # Scan chains are stitched in layout; the RTL ties scan_out low
@@ -42,3 +46,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan and stitched after global placement"
+
+# Each reset pin passes a two-flop reset synchronizer in both clock domains
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous at the pin; each reset passes a two-flop mha_reset_sync in both domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds every synchronized reset inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_toggle", "u_reg_port.acknowledge_toggle"]
+gated_by = ["u_reg_port.port_crossing_clear", "u_reg_port.core_crossing_clear"]
+reason = "register-port handshake: each toggle passes a two-flop mha_sync, which the crossing clear of its domain resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.answer_rdata", "u_reg_port.answer_error"]
+reason = "command and answer are held from before their toggle leaves until it is answered, and are taken when the synchronized toggle changes"
