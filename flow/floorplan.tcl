@@ -87,23 +87,49 @@ proc snap_down {value grid} {
 set pin_step 0.048
 
 proc place_at {inst x y orient} {
+  $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
 }
 
-# A pair faces its pins into the channel: the west macro is mirrored.
-proc place_pair {west east x y} {
+# A pair faces its pins into the channel: the west macro is mirrored. A
+# flipped pair is also mirrored top to bottom.
+proc place_pair {west east x y {channel ""} {flipped 0}} {
   global pair_channel site_width
-  place_at $west $x $y MY
-  set east_x [snap_up [expr {$x + [macro_width $west] + $pair_channel}] $site_width]
-  place_at $east $east_x $y R0
+  if {$channel eq ""} {
+    set channel $pair_channel
+  }
+  place_at $west $x $y [expr {$flipped ? "R180" : "MY"}]
+  set east_x [snap_up [expr {$x + [macro_width $west] + $channel}] $site_width]
+  place_at $east $east_x $y [expr {$flipped ? "MX" : "R0"}]
   return [expr {$east_x + [macro_width $east]}]
 }
 
-proc pair_width {inst} {
+proc pair_width {inst {channel ""}} {
   global pair_channel
-  return [expr {2 * [macro_width $inst] + $pair_channel}]
+  if {$channel eq ""} {
+    set channel $pair_channel
+  }
+  return [expr {2 * [macro_width $inst] + $channel}]
+}
+
+# Lowest y at or above a given one that puts the macro's M4 pins on the M4
+# tracks in the given orientation. A flipped macro counts its pins down
+# from its upper edge, so it sits half a pin step off the grid.
+proc pin_aligned_y {inst y orient} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  place_at $inst 0 $y $orient
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set box [$iterm getBBox]
+      break
+    }
+  }
+  set center [expr {([$box yMin] + [$box yMax]) / 2}]
+  set shift [expr {(($origin - $center) % $step + $step) % $step}]
+  return [microns [expr {[dbu $y] + $shift}]]
 }
 
 # North row
@@ -139,12 +165,18 @@ place_pair {*}$order_links $tracker_x $order_y
 set tracker_east [expr {$x - $macro_gap}]
 
 # South row
-# Read data pairs sit under the port strips' inner edges, and the register,
-# scan, clock and reset pins use the gap between them.
-set read_pair_width [pair_width [lindex $read_data 0]]
-set west_pair_end [place_pair {*}[lrange $read_data 0 1] $strip 0.0]
-set east_pair_x [snap_down [expr {$width - $strip - $read_pair_width}] $site_width]
-place_pair {*}[lrange $read_data 2 3] $east_pair_x 0.0
+# The read data pairs are flipped, so that their read data pins face the
+# middle band rather than the south edge. Their channels are wider than the
+# others, since each pair brings 1,042 signal pins into it, and stay centred
+# where a standard pair under the port strip's inner edge has its channel.
+# The register, scan, clock and reset pins use the gap between the pairs.
+set read_pair_width [pair_width [lindex $read_data 0] $read_pair_channel]
+set widening [expr {($read_pair_channel - $pair_channel) / 2.0}]
+set read_y [pin_aligned_y [lindex $read_data 0] 0.0 R180]
+set west_pair_x [snap_down [expr {$strip - $widening}] $site_width]
+set west_pair_end [place_pair {*}[lrange $read_data 0 1] $west_pair_x $read_y $read_pair_channel 1]
+set east_pair_x [snap_down [expr {$width - $strip - $read_pair_width + $widening}] $site_width]
+place_pair {*}[lrange $read_data 2 3] $east_pair_x $read_y $read_pair_channel 1
 set south_gap [expr {$east_pair_x - $west_pair_end}]
 if {$south_gap < $south_pin_gap_min} {
   error "south pin gap of $south_gap um is under $south_pin_gap_min um"
@@ -284,8 +316,19 @@ foreach port [get_ports *] {
     error "port [get_full_name $port] has no pin region"
   }
 }
+# The supply grid comes after the pins, and its M5 straps cross the south
+# edge. The span of each strap pair, with a track either side, is closed to
+# pins there, since a pin under a strap cannot be reached.
+set strap_span [expr {2 * $m5_width + $m5_spacing}]
+set track [expr {$m5_width / 2.0 + $m5_spacing}]
+set excluded {}
+for {set x [expr {$m5_offset - $m5_width / 2.0}]} {$x < $width} {set x [expr {$x + $m5_pitch}]} {
+  if {$x + $strap_span + $track > $gap_from && $x - $track < $gap_to} {
+    lappend excluded -exclude "bottom:[format %.3f [expr {$x - $track}]]-[format %.3f [expr {$x + $strap_span + $track}]]"
+  }
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_keepout
+  -corner_avoidance $pin_corner_keepout {*}$excluded
 
 # Summary
 set row_pieces [llength [$block getRows]]
@@ -302,6 +345,7 @@ puts $report [format "end caps of %4d row pieces      %.1f um2" $row_pieces $end
 puts $report [format "port strips                      %.3f um" $strip]
 puts $report [format "tracker block                    %.3f to %.3f um" $tracker_x $tracker_east]
 puts $report [format "south pin gap                    %.3f um" $south_gap]
+puts $report [format "read pair channels               %.3f um" $read_pair_channel]
 puts $report [format "band under write data            %.3f um" [expr {[microns [[[lindex $write_data 0] getBBox] yMin]] - [macro_height [lindex $read_data 0]]}]]
 puts $report [format "band under order links           %.3f um" [expr {$order_y - [macro_height [lindex $read_data 0]]}]]
 close $report

@@ -37,17 +37,58 @@ proc read_slow_views {} {
   }
 }
 
+# Two corners for the stages from the clock tree on. The fast corner takes
+# the kit's FF Liberty of the same releases as the aged slow set, and the
+# macros' one typical view, which the constraints derate.
+proc read_corner_views {} {
+  global macro_masters slow_corner fast_corner platform_dir
+  set grade_dir $::env(GRADE_DIR)
+  set kit_dir $platform_dir/lib/NLDM
+  define_corners $slow_corner $fast_corner
+  set slow_libs [lsort [glob -nocomplain -directory $grade_dir *${slow_corner}*.lib]]
+  if {[llength $slow_libs] == 0} {
+    error "no $slow_corner Liberty in $grade_dir"
+  }
+  foreach lib $slow_libs {
+    read_liberty -corner $slow_corner $lib
+    set name [file tail $lib]
+    if {[regexp "^(fakeram\\w+)_${slow_corner}\\.lib\$" $name -> macro]} {
+      set fast $kit_dir/$macro.lib
+    } elseif {[regexp "^(asap7sc7p5t_\\w+?)_${slow_corner}(_nldm_\\d+)\\.lib\$" $name -> head tail]} {
+      set fast [glob -nocomplain $kit_dir/${head}_${fast_corner}${tail}.lib $kit_dir/${head}_${fast_corner}${tail}.lib.gz]
+    } else {
+      error "no $fast_corner counterpart known for $name"
+    }
+    if {[llength $fast] != 1 || ![file exists [lindex $fast 0]]} {
+      error "no $fast_corner Liberty for $name in $kit_dir"
+    }
+    read_liberty -corner $fast_corner [lindex $fast 0]
+  }
+  foreach macro $macro_masters {
+    if {[llength [get_lib_cells -quiet */$macro]] == 0} {
+      error "no view of $macro"
+    }
+  }
+}
+
 proc apply_timing {} {
   global platform_dir m8_resistance m9_resistance
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance $m8_resistance
   set_layer_rc -layer M9 -resistance $m9_resistance
   read_sdc $::env(FUNC_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners slow}} {
   global pnr_dir signal_layers dont_use_cells
-  read_slow_views
+  if {$corners eq "both"} {
+    read_corner_views
+  } else {
+    read_slow_views
+  }
   read_db [file join $pnr_dir $stage.odb]
   apply_timing
   set_dont_use $dont_use_cells
@@ -111,4 +152,126 @@ proc scan_twin {master} {
     return ""
   }
   return $twin
+}
+
+# Clock network layers: the trunk rule and the trunk layers on the trunks,
+# the leaf layers on the leaves. The router keeps a net's layers as far as
+# it can; pin access may leave them. Needs the grade set-up's
+# clock_layers.tcl, sourced by the stage.
+proc assign_clock_layers {} {
+  global clock_trunk_layers clock_leaf_layers
+  assign_clock_trunk_rule
+  set trunks {}
+  set leaves {}
+  foreach net [clock_nets] {
+    if {[is_clock_leaf $net]} {
+      lappend leaves [$net getName]
+    } else {
+      lappend trunks [$net getName]
+    }
+  }
+  set_net_routing -layers [join $clock_trunk_layers -] $trunks
+  set_net_routing -layers [join $clock_leaf_layers -] $leaves
+  puts "trunk layers [join $clock_trunk_layers -] on [llength $trunks] nets, leaf layers [join $clock_leaf_layers -] on [llength $leaves] nets"
+}
+
+# Cells by threshold flavour; fill and taps are left out
+proc threshold_mix {} {
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match FILLER* $name] || [string match TAPCELL* $name]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  return $counts
+}
+
+# Clock arrival at each rising-edge register of clk, midway between early
+# and late, at one corner. Macros and clock gates are left out.
+proc register_arrivals {corner} {
+  global scan_exempt_masters
+  set arrivals {}
+  set head "(clk ^) r "
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [string match $scan_exempt_masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      dict set arrivals [$inst getName] [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $arrivals
+}
+
+# Registers on the paths of the mesh and link ports
+proc port_registers {} {
+  set registers {}
+  set inputs [get_ports -filter "direction == input" {mesh_* link_*}]
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    if {![get_property $pin is_port]} {
+      lappend registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    }
+  }
+  set outputs [get_ports -filter "direction == output" {mesh_* link_*}]
+  foreach pin [get_fanin -to $outputs -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      lappend registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Worst and total slack at each corner, port register skew, clocks, limits
+# and the cell mix of a stage
+proc report_stage_timing {stage} {
+  global pnr_dir slow_corner fast_corner
+  set path [file join $pnr_dir reports ${stage}_timing.rpt]
+  set summary [open $path w]
+  set lines {}
+  foreach corner [list $slow_corner $fast_corner] {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      lappend lines [format "%-8s %-5s worst %8.1f ps  total %10.1f ps" $corner $check $worst $total]
+    }
+  }
+  set ports [port_registers]
+  foreach corner [list $slow_corner $fast_corner] {
+    set arrivals [register_arrivals $corner]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set widest 0.0
+    foreach name $ports {
+      if {[dict exists $arrivals $name]} {
+        set widest [expr {max($widest, abs([dict get $arrivals $name] - $mean))}]
+      }
+    }
+    lappend lines [format "%-8s port registers %d, clock arrival within %.1f ps of the mean %.1f ps" $corner [llength $ports] $widest $mean]
+  }
+  set counts [threshold_mix]
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  foreach flavour [lsort [dict keys $counts]] {
+    lappend lines [format "%-4s %7d cells  %5.1f %%" $flavour [dict get $counts $flavour] [expr {100.0 * [dict get $counts $flavour] / $total}]]
+  }
+  foreach line $lines {
+    puts $summary $line
+    puts "$stage: $line"
+  }
+  close $summary
+  foreach corner [list $slow_corner $fast_corner] {
+    report_clock_skew -scenes $corner -digits 1 >> $path
+    report_clock_latency -scenes $corner -digits 1 >> $path
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $path
+  report_design_area >> $path
+  set paths [file join $pnr_dir reports ${stage}_paths.rpt]
+  report_checks -path_delay max -scenes $slow_corner -group_path_count 3 -fields {slew cap fanout} -digits 1 > $paths
+  report_checks -path_delay min -scenes $fast_corner -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $paths
 }

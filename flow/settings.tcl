@@ -10,6 +10,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # timing
 set slow_corner SS_aged
+set fast_corner FF
 
 # routing
 set signal_layers {M2 M7}
@@ -19,6 +20,7 @@ set supply_only_layers {M8 M9}
 set utilization 0.56
 set aspect_ratio 1.3
 set pair_channel 10.0
+set read_pair_channel 16.0
 set macro_gap 4.0
 set halo_pin_side 1.0
 set halo_other_sides 2.0
@@ -82,3 +84,20 @@ set asynchronous_inputs {rst_n reg_rst_n}
 # placement
 set place_density 0.60
 set setup_margin 0
+
+# clock tree and the repair behind it
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_slew 50
+set clock_tree_skew 30
+set clock_leaf_span 15
+set sram_leaf_reach 20
+set cts_setup_margin 10
+set hold_margin 10
+
+# routing repair
+set route_setup_margin 5
+set route_repair_rounds 2
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

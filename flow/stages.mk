@@ -1,4 +1,4 @@
-# Layout stages through detailed placement, included by the top Makefile
+# Layout stages, included by the top Makefile
 
 PNR_DIR ?= build/pnr
 SYNTH_NETLIST ?= build/synth/mha.v
@@ -26,7 +26,16 @@ pnr_previous_place_repair := scan_stitch
 pnr_previous_detail_place := place_repair
 pnr_previous_placed_timing := detail_place
 
-pnr_inputs = flow/$(1).tcl $(PNR_SHARED) \
+pnr_previous_cts := detail_place
+pnr_previous_global_route := cts
+pnr_previous_detail_route := global_route
+pnr_previous_fill := detail_route
+
+# From the clock tree on, stages also read the grade set-up's clock layer rules.
+ROUTE_STAGES := cts global_route detail_route fill
+$(foreach stage,$(ROUTE_STAGES),$(eval pnr_extra_$(stage) := $(GRADE_DIR)/clock_layers.tcl))
+
+pnr_inputs = flow/$(1).tcl $(PNR_SHARED) $(pnr_extra_$(1)) \
   $(if $(pnr_previous_$(1)),$(PNR_DIR)/$(pnr_previous_$(1)).odb,$(SYNTH_NETLIST))
 
 # A stage runs again only when the content of one of its inputs changes. Its
@@ -48,15 +57,19 @@ $(PNR_DIR)/$(1).$(2): $(PNR_DIR)/$(1).sig
 	@touch $$@
 endef
 
-$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage),odb)))
+$(foreach stage,$(PNR_STAGES) $(ROUTE_STAGES),$(eval $(call pnr_stage,$(stage),odb)))
 $(eval $(call pnr_stage,placed_timing,done))
 
-.PHONY: floorplan place ci-place check-floorplan check-floorplan-selftest layout-picture pnr-force
+.PHONY: floorplan place cts route gds ci-place check-floorplan check-floorplan-selftest layout-picture pnr-force
 pnr-force:
 
 floorplan: $(PNR_DIR)/power_grid.odb
 
 place: $(PNR_DIR)/placed_timing.done
+
+cts: $(PNR_DIR)/cts.odb
+
+route: $(PNR_DIR)/fill.odb
 
 # CI: synthesis through the stitched global placement, then the gates
 ci-place: $(PNR_DIR)/scan_stitch.odb
@@ -84,3 +97,43 @@ layout-picture: $(PNR_DIR)/placed.png
 $(PNR_DIR)/placed.png: $(PNR_DIR)/detail_place.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/detail_place.def PICTURE_PNG=$@ \
 	  $(PICTURE_CMD) scripts/layout_picture.tcl > $(PNR_DIR)/logs/layout_picture.log 2>&1
+
+# GDS: the filled layout streamed by KLayout with the kit's cell layouts. The
+# platform has no layout of the fakeram macros, which stay empty cells.
+KLAYOUT ?= klayout
+GDS_EMPTY_CELLS ?= fakeram.*
+PNR_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/fill.odb flow/gds.py
+	@echo "layout stage gds"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/fill.def -rd out_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd lefs="$(PNR_LEFS)" -rd empty="$(GDS_EMPTY_CELLS)" \
+	  > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(PNR_DIR)/logs/gds.log
+
+# Clock trunk wire by layer in the filled layout. The self-test's case routes
+# a trunk on M4 from one pin to another, so only a verdict of failure
+# (status 1) passes it; a check that cannot run (2) does not.
+CLOCK_CHECK_CMD ?= openroad -no_init -threads 1 -exit
+CLOCK_PORTS := clk reg_clk
+clock_check = CLOCK_LAYERS_DEF=$(1) CLOCK_LAYERS_LEFS="$(PNR_LEFS)" \
+  CLOCK_LAYERS_LIBS="$(wildcard $(GRADE_DIR)/*$(SLOW_CORNER)*.lib)" CLOCK_LAYERS_PORTS="$(2)" \
+  CLOCK_LAYERS_REPORT=$(3) $(CLOCK_CHECK_CMD) scripts/clock_trunk_layers.tcl
+
+.PHONY: check-clock-layers check-clock-layers-selftest
+check-clock-layers: $(PNR_DIR)/fill.odb | $(GRADE_TARGET)
+	@$(call clock_check,$(PNR_DIR)/fill.def,$(CLOCK_PORTS),$(PNR_DIR)/reports/clock_trunk_layers.rpt) \
+	  > $(PNR_DIR)/logs/clock_trunk_layers.log 2>&1 || { cat $(PNR_DIR)/reports/clock_trunk_layers.rpt 2>/dev/null || \
+	  tail -n 20 $(PNR_DIR)/logs/clock_trunk_layers.log; exit 1; }
+	@cat $(PNR_DIR)/reports/clock_trunk_layers.rpt
+
+check-clock-layers-selftest: | $(GRADE_TARGET)
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	@status=0; $(call clock_check,tests/cases/clock_trunk_on_m4.def,clk,$(PNR_DIR)/reports/clock_trunk_selftest.rpt) \
+	  > $(PNR_DIR)/logs/clock_trunk_selftest.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check-clock-layers-selftest: the check fails on the trunk routed on M4, as it must"; \
+	else echo "check-clock-layers-selftest: expected status 1, got $$status"; tail -n 20 $(PNR_DIR)/logs/clock_trunk_selftest.log; exit 1; fi

@@ -21,6 +21,7 @@ ASPECT_TOLERANCE = 0.01
 TOP_SIGNAL_LAYER = 7
 SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 PAIR_CHANNEL = 10.0
+READ_PAIR_CHANNEL = 16.0
 MACRO_GAP = 4.0
 GEOMETRY_TOLERANCE = 0.1
 SCAN_CHAINS = 48
@@ -344,6 +345,8 @@ def check_settings(settings, report):
     report.add("settings: aspect ratio", abs(aspect - ASPECT) < 1e-9, f"{aspect}")
     channel = setting_number(settings, "pair_channel")
     report.add("settings: pair channel", abs(channel - PAIR_CHANNEL) < 1e-9, f"{channel} um")
+    read_channel = setting_number(settings, "read_pair_channel")
+    report.add("settings: read data pair channel", abs(read_channel - READ_PAIR_CHANNEL) < 1e-9, f"{read_channel} um")
     gap = setting_number(settings, "macro_gap")
     report.add("settings: macro gap", abs(gap - MACRO_GAP) < 1e-9, f"{gap} um")
     pin_halo = setting_number(settings, "halo_pin_side")
@@ -437,11 +440,12 @@ def check_macros(design, masters, settings, core, report):
                 distance = box[0] - other_box[2]
             else:
                 continue
-            if abs(distance - PAIR_CHANNEL) <= GEOMETRY_TOLERANCE:
+            channel = READ_PAIR_CHANNEL if macros[name]["master"] == READ_DATA_MACRO else PAIR_CHANNEL
+            if abs(distance - channel) <= GEOMETRY_TOLERANCE:
                 partner = other
         if partner is None:
             unpaired.append(name)
-    report.add("macro pins face a partner across a 10 um channel", not unpaired,
+    report.add("macro pins face a partner across a 10 um channel (read data 16 um)", not unpaired,
                f"{len(macros) - len(unpaired)} of {len(macros)} paired" + (f", not: {', '.join(sorted(unpaired)[:4])}" if unpaired else ""))
 
     flush = {name for name, box in boxes.items()

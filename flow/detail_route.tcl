@@ -1,0 +1,44 @@
+# Detailed route, then timing on extracted parasitics at SS_aged and FF
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+open_stage global_route both
+source [file join $::env(GRADE_DIR) clock_layers.tcl]
+
+set reports [file join $pnr_dir reports]
+assign_clock_layers
+
+# Route
+detailed_route -output_drc [file join $reports detail_route_drc_first.rpt] \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+
+# Repair on extracted parasitics
+# Setup, hold and the slew limits are repaired at both corners, and each
+# round is routed and extracted again; a round that loses is undone.
+set rules $platform_dir/rcx_patterns.rules
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+
+# Checks on the final wires, which are saved as checked
+set drc_report [file join $reports detail_route_drc.rpt]
+drt::check_drc -output_file $drc_report
+set channel [open $drc_report]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "router violations after detailed route: $markers"
+set antenna_violations [check_antennas -report_file [file join $reports detail_route_antennas.rpt]]
+puts "antenna violations after detailed route: $antenna_violations"
+check_wiring
+
+save_stage detail_route
+write_verilog [file join $pnr_dir detail_route.v]
+
+# Extracted timing
+# One set of extraction rules serves both corners; the file is read for
+# each corner so that each is timed on it. Shorts that the router left are
+# counted above, and extraction keeps its result despite them, so that the
+# timing of such a layout can still be read.
+extract_parasitics -ext_model_file $rules -allow_connection_faults
+set spef [file join $pnr_dir detail_route.spef]
+write_spef $spef
+read_spef -corner $slow_corner $spef
+read_spef -corner $fast_corner $spef
+report_stage_timing detail_route
