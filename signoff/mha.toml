@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/mha.v"
-def = "build/pnr/final.def"
+def = "build/pnr/fill.def"
 gds = "build/pnr/final.gds"
 
 # Slow corner: the grade set-up writes the aged Liberty of the cells and macros

@@ -1,0 +1,180 @@
+// Mesh stop: credited request driver, response sink and acknowledge monitor
+`timescale 1ns/1ps
+module mha_mesh_stop (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  output logic         mesh_req_valid,
+  input  logic         mesh_req_ready,
+  output logic [127:0] mesh_req_hdr,
+  output logic [255:0] mesh_req_data,
+  output logic [31:0]  mesh_req_be,
+  output logic         mesh_req_last,
+  input  logic         mesh_req_credit,
+
+  input  logic         mesh_rsp_valid,
+  output logic         mesh_rsp_ready,
+  input  logic [63:0]  mesh_rsp_hdr,
+  input  logic [255:0] mesh_rsp_data,
+  input  logic         mesh_rsp_last,
+
+  input  logic         mesh_ack_valid,
+  input  logic [18:0]  mesh_ack_tag
+);
+  import mha_tb_pkg::*;
+  import mha_ref_pkg::*;
+
+  localparam int QUEUE_CREDITS = 8;
+
+  // settings
+  int         gap_percent = 0;
+  int         stall_percent = 0;
+  bit         block_responses = 0;
+  mha_random  rng = new(64'h3e5d);
+
+  // request side
+  mha_request pending[$];
+  mha_request sending = null;
+  int         beat_index = 0;
+  int         credits = 0;
+  int         reset_age = 0;
+  longint     last_beat_cycle = -100;
+  int         accepted_requests = 0;
+  int         accepted_beats = 0;
+  int         credit_waits = 0;
+  int         max_credits = 0;
+
+  // response side
+  bit [63:0]  response_header = '0;
+  bit [255:0] response_beats[$];
+  bit         held = 0;
+  bit [63:0]  held_header = '0;
+  bit [255:0] held_data = '0;
+  bit         held_last = 0;
+  int         response_beats_taken = 0;
+  int         stalled_cycles = 0;
+  int         response_reset_age = 0;
+
+  initial begin
+    mesh_req_valid = 0;
+    mesh_req_hdr = '0;
+    mesh_req_data = '0;
+    mesh_req_be = '0;
+    mesh_req_last = 0;
+    mesh_rsp_ready = 0;
+  end
+
+  function automatic void push(mha_request r);
+    pending.push_back(r);
+  endfunction
+
+  function automatic bit idle();
+    return pending.size() == 0 && sending == null && !mesh_req_valid && response_beats.size() == 0;
+  endfunction
+
+  function automatic void seed(int value);
+    rng = new(64'(value) * 64'h9e3 + 64'h3e5d);
+  endfunction
+
+  // requests
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_age == 0)
+        pending.delete();
+      reset_age++;
+      credits = 0;
+      sending = null;
+      beat_index = 0;
+      mesh_req_valid <= 0;
+      if (reset_age >= 4 && !pass(!mesh_req_ready && !mesh_req_credit))
+        fail($sformatf("mesh_req_ready %0d mesh_req_credit %0d during core reset",
+                       mesh_req_ready, mesh_req_credit));
+    end else begin
+      reset_age = 0;
+
+      if (mesh_req_valid && mesh_req_ready) begin
+        credits--;
+        accepted_beats++;
+        if (beat_index == 0)
+          sending.isolated = (cycle - last_beat_cycle >= 4) && sending.beat_data.size() == 1;
+        last_beat_cycle = cycle;
+        if (mesh_req_last) begin
+          accepted_requests++;
+          model.accept(sending);
+          sending = null;
+          beat_index = 0;
+        end else
+          beat_index++;
+      end
+
+      if (mesh_req_credit)
+        credits++;
+      if (credits > max_credits)
+        max_credits = credits;
+      if (!pass(credits <= QUEUE_CREDITS))
+        fail($sformatf("mesh stop holds %0d request credits, more than the ingress queue", credits));
+
+      if (sending == null && pending.size() != 0 && !rng.chance(gap_percent))
+        sending = pending.pop_front();
+      if (sending != null && credits == 0)
+        credit_waits++;
+      if (sending != null && credits > 0 && (beat_index > 0 || !rng.chance(gap_percent))) begin
+        mesh_req_valid <= 1;
+        mesh_req_hdr <= sending.header;
+        mesh_req_data <= sending.beat_data[beat_index];
+        mesh_req_be <= sending.beat_be[beat_index];
+        mesh_req_last <= beat_index == sending.beat_data.size() - 1;
+      end else begin
+        mesh_req_valid <= 0;
+        mesh_req_last <= 0;
+      end
+    end
+  end
+
+  // responses and acknowledges
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      response_beats.delete();
+      held = 0;
+      response_reset_age++;
+      mesh_rsp_ready <= 1;
+      if (response_reset_age >= 4 && !pass(!mesh_rsp_valid && !mesh_ack_valid))
+        fail($sformatf("mesh_rsp_valid %0d mesh_ack_valid %0d during core reset",
+                       mesh_rsp_valid, mesh_ack_valid));
+    end else begin
+      response_reset_age = 0;
+      if (held) begin
+        if (!pass(mesh_rsp_valid && mesh_rsp_hdr == held_header && mesh_rsp_data == held_data &&
+                  mesh_rsp_last == held_last))
+          fail("response beat changed while mesh_rsp_ready was low");
+      end
+
+      if (mesh_rsp_valid && mesh_rsp_ready) begin
+        response_beats_taken++;
+        if (response_beats.size() == 0)
+          response_header = mesh_rsp_hdr;
+        else if (!pass(mesh_rsp_hdr == response_header))
+          fail("response header differs between beats");
+        response_beats.push_back(mesh_rsp_data);
+        if (mesh_rsp_last) begin
+          model.mesh_response(response_header, response_beats);
+          response_beats.delete();
+        end else if (response_beats.size() > 2) begin
+          fail("response longer than two beats");
+          response_beats.delete();
+        end
+      end
+      if (mesh_rsp_valid && !mesh_rsp_ready)
+        stalled_cycles++;
+      held = mesh_rsp_valid && !mesh_rsp_ready;
+      held_header = mesh_rsp_hdr;
+      held_data = mesh_rsp_data;
+      held_last = mesh_rsp_last;
+      mesh_rsp_ready <= !block_responses && !rng.chance(stall_percent);
+
+      if (mesh_ack_valid)
+        model.mesh_ack(mesh_ack_tag);
+    end
+  end
+
+endmodule
