@@ -97,8 +97,19 @@ module mha_config #(
   logic               command_failed;
   logic [2:0]         command_offset;
   logic               command_enable;
-  logic [5:0]         command_domain;
+  logic [2:0]         command_slot;
+  logic [GROUPS-1:0]  command_group;
   logic [DOMAINS-1:0] command_select;
+  logic [SLOTS-1:0]   select_wide;
+  logic [GROUPS-1:0]  domain_group;
+
+  assign select_wide = SLOTS'(domain_select);
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      domain_group[g] = |select_wide[8 * g +: 8];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -107,7 +118,8 @@ module mha_config #(
       command_failed <= 1'b0;
       command_offset <= '0;
       command_enable <= 1'b0;
-      command_domain <= '0;
+      command_slot   <= '0;
+      command_group  <= '0;
       command_select <= '0;
     end else if (cmd_valid) begin
       command_global <= global_space;
@@ -115,7 +127,8 @@ module mha_config #(
       command_failed <= command_error;
       command_offset <= offset;
       command_enable <= cmd_wdata[0];
-      command_domain <= 6'(cmd_addr[9:3] - 7'd32);
+      command_slot   <= cmd_addr[5:3];
+      command_group  <= domain_group;
       command_select <= domain_select;
     end
   end
@@ -306,8 +319,9 @@ module mha_config #(
     end
   end
 
-  // Commit check, one group of eight domains a cycle
-  logic [2:0]             group;
+  // Commit check, one group of eight domains a cycle. The group is a one-hot
+  // register, zero outside the check, so no decode sits on the wide selects.
+  logic [GROUPS-1:0]      group_select;
   logic [SLOTS-1:0][35:0] slot_base;
   logic [SLOTS-1:0][35:0] slot_limit;
   logic [SLOTS-1:0][5:0]  slot_target;
@@ -346,14 +360,12 @@ module mha_config #(
     group_enable   = '0;
     group_nonempty = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (group == 3'(g)) begin
-        for (int i = 0; i < 8; i++) begin
-          group_base[i]     = slot_base[8 * g + i];
-          group_limit[i]    = slot_limit[8 * g + i];
-          group_target[i]   = slot_target[8 * g + i];
-          group_enable[i]   = slot_enable[8 * g + i];
-          group_nonempty[i] = slot_nonempty[8 * g + i];
-        end
+      for (int i = 0; i < 8; i++) begin
+        group_base[i]     = group_base[i] | (slot_base[8 * g + i] & {36{group_select[g]}});
+        group_limit[i]    = group_limit[i] | (slot_limit[8 * g + i] & {36{group_select[g]}});
+        group_target[i]   = group_target[i] | (slot_target[8 * g + i] & {6{group_select[g]}});
+        group_enable[i]   = group_enable[i] | (slot_enable[8 * g + i] & group_select[g]);
+        group_nonempty[i] = group_nonempty[i] | (slot_nonempty[8 * g + i] & group_select[g]);
       end
     end
   end
@@ -367,22 +379,22 @@ module mha_config #(
     end
   end
 
-  assign own_change = {group_base[command_domain[2:0]], group_limit[command_domain[2:0]], group_target[command_domain[2:0]], group_enable[command_domain[2:0]]} != {read_base, read_limit, read_target, command_enable};
-  assign last_group = group == 3'(GROUPS - 1);
+  assign own_change = {group_base[command_slot], group_limit[command_slot], group_target[command_slot], group_enable[command_slot]} != {read_base, read_limit, read_target, command_enable};
+  assign last_group = group_select[GROUPS-1];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      group   <= '0;
-      overlap <= '0;
-      change  <= 1'b0;
-    end else if (phase == SCAN) begin
-      group <= last_group ? 3'd0 : group + 3'd1;
+      group_select <= '0;
+      overlap      <= '0;
+      change       <= 1'b0;
+    end else begin
+      group_select <= {group_select[GROUPS-2:0], commit_start};
       for (int j = 0; j < DOMAINS; j++) begin
-        if (group == 3'(j / 8)) begin
+        if (group_select[j / 8]) begin
           overlap[j] <= group_overlap[j % 8];
         end
       end
-      if (group == command_domain[5:3]) begin
+      if (|(group_select & command_group)) begin
         change <= own_change;
       end
     end

@@ -137,7 +137,7 @@ module mha_reg_port (
     .out   (request_seen)
   );
 
-  assign take = (request_seen != request_taken) & ~core_crossing_clear;
+  assign take = request_seen != request_taken;
 
   always_ff @(posedge clk) begin
     if (core_crossing_clear) begin
