@@ -55,12 +55,6 @@ modes = ["func"]
 reason = "asynchronous at the pin; each reset passes a two-flop mha_reset_sync in both domains"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds every synchronized reset inactive while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request_toggle", "u_reg_port.acknowledge_toggle"]
 gated_by = ["u_reg_port.port_crossing_clear", "u_reg_port.core_crossing_clear"]
