@@ -305,6 +305,8 @@ module mha_tb;
 
   task automatic start_up();
     bit [31:0] id;
+    bit id_error;
+    bit id_cut;
     rst_n = 0;
     reg_rst_n = 0;
     repeat (40) @(posedge clk);
@@ -312,13 +314,15 @@ module mha_tb;
     repeat (5) @(posedge clk);
     #0.2 rst_n = 1;
     repeat (24) @(posedge clk);
-    read_reg(REG_ID, id, 0);
+    // The domain count comes from ID before the model can check registers
+    u_reg.access(0, REG_ID, 32'h0, id, id_error, id_cut);
     domains = int'(id[7:0]);
     if (!pass(id[15:8] == 8'h01 && domains >= 16 && domains <= 48))
       fail($sformatf("ID reads %08h", id));
     if (domains < 16 || domains > 48)
       domains = 32;
     model.set_domains(domains);
+    read_reg(REG_ID, id, 0);
     if (!pass(u_mesh.credits == 8))
       fail($sformatf("mesh stop holds %0d credits after reset, expected 8", u_mesh.credits));
     if (!pass(u_link.rx_held[0] == 16 && u_link.rx_held[1] == 16))
@@ -651,14 +655,22 @@ module mha_tb;
 
     // the oldest of four in flight is retried, in four domains at once
     stale_before = model.retries_stale;
+    for (int d = 0; d < 4; d++) begin
+      u_link.plan_actions(d, "R");
+      for (int i = 0; i < 4; i++)
+        case (d)
+          0: send(read_request(0, 64 * i, 2));
+          1: send(write_request(1, 1, 64 * i, 4, 1));
+          2: send(write_request(0, 2, 64 * i + 16, 2));
+          default: send((i % 2 == 0) ? read_request(3, 64 * i, 16) : write_request(1, 3, 64 * i, 16));
+        endcase
+      wait_quiet();
+    end
     for (int d = 0; d < 4; d++)
       u_link.plan_actions(d, "R");
-    for (int i = 0; i < 4; i++) begin
-      send(read_request(0, 64 * i, 2));
-      send(write_request(1, 1, 64 * i, 4, 1));
-      send(write_request(0, 2, 64 * i + 16, 2));
-      send((i % 2 == 0) ? read_request(3, 64 * i, 16) : write_request(1, 3, 64 * i, 16));
-    end
+    for (int i = 0; i < 4; i++)
+      for (int d = 0; d < 4; d++)
+        send(read_request(d, 64 * i + 8, 2));
     wait_quiet();
     expect_that(model.retries_matched >= 4 && model.retries_stale - stale_before >= 12,
                 $sformatf("expected 4 matched and 12 stale retries, saw %0d and %0d",
@@ -1477,6 +1489,8 @@ module mha_tb;
         u_mesh.block_responses = 0;
     end
     feed_on = 0;
+    u_link.block_tx = 0;
+    u_mesh.block_responses = 0;
     wait_quiet();
     check_reg(REG_STATUS);
     check_reg(REG_LINK_TX_CREDIT);
