@@ -441,13 +441,16 @@ The agent's side:
   ``CANCELLED`` is set in ``STATUS``.
 * A completion of status error completes the request with status device
   error.
-* Every answer carries the ``domain`` and ``transaction`` of its request.
-  An answer is taken only when its entry is live, belongs to the answer's
-  domain, and carries that domain's current epoch. Otherwise it is
-  dropped, and an answer with no live entry, or with a live entry of
-  another domain, sets ``UNEXPECTED`` in ``STATUS``. The domain compare
-  matters where a stale answer of one domain meets its entry already
-  reused by another domain under the same epoch value.
+* Every answer carries the ``transaction`` of its request, and the link
+  copies the request's ``domain``, ``address`` and ``length`` into it. The
+  agent takes the domain from its own record of the entry. An answer is
+  taken only when its entry is live and carries that domain's current
+  epoch. Otherwise it is dropped, and an answer with no live entry sets
+  ``UNEXPECTED`` in ``STATUS``.
+* Inside the agent a retry never passes, and is never passed by, another
+  answer, while other answers may pass each other. So a stale retry is
+  always compared before the entry that it names can retire and be
+  reused by another domain.
 
 Register port
 -------------
@@ -457,7 +460,10 @@ with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held steady; the agent
 performs the access and raises ``reg_ack``, with ``reg_rdata`` and
 ``reg_error`` valid while ``reg_ack`` is high; the host then lowers
 ``reg_req``, and the agent lowers ``reg_ack``. The host raises ``reg_req``
-again only after ``reg_ack`` is low. A write that returns ``reg_error`` has
+again only after ``reg_ack`` is low. With the core out of reset, ``reg_ack``
+rises at the third ``reg_clk`` edge after the edge that first samples
+``reg_req`` high (the fourth for a ``CONTROL`` write with more than 24
+domains), and falls at the first edge that samples ``reg_req`` low. A write that returns ``reg_error`` has
 changed nothing. Reads of write-only bits return 0.
 
 ``reg_addr`` is a word address. An address that names no register, or a
@@ -578,7 +584,10 @@ completes normally. Credits are handed out again as after power-up.
 
 Register-port reset (``reg_rst_n``). Only the register access in progress
 ends: ``reg_ack`` falls, and a write in progress either takes full effect or
-none. Register contents and the mesh and link traffic are not affected. An
+none. The host lowers ``reg_req`` during the reset, because a request still
+held when the reset ends is taken as a new access. A host that cannot tell
+whether a ``LINK_TX_CREDIT`` write took effect reads the counters before it
+writes again. Register contents and the mesh and link traffic are not affected. An
 access that starts in the first ``reg_clk`` cycle after the reset completes
 normally.
 
@@ -608,7 +617,7 @@ Where requests meet
      - only the first, whose epoch matches, rewinds the domain; the second
        is stale and dropped
    * - completion of a domain's request in the cycle a new request of that
-     domain is allocated
+       domain is allocated
      - both take effect; the early-acknowledge count moves by the sum
    * - tracker entries or write-buffer lines run out
      - the ingress queue stops returning credits; no request is dropped. At

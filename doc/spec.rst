@@ -635,8 +635,55 @@ target, limits, count, epoch and list pointers make up the rest), so 32 domains
 hold about 7,000 flops and 48 about 10,600. The interface has room for 48
 domains. The busy status registers cover domains 0 to 47, the domain field of
 the message has 6 bits, and 48 domains of eight registers from 0x100 end at
-0x27F, inside the 10-bit register address. The value chosen, with the synthesis
-run that decided it, is recorded in the runs table.
+0x27F, inside the 10-bit register address.
+
+The first synthesis gave 70,935 cells at 16 domains, 89,623 at 32 and 106,103
+at 48 (runs/synthesis_sizing.rst). None reaches the planned 50,000, so
+``DOMAINS`` is 16, the nearest. Each domain costs about 1,100 cells, on top of
+about 53,000 that do not depend on it.
+
+Decisions fixed by the models
+-----------------------------
+
+Writing the two Murphi models forced these choices, which the RTL follows.
+
+* A request waits at allocation unless one more free entry exists to become
+  the domain's new reserved entry. Reserved entries go back to the free list
+  only at core reset, also while their domain is disabled.
+* The link recognizes the resend of its retried request by domain and entry
+  number, whatever the epoch. Every Cancel gets a completion with the
+  Cancel's transaction ID, and the agent sends a Cancel only for the request
+  that the domain's current Retry named.
+* A Retry past the limit steps the epoch and rewinds like any matching Retry,
+  and the Cancel goes out in the request's place under the new epoch. Only
+  current-epoch Retries count, so a request is sent at most
+  ``RETRY_LIMIT`` + 1 times. The cancelled entry stays live until the
+  Cancel's completion arrives.
+* A stale answer is always a Retry. It is dropped with its credit returned,
+  and changes no record, list, count or retry count. Nothing in flight is
+  ever more than one epoch behind its domain, so the 3-bit epoch cannot
+  alias.
+* A posted write keeps its write-buffer line until its entry retires,
+  because a resend reads the data again.
+* The epoch steps and the restart entry is set at the end of the cycle in
+  which the Retry is read and compared. A rewind overrides the next-field
+  update of a same-cycle issue of that domain, whose request then goes out
+  under the old epoch and is dropped as stale. After a rewind the domain
+  issues nothing for one cycle.
+* Both tracker readers take the youngest matching slot of the bank's write
+  buffer. A completion read in cycle t retires in t + 1, and the entry can be
+  allocated again from t + 2.
+* The early-acknowledge check uses the count at the start of the cycle, and
+  the update is count plus increment minus decrement in one step, so a
+  same-cycle retirement helps only the next request.
+* A completion's receive credit returns when the response unit takes it from
+  the queue, dropped stale Retries included.
+
+The message model found one hazard in an alternative design: if the response
+unit took the domain from the record and let a completion pass a stale Retry,
+the entry could be reused by another domain under the same epoch value and the
+stale Retry would rewind the wrong domain. The queue order rule above rules
+this out.
 
 Verification
 ------------
