@@ -54,3 +54,12 @@ include scripts/checks.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Whole sign-off of the routed block, then the project's own checks on it:
+# clock trunk layers, scan shift through every chain, the four-state run,
+# the SLVT share of the routed cells and the floorplan check.
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/mha.toml -j 4
+	$(MAKE) check-clock-layers scan-shift xcheck check-floorplan
+	$(MAKE) slvt-share SLVT_SHARE_INPUT=$(PNR_DIR)/fill.def

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row a run that decided something. Slack in ps at SS_aged for setup and at
+FF for hold unless marked; placed rows use ideal clocks and estimated
+parasitics, routed rows extracted parasitics. Area is standard-cell and macro
+area with the utilization over the core in parentheses. The records beside
+this file give the reports and the reasoning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 9 9 9 11 7 15
+
+   * - run
+     - stage reached
+     - netlist
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+   * - sizing 16/32/48
+     - synthesis
+     - e416823
+     - +1, +7, +4 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25,950 / 28,392 / 30,786
+   * - R0 to R6
+     - GDS
+     - trial, 32 domains
+     - +1.2 (R6)
+     - 0
+     - +11.2
+     - 550 to 0 edges
+     - 0 (R6)
+     - 33,206 (63%)
+   * - flow e423741, placed
+     - detailed placement
+     - 16 domains
+     - +57.3
+     - 0
+     - n/a
+     - 2 tracks after 9 extra rounds (trial route)
+     - n/a
+     - 30,076 (61%)
+   * - flow e423741, routed
+     - filled GDS
+     - 16 domains
+     - +34.3
+     - 0
+     - +10.5 (+39.6 at SS_aged)
+     - 0
+     - 0
+     - 30,957 (63%)
+
+Records:
+
+* ``synthesis_sizing.rst``: the domain count from the first synthesis.
+* ``routing_trials.rst``: the read-pair turn, the 16 um read channels, the
+  SRAM clock buffers and the trunk layer holding, on the trial netlist.
+* ``first_full_pass.rst``: the flow of commit e423741 to GDS and its first
+  whole sign-off run.
