@@ -44,6 +44,7 @@ synth: $(SYNTH_DIR)/mha.v
 include tools/tools.mk
 -include flow/stages.mk
 -include model/model.mk
+-include flow/views.mk
 include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk

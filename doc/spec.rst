@@ -360,8 +360,10 @@ Clocks
 front end, which runs on ``reg_clk`` (100 MHz, asynchronous to ``clk``). In the
 ``shift`` mode both clocks run at 100 MHz.
 
-``clk`` enters at the south pin gap and rises on M7 to the middle of the die,
-where an H-tree on M6 and M7 feeds four quadrant taps. Trunks are the clock
+``clk`` enters at the south pin gap. The plan is an H-tree on M6 and M7 that
+feeds four quadrant taps in the middle of the die. The layout so far uses the
+tree builder's own topology, with its trunk nets held to M6 and M7, so the
+hand-placed H-tree is still open. Trunks are the clock
 nets that drive buffers or clock gates, and their wire stays on M6 and M7,
 apart from vias and pin access, with a double-width, double-spacing rule.
 Leaves are the nets that drive only flops and SRAM clock pins, and they use M2
@@ -605,9 +607,32 @@ the port list in the Ulithi-MHA interface, section Ports.
      - 180
      - 0.11 um
 
-West and east pins use the horizontal layers (M4 and M6). The south gap is the
-tightest, and M5 alone gives 208 places there at every second track (0.096
-um), with M7 free as well.
+West and east pins are on M4 and the south pins on M5. South pins are kept
+off the spans of the M5 supply straps, because a pin under a strap cannot be
+reached.
+
+As built
+~~~~~~~~
+
+The layout differs from the sketch above in three ways, each decided by a
+routing trial (runs/routing_trials.rst). The first floorplan from the
+measured area is 253.6 x 195.2 um, and the 28 um port strips became 33.9 um.
+
+* The read-buffer pairs are turned upside down. The 64x256 macro has its 256
+  read-data pins in the lowest 12.3 um of its pin edge, so upright pairs put
+  all 1,024 read pins along the die edge, and the read multiplexer then ran
+  its bus west over three macros on M6. Global routing overflowed on 550
+  edges there. Turned, the pins face the middle band, and overflow went to
+  none.
+* The read-pair channels are 16 um wide, not 10. Each pair brings 1,042
+  signal pins into its channel, and with about 63 vertical tracks a micron a
+  10 um mouth offers some 630. Detailed routing stalled near 285 markers at
+  10 um and finished clean at 16. The south pin gap shrinks to 26.7 um, which
+  still holds the 180 south pins.
+* Each SRAM clock pin has its own buffer beside it, driven by the parent of
+  the leaf of its interface registers, at the same depth as that leaf. A
+  clock pin hung straight on the leaf broke the 60 ps clock transition limit,
+  because the macro's clock pin is 25 fF.
 
 Power grid
 ----------
