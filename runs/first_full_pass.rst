@@ -74,6 +74,16 @@ These lines are from the run's log, in the order they finished.
   ERROR mutants      0 of 1 items passed
   PASS  macros       19 of 19 items passed
   PASS  routing      6 of 6 items passed
+  FAIL  gatesim      0 of 22 items passed
+  FAIL  drc          3 of 5 items passed
+          fail rule/M6.W.2: 383 of 'Max. vertical width of M6 : 640nm' at (70.69, 39.80), (76.09, 39.80), (70.50, 45.20) and 380 more; stock blocks have none
+          fail rule/V7.M7.EN.1: 66 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (76.09, 39.02), (70.69, 39.02) and 64 more
+          note: the deck ran on 104 of the die's 520 windows
+
+When this record was written the timing audits of ``func`` and ``shift`` at
+SS_aged had run for an hour on one thread each and had not finished, so
+``electrical``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``power``, ``ir``, ``goals`` and ``record`` have no result from this run.
 
 Causes and fixes
 ----------------
@@ -94,6 +104,17 @@ functional constraints only, where ``scan_en`` is held at 0 and the scan
 input arcs are disabled. The fix is a hold repair with the shift
 constraints loaded as a second scene before routing. It is not made yet and
 stands in ``signoff/pending``.
+
+drc: the markers sit on a 5.4 um grid, which is that of the power grid's
+via stacks from the M5 straps to the M8 straps. pdngen gives the stack's M6
+and M7 pads the full 1.6 um width of the M8 strap, wider than M6 may be
+across its track, and the V7 cuts then lack enclosure on two sides. The fix is
+a via stack with pads no wider than the rule, for example M8 straps of at most
+0.64 um where they cross M5, or a limit on the rows of cuts of that connection.
+It needs a new flow run and DRC, which took 85 minutes in this run, and is
+not made yet.
+
+gatesim: every run failed on the bench fault below.
 
 bench, coverage, mutants: the bench of commit dbb11e4 compared the ID
 register with a default of 32 domains before reading the count, so every run
