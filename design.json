@@ -53,6 +53,7 @@
     "top": "mha_tb",
     "files": [
       "tb/mha_tb_pkg.sv",
+      "tb/mha_traffic.sv",
       "tb/mha_ref_regs.sv",
       "tb/mha_ref.sv",
       "tb/mha_mesh_stop.sv",
@@ -62,7 +63,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=order_retry",
@@ -74,7 +75,8 @@
       "+test=registers",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -65,6 +65,7 @@ module mha_link_ctrl (
   int         rx_held[2] = '{0, 0};
   int         reset_age = 0;
   int         answer_reset_age = 0;
+  int         awake_cycles = 0;
 
   // counts
   int         flits_taken = 0;
@@ -77,7 +78,7 @@ module mha_link_ctrl (
   int         rx_credit_waits[2] = '{0, 0};
   int         tx_stalled_cycles = 0;
   bit         tx_held = 0;
-  bit [255:0] tx_held_flit = '0;
+  logic [255:0] tx_held_flit = '0;
 
   initial begin
     link_tx_ready = 0;
@@ -290,7 +291,7 @@ module mha_link_ctrl (
     end
   endfunction
 
-  // Oldest answer that may go now; one domain's answers keep their order
+  // Oldest answer that may go now, keeping each domain's answers in order
   function automatic int pick();
     bit blocked[MAX_DOMAINS];
     bit [1:0] waiting_credit = 2'b00;
@@ -338,7 +339,7 @@ module mha_link_ctrl (
       bit [1:0] returned;
       returned = 2'b00;
       reset_age = 0;
-      if (tx_held && !pass(link_tx_valid && link_tx_flit == tx_held_flit))
+      if (tx_held && !pass(link_tx_valid === 1'b1 && link_tx_flit === tx_held_flit))
         fail("transmit flit changed while link_tx_ready was low");
       if (link_tx_valid && link_tx_ready) begin
         flits_taken++;
@@ -370,6 +371,7 @@ module mha_link_ctrl (
       rx_held[1] = 0;
       link_rx_valid <= 0;
       link_rx_flit <= '0;
+      awake_cycles = 0;
       answer_reset_age++;
       if (answer_reset_age >= 4 && !pass(link_rx_credit == 2'b00))
         fail("link_rx_credit during core reset");
@@ -380,6 +382,9 @@ module mha_link_ctrl (
       any = 0;
       retry_domain = '{-1, -1};
       answer_reset_age = 0;
+      awake_cycles++;
+      if (awake_cycles > 8 && !pass(!$isunknown({link_tx_valid, link_rx_credit})))
+        fail("link control output unknown after reset");
       for (int c = 0; c < 2; c++)
         if (link_rx_credit[c]) begin
           rx_held[c]++;

@@ -43,17 +43,20 @@ module mha_mesh_stop (
   int         accepted_beats = 0;
   int         credit_waits = 0;
   int         max_credits = 0;
+  bit         queue_empty_at_send = 0;
 
   // response side
   bit [63:0]  response_header = '0;
   bit [255:0] response_beats[$];
-  bit         held = 0;
-  bit [63:0]  held_header = '0;
-  bit [255:0] held_data = '0;
-  bit         held_last = 0;
+  // four-state copies, so that undefined bytes must hold too
+  bit           held = 0;
+  logic [63:0]  held_header = '0;
+  logic [255:0] held_data = '0;
+  logic         held_last = 0;
   int         response_beats_taken = 0;
   int         stalled_cycles = 0;
   int         response_reset_age = 0;
+  int         awake_cycles = 0;
 
   initial begin
     mesh_req_valid = 0;
@@ -96,7 +99,7 @@ module mha_mesh_stop (
         credits--;
         accepted_beats++;
         if (beat_index == 0)
-          sending.isolated = (cycle - last_beat_cycle >= 4) && sending.beat_data.size() == 1;
+          sending.isolated = queue_empty_at_send && sending.beat_data.size() == 1;
         last_beat_cycle = cycle;
         if (mesh_req_last) begin
           accepted_requests++;
@@ -119,6 +122,9 @@ module mha_mesh_stop (
       if (sending != null && credits == 0)
         credit_waits++;
       if (sending != null && credits > 0 && (beat_index > 0 || !rng.chance(gap_percent))) begin
+        // All eight credits at hand means the agent's ingress queue is empty
+        if (beat_index == 0)
+          queue_empty_at_send = credits == QUEUE_CREDITS;
         mesh_req_valid <= 1;
         mesh_req_hdr <= sending.header;
         mesh_req_data <= sending.beat_data[beat_index];
@@ -136,6 +142,7 @@ module mha_mesh_stop (
     if (!rst_n) begin
       response_beats.delete();
       held = 0;
+      awake_cycles = 0;
       response_reset_age++;
       mesh_rsp_ready <= 1;
       if (response_reset_age >= 4 && !pass(!mesh_rsp_valid && !mesh_ack_valid))
@@ -143,9 +150,13 @@ module mha_mesh_stop (
                        mesh_rsp_valid, mesh_ack_valid));
     end else begin
       response_reset_age = 0;
+      awake_cycles++;
+      if (awake_cycles > 8 && !pass(!$isunknown({mesh_req_ready, mesh_req_credit, mesh_rsp_valid,
+                                                  mesh_ack_valid})))
+        fail("mesh control output unknown after reset");
       if (held) begin
-        if (!pass(mesh_rsp_valid && mesh_rsp_hdr == held_header && mesh_rsp_data == held_data &&
-                  mesh_rsp_last == held_last))
+        if (!pass(mesh_rsp_valid === 1'b1 && mesh_rsp_hdr === held_header &&
+                  mesh_rsp_data === held_data && mesh_rsp_last === held_last))
           fail("response beat changed while mesh_rsp_ready was low");
       end
 

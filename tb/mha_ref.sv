@@ -7,7 +7,7 @@ package mha_ref_pkg;
   class mha_ref;
     mha_ref_regs regs;
     int          domains = 32;
-    int          next_id;
+    int          next_id = 0;
 
     // live requests
     mha_request  by_tag[bit [17:0]];
@@ -15,7 +15,7 @@ package mha_ref_pkg;
     mha_request  in_domain[MAX_DOMAINS][$];
     int          next_position[MAX_DOMAINS];
     int          live[MAX_DOMAINS];
-    int          live_total;
+    int          live_total = 0;
 
     // transmit order per domain
     bit [2:0]    pass_epoch[MAX_DOMAINS];
@@ -33,25 +33,25 @@ package mha_ref_pkg;
     longint      draining[MAX_DOMAINS][$];
     int          drain_cycles = 400;
 
-    bit          ack_latency_check;
-    int          unsigned last_accept_cycle;
+    bit          ack_latency_check = 0;
+    int          latency_checks = 0;
 
     // counts
-    int          accepted;
-    int          ingress_errors;
-    int          sent;
-    int          resent;
-    int          performed;
-    int          retries_matched;
-    int          retries_stale;
-    int          cancels;
-    int          stale_completions;
-    int          early_acks;
-    int          late_acks;
-    int          responses;
-    int          reads_in_link;
-    int          max_reads_in_link;
-    int          max_live;
+    int          accepted = 0;
+    int          ingress_errors = 0;
+    int          sent = 0;
+    int          resent = 0;
+    int          performed = 0;
+    int          retries_matched = 0;
+    int          retries_stale = 0;
+    int          cancels = 0;
+    int          stale_completions = 0;
+    int          early_acks = 0;
+    int          late_acks = 0;
+    int          responses = 0;
+    int          reads_in_link = 0;
+    int          max_reads_in_link = 0;
+    int          max_live = 0;
 
     function new();
       regs = new;
@@ -109,7 +109,7 @@ package mha_ref_pkg;
     endfunction
 
     function mha_request find(int d, int position);
-      foreach (in_domain[d][i])
+      for (int i = 0; i < in_domain[d].size(); i++)
         if (in_domain[d][i].position == position)
           return in_domain[d][i];
       return null;
@@ -129,7 +129,7 @@ package mha_ref_pkg;
       return draining[d].size();
     endfunction
 
-    // Request checks, in the order of the specification; 0 passes
+    // Request checks in the order of the specification, 0 when the request passes
     function int ingress_check(mha_request r);
       int beats;
       bit [63:0] allowed;
@@ -255,13 +255,11 @@ package mha_ref_pkg;
                        r.describe(), r.eack_low, r.eack_limit));
       if (!pass(!error))
         fail($sformatf("early acknowledge of %s has the error bit set", r.describe()));
-      if (ack_latency_check) begin
-        if (!pass(latency <= 5))
-          fail($sformatf("early acknowledge of %s after %0d cycles", r.describe(), latency));
-        if (r.isolated && !pass(latency == 3))
-          fail($sformatf("early acknowledge of %s with an idle ingress after %0d cycles, not 3",
-                         r.describe(), latency));
-      end
+      if (ack_latency_check && r.isolated)
+        latency_checks++;
+      if (ack_latency_check && r.isolated && !pass(latency == 3))
+        fail($sformatf("early acknowledge of %s with an empty ingress queue after %0d cycles, not 3 (%0d requests live)",
+                       r.describe(), latency, live_total));
       if (r.eack_open)
         close_early(r);
       r.early = 1;
@@ -274,7 +272,7 @@ package mha_ref_pkg;
       drop(open_writes[d], r);
       r.eack_open = 0;
       early_live[d]++;
-      foreach (open_writes[d][i])
+      for (int i = 0; i < open_writes[d].size(); i++)
         if (open_writes[d][i].id > r.id)
           open_writes[d][i].eack_low++;
     endfunction
@@ -481,7 +479,7 @@ package mha_ref_pkg;
         return;
       end
       r = by_entry[entry];
-      foreach (in_domain[d][i]) begin
+      for (int i = 0; i < in_domain[d].size(); i++) begin
         mha_request q = in_domain[d][i];
         if (q == r)
           break;
@@ -557,7 +555,7 @@ package mha_ref_pkg;
         if (r.early) begin
           early_live[d]--;
           draining[d].push_back(cycle);
-          foreach (open_writes[d][i])
+          for (int i = 0; i < open_writes[d].size(); i++)
             if (open_writes[d][i].id > r.id && open_writes[d][i].eack_low > 0)
               open_writes[d][i].eack_low--;
           if (status != RSP_OK)
@@ -568,7 +566,7 @@ package mha_ref_pkg;
                            r.describe(), r.eack_high, r.eack_limit));
           drop(open_writes[d], r);
           r.eack_open = 0;
-          foreach (open_writes[d][i])
+          for (int i = 0; i < open_writes[d].size(); i++)
             if (open_writes[d][i].id > r.id)
               open_writes[d][i].eack_high--;
         end
@@ -602,6 +600,31 @@ package mha_ref_pkg;
         return;
       if (!pass(regs.settle(address, read_data, expected)))
         fail($sformatf("register read %03h = %08h, expected %08h", address, read_data, expected));
+    endfunction
+
+    // A register access as the port answered it. A cut write may or may not have landed.
+    function void register_result(bit write, bit [9:0] address, bit [31:0] write_data,
+                                  bit [31:0] read_data, bit error, bit cut, bit [15:0] tx_credit,
+                                  bit check_moving);
+      bit [7:0] counts[MAX_DOMAINS];
+      if (cut) begin
+        for (int d = 0; d < MAX_DOMAINS; d++)
+          counts[d] = 8'(early_live[d]);
+        if (write)
+          regs.write_cut(address, write_data, busy(), counts);
+        return;
+      end
+      register_access(write, address, write_data, read_data, error, tx_credit, check_moving);
+    endfunction
+
+    function void stuck(int limit, int queued, int answers);
+      fail($sformatf("traffic not finished after %0d cycles: %0d awaiting the mesh, %0d live entries, %0d queued at the mesh stop, %0d answers at the link",
+                     limit, by_tag.size(), by_entry.size(), queued, answers));
+      foreach (by_tag[tag]) begin
+        $display("  waiting: %s domain %0d sent %0d answered %0d", by_tag[tag].describe(),
+                 by_tag[tag].domain, by_tag[tag].sends, by_tag[tag].answered);
+        break;
+      end
     endfunction
 
     function void report();

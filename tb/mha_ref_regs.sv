@@ -110,7 +110,7 @@ package mha_ref_regs_pkg;
       return (int'(address) % 8) != DOM_STATUS;
     endfunction
 
-    // Apply a write; returns the reg_error that the port must give
+    // Apply a write and return the reg_error that the port must give
     function bit write(bit [9:0] address, bit [31:0] data, bit [MAX_DOMAINS-1:0] busy);
       int d;
       int offset;

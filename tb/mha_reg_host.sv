@@ -16,7 +16,17 @@ module mha_reg_host (
   import mha_tb_pkg::*;
 
   int         timeout = 1000;
+
+  // one access posted by the test program, served below
+  bit         post = 0;
+  bit         post_write = 0;
+  bit [9:0]   post_address = '0;
+  bit [31:0]  post_data = '0;
+  bit [31:0]  result_data = '0;
+  bit         result_error = 0;
+  bit         result_cut = 0;
   int         accesses = 0;
+  int         accesses_since_reset = 0;
   int         cut_accesses = 0;
   int         longest_wait = 0;
 
@@ -36,7 +46,7 @@ module mha_reg_host (
   end
 
   // One access, driven and sampled on the falling edge so that it never races the port
-  // registers; cut is set when a register-port reset ends it
+  // registers. cut is set when a register-port reset ends the access.
   task automatic access(input bit write, input bit [9:0] address, input bit [31:0] data,
                         output bit [31:0] read_data, output bit error, output bit cut);
     int waited = 0;
@@ -89,7 +99,15 @@ module mha_reg_host (
       end
     end
     accesses++;
+    accesses_since_reset++;
   endtask
+
+  initial
+    forever begin
+      wait (post);
+      access(post_write, post_address, post_data, result_data, result_error, result_cut);
+      post = 0;
+    end
 
   // protocol monitor
   always @(posedge reg_clk) begin
@@ -97,11 +115,15 @@ module mha_reg_host (
       core_reset_age++;
     else
       core_reset_age = 0;
+    if (!rst_n || !reg_rst_n)
+      accesses_since_reset = 0;
     if (!reg_rst_n)
       port_reset_age++;
     else
       port_reset_age = 0;
 
+    if (reg_rst_n && rst_n && !pass(!$isunknown(reg_ack)))
+      fail("reg_ack unknown");
     if (port_reset_age >= 3 && !pass(!reg_ack))
       fail("reg_ack high during register-port reset");
     if (reg_rst_n && reg_ack && !ack_before) begin

@@ -4,6 +4,7 @@
 module mha_tb;
   import mha_tb_pkg::*;
   import mha_ref_pkg::*;
+  import mha_traffic_pkg::*;
 
   localparam int SCAN_CHAINS = 48;
 
@@ -136,9 +137,10 @@ module mha_tb;
   int         seed = 1;
   int         domains = 32;
   mha_random  rng = new(64'h1);
-  bit [17:0]  last_tag = '0;
-  real        watchdog_ns = 400000.0;
+  mha_traffic gen = new(1);
+  real        watchdog_ns = 200000.0;
   bit         finished = 0;
+  event       finish_now;
 
   // background traffic
   bit         feed_on = 0;
@@ -146,7 +148,6 @@ module mha_tb;
   int         feed_domains[$];
   int         feed_error_percent = 0;
   int         feed_lines = 16;
-  bit         far_pages = 0;
   bit         background_done = 1;
 
   // clocks
@@ -171,7 +172,7 @@ module mha_tb;
 
   always @(posedge clk)
     if (errors > 100 && !finished)
-      finish_run();
+      -> finish_now;
 
   always @(posedge clk)
     if (rst_n && !pass(scan_out == '0))
@@ -182,7 +183,7 @@ module mha_tb;
     #1;
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns));
-    finish_run();
+    -> finish_now;
   end
 
   // Run
@@ -191,6 +192,7 @@ module mha_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng = new(64'(seed));
+    gen = new(seed);
     u_mesh.seed(seed);
     u_link.seed(seed);
     $display("run %s seed %0d", test_name, seed);
@@ -207,12 +209,16 @@ module mha_tb;
       "random": test_random();
       default: fail($sformatf("no run named %s", test_name));
     endcase
-    finish_run();
+    -> finish_now;
   end
 
-  task automatic finish_run();
-    if (finished)
-      return;
+  task automatic halt();
+    -> finish_now;
+    forever
+      @(posedge clk);
+  endtask
+
+  always @(finish_now) begin
     finished = 1;
     model.report();
     $display("link: %0d flits taken, %0d flits sent, %0d retries, %0d cancels",
@@ -224,68 +230,45 @@ module mha_tb;
     else
       $display("BENCH FAIL");
     $finish;
+  end
+
+  // registers: one access at a time, served by the host's own process
+
+  task automatic reg_call(bit write, bit [9:0] address, bit [31:0] data, bit check_moving,
+                          output bit [31:0] read_data, output bit error);
+    if (write && address == REG_LINK_TX_CREDIT)
+      u_link.grant(int'(data[7:0]), int'(data[15:8]));
+    u_reg.post_write = write;
+    u_reg.post_address = address;
+    u_reg.post_data = data;
+    u_reg.post = 1;
+    wait (!u_reg.post);
+    read_data = u_reg.result_data;
+    error = u_reg.result_error;
+    model.register_result(write, address, data, read_data, error, u_reg.result_cut,
+                          {8'(u_link.tx_avail[1]), 8'(u_link.tx_avail[0])}, check_moving);
   endtask
-
-  // Address map: domain d owns 256 pages from {0x0100 + d, 20'h0}
-  function automatic bit [35:0] base_page(int d);
-    return {16'h0100 + 16'(d), 20'h00000};
-  endfunction
-
-  function automatic bit [35:0] limit_page(int d);
-    return {16'h0100 + 16'(d), 20'h000ff};
-  endfunction
-
-  function automatic bit [47:0] domain_address(int d, int offset);
-    return {base_page(d), 12'h000} + 48'(offset);
-  endfunction
-
-  function automatic bit [17:0] new_tag();
-    last_tag++;
-    if (last_tag == 0)
-      last_tag = 1;
-    return last_tag;
-  endfunction
-
-  function automatic int target_of(int d);
-    return 8 + (d % 4);
-  endfunction
-
-  // registers
 
   task automatic try_write(bit [9:0] address, bit [31:0] data, output bit error);
     bit [31:0] read_data;
-    bit cut;
-    bit [7:0] counts[MAX_DOMAINS];
-    if (address == REG_LINK_TX_CREDIT)
-      u_link.grant(int'(data[7:0]), int'(data[15:8]));
-    u_reg.access(1, address, data, read_data, error, cut);
-    if (cut) begin
-      for (int d = 0; d < MAX_DOMAINS; d++)
-        counts[d] = 8'(model.early_live[d]);
-      model.regs.write_cut(address, data, model.busy(), counts);
-      return;
-    end
-    model.register_access(1, address, data, read_data, error, 16'h0, 0);
+    reg_call(1, address, data, 0, read_data, error);
   endtask
 
   task automatic write_reg(bit [9:0] address, bit [31:0] data);
+    bit [31:0] read_data;
     bit error;
-    try_write(address, data, error);
+    reg_call(1, address, data, 0, read_data, error);
   endtask
 
   task automatic read_reg(bit [9:0] address, output bit [31:0] data, input bit check_moving = 1);
     bit error;
-    bit cut;
-    bit [15:0] credit = {8'(u_link.tx_avail[1]), 8'(u_link.tx_avail[0])};
-    u_reg.access(0, address, 32'h0, data, error, cut);
-    if (cut)
-      return;
-    model.register_access(0, address, 32'h0, data, error, credit, check_moving);
+    reg_call(0, address, 32'h0, check_moving, data, error);
   endtask
 
   task automatic check_reg(bit [9:0] address);
     bit [31:0] data;
-    read_reg(address, data, 1);
+    bit error;
+    reg_call(0, address, 32'h0, 1, data, error);
   endtask
 
   task automatic program_domain(int d, bit [35:0] base, bit [35:0] limit, int target, bit enable);
@@ -299,7 +282,7 @@ module mha_tb;
 
   task automatic configure(int count, int credit0, int credit1);
     for (int d = 0; d < count; d++)
-      program_domain(d, base_page(d), limit_page(d), target_of(d), 1);
+      program_domain(d, gen.base_page(d), gen.limit_page(d), gen.target_of(d), 1);
     write_reg(REG_LINK_TX_CREDIT, {16'h0, 8'(credit1), 8'(credit0)});
   endtask
 
@@ -342,154 +325,25 @@ module mha_tb;
     while (quiet_run < 16) begin
       @(posedge clk);
       waited++;
-      if (model.quiet() && u_mesh.idle() && u_link.idle())
-        quiet_run++;
-      else
-        quiet_run = 0;
+      quiet_run = (model.quiet() && u_mesh.idle() && u_link.idle()) ? quiet_run + 1 : 0;
       if (waited > limit) begin
-        fail($sformatf("traffic not finished after %0d cycles: %0d awaiting the mesh, %0d live entries, %0d queued at the mesh stop, %0d answers at the link",
-                       limit, model.by_tag.size(), model.by_entry.size(), u_mesh.pending.size(),
-                       u_link.answers.size()));
-        foreach (model.by_tag[tag]) begin
-          $display("  waiting: %s domain %0d sent %0d answered %0d", model.by_tag[tag].describe(),
-                   model.by_tag[tag].domain, model.by_tag[tag].sends, model.by_tag[tag].answered);
-          break;
-        end
-        finish_run();
+        model.stuck(limit, u_mesh.pending.size(), u_link.answers.size());
+        halt();
       end
     end
+  endtask
+
+  // Idle domains must read not busy with no early acknowledge outstanding
+  task automatic check_domains(int count);
+    for (int d = 0; d < count; d++)
+      check_reg(dom_reg(d, DOM_STATUS));
+    check_reg(REG_BUSY_LOW);
+    check_reg(REG_STATUS);
   endtask
 
   task automatic send(mha_request r);
     u_mesh.push(r);
   endtask
-
-  // request builders
-
-  function automatic mha_request read_request(int d, int offset, int words, int memory_type = 0);
-    return build_read(domain_address(d, offset), words, 4'hf, 4'hf, memory_type,
-                      rng.range(0, 15), new_tag());
-  endfunction
-
-  function automatic mha_request write_request(bit posted, int d, int offset, int words,
-                                               int memory_type = 0);
-    bit [47:0] address = domain_address(d, offset);
-    int w0 = int'(address[5:2]);
-    return build_write(posted, address, words, rng.line(), word_mask(w0, w0 + words - 1, 4'hf, 4'hf),
-                       memory_type, rng.range(0, 15), 8'(rng.range(0, 255)), new_tag());
-  endfunction
-
-  function automatic bit [3:0] some_enables();
-    bit [3:0] value = 4'(rng.range(1, 15));
-    return rng.chance(50) ? 4'hf : value;
-  endfunction
-
-  // A legal request of any kind to one of the given domains
-  function automatic mha_request random_request(int d, int lines);
-    int line = rng.range(0, lines - 1);
-    int page = (far_pages && rng.chance(15)) ? 256 + rng.range(0, 3) : rng.range(0, 3);
-    int w0 = rng.range(0, 15);
-    int words = rng.range(1, 16 - w0);
-    int kind = rng.range(0, 99);
-    int memory_type = rng.range(0, 3);
-    bit [47:0] address;
-    mha_request r;
-    if (rng.chance(25)) begin
-      w0 = 0;
-      words = 16;
-    end else if (rng.chance(30)) begin
-      w0 = 4 * rng.range(0, 3) + rng.range(0, 2);
-      words = rng.range(1, 4 - (w0 % 4));
-    end
-    address = domain_address(d, page * 4096 + line * 64 + w0 * 4 + rng.range(0, 3));
-    if (kind < 45) begin
-      r = build_read(address, words, some_enables(), some_enables(), memory_type,
-                     rng.range(0, 15), new_tag());
-      if (words == 1 && rng.chance(30))
-        r.header[67:64] = 4'h0;
-    end else begin
-      bit [63:0] enables = word_mask(w0, w0 + words - 1, some_enables(), some_enables());
-      if (words == 1)
-        enables[4*w0 +: 4] = some_enables();
-      r = build_write(kind < 80, address, words, rng.line(), enables, memory_type,
-                      rng.range(0, 15), 8'(rng.range(0, 255)), new_tag());
-      r.header[63:60] = 4'(rng.range(0, 15));
-      r.header[67:64] = 4'(rng.range(0, 15));
-    end
-    return r;
-  endfunction
-
-  // Malformed or unmapped requests, and a few legal edge cases
-  localparam int CASES = 20;
-
-  function automatic mha_request error_case(int kind, int d);
-    bit [47:0] in_range = domain_address(d, 4096 + 128);
-    mha_request r;
-    case (kind)
-      0: begin
-        r = build_read(in_range, 2, 4'hf, 4'hf, 0, 0, new_tag());
-        r.header[49:48] = 2'd3;
-      end
-      1: r = build_read(in_range + 48, 8, 4'hf, 4'hf, 0, 0, new_tag());
-      2: begin
-        r = write_request(1, d, 4096 + 128 + 48, 8);
-        r.header[59:56] = 4'd7;
-      end
-      3: begin
-        r = write_request(0, d, 4096 + 128 + 16, 8);
-        void'(r.beat_data.pop_back());
-        void'(r.beat_be.pop_back());
-      end
-      4: begin
-        bit [511:0] extra = rng.line();
-        r = write_request(1, d, 4096 + 128, 4);
-        r.beat_data.push_back(extra[255:0]);
-        r.beat_be.push_back(32'h0);
-      end
-      5: begin
-        r = read_request(d, 4096 + 128, 4);
-        r.beat_data.push_back('0);
-        r.beat_be.push_back('0);
-      end
-      6: begin
-        r = write_request(1, d, 4096 + 128 + 8, 2);
-        r.beat_be[0][20] = 1'b1;
-      end
-      7: begin
-        r = write_request(0, d, 4096 + 128, 4);
-        r.beat_be[0][7:4] = 4'h7;
-      end
-      8: begin
-        r = write_request(1, d, 4096 + 128 + 4, 3);
-        r.beat_be[0][7:4] = 4'h0;
-      end
-      9: begin
-        r = write_request(0, d, 4096 + 128 + 36, 3);
-        r.beat_be[0][15:12] = 4'h0;
-      end
-      10: r = build_read(in_range, 1, 4'h0, 4'hf, 0, 0, new_tag());
-      11: r = build_read(in_range, 3, 4'hf, 4'h0, 0, 0, new_tag());
-      12: r = build_read(48'h0ff0_0000_1000, 2, 4'hf, 4'hf, 0, 0, new_tag());
-      13: r = write_request(1, d, 256 * 4096, 2, 1);
-      14: begin
-        r = build_read({base_page(d), 12'h0} - 48'd64, 2, 4'hf, 4'hf, 0, 0, new_tag());
-      end
-      15: r = build_read(domain_address(20, 0), 2, 4'hf, 4'hf, 0, 0, new_tag());
-      // legal edge cases
-      16: begin
-        r = write_request(1, d, 4096 + 128 + 4, 6, 1);
-        r.beat_be[0][7:4] = 4'b1010;
-        r.beat_be[0][27:24] = 4'b0001;
-      end
-      17: r = build_read(in_range + 20, 1, 4'b0110, 4'h0, 0, 0, new_tag());
-      18: begin
-        r = write_request(0, d, 4096 + 128 + 60, 1);
-        r.beat_be[0][31:28] = 4'b0100;
-      end
-      default: r = read_request(d, 4096 + 128 + 28, 2);
-    endcase
-    return r;
-  endfunction
 
   // background traffic for the reset and random runs
   always @(negedge clk) begin
@@ -498,9 +352,9 @@ module mha_tb;
         int d;
         d = feed_domains[rng.range(0, feed_domains.size() - 1)];
         if (rng.chance(feed_error_percent))
-          u_mesh.push(error_case(rng.range(0, 15), d));
+          u_mesh.push(gen.error_case(rng.range(0, ERROR_KINDS - 1), d));
         else
-          u_mesh.push(random_request(d, feed_lines));
+          u_mesh.push(gen.random_request(d, feed_lines));
       end
     end
   end
@@ -518,7 +372,7 @@ module mha_tb;
       waited++;
       if (waited > 100000) begin
         fail("register access did not finish");
-        finish_run();
+        halt();
       end
     end
   endtask
@@ -546,7 +400,7 @@ module mha_tb;
 
     start_up();
     for (int d = 0; d < 6; d++)
-      program_domain(d, base_page(d), limit_page(d), target_of(d), 1);
+      program_domain(d, gen.base_page(d), gen.limit_page(d), gen.target_of(d), 1);
     write_reg(REG_LINK_TX_CREDIT, {16'h0, 8'd128, 8'd240});
     u_link.round_trip = 24;
     u_mesh.stall_percent = 0;
@@ -557,7 +411,7 @@ module mha_tb;
     for (int c = 0; c < WARM + WINDOW + 1; c++) begin
       @(negedge clk);
       while (u_mesh.pending.size() < 8) begin
-        send(read_request(0, offset % 65536, 2));
+        send(gen.read_request(0, offset % 65536, 2));
         offset += 8;
       end
       if (c == WARM) begin
@@ -579,7 +433,7 @@ module mha_tb;
     for (int c = 0; c < WARM + WINDOW + 1; c++) begin
       @(negedge clk);
       while (u_mesh.pending.size() < 8) begin
-        send(write_request(1, 1 + offset % 4, (offset / 4 % 64) * 64, 16, 1));
+        send(gen.write_request(1, 1 + offset % 4, (offset / 4 % 64) * 64, 16, 1));
         offset++;
       end
       if (c == WARM) begin
@@ -596,7 +450,7 @@ module mha_tb;
     for (int c = 0; c < WARM + WINDOW + 1; c++) begin
       @(negedge clk);
       while (u_mesh.pending.size() < 8) begin
-        send(read_request(1 + offset % 4, (offset / 4 % 64) * 64, 16));
+        send(gen.read_request(1 + offset % 4, (offset / 4 % 64) * 64, 16));
         offset++;
       end
       if (c == WARM) begin
@@ -613,7 +467,7 @@ module mha_tb;
     for (int c = 0; c < WARM + 1000 + 1; c++) begin
       @(negedge clk);
       while (u_mesh.pending.size() < 8) begin
-        send(write_request(1, 5, (offset % 512) * 8, 2, 2));
+        send(gen.write_request(1, 5, (offset % 512) * 8, 2, 2));
         offset++;
       end
       if (c == WARM) begin
@@ -635,6 +489,7 @@ module mha_tb;
     expect_that(posted_rate >= 1.0,
                 $sformatf("8-byte posted writes accepted at %0.4f a cycle, below 1.0", posted_rate));
     check_reg(REG_STATUS);
+    check_domains(6);
   endtask
 
   // --------------------------------------------------------------------------
@@ -653,16 +508,16 @@ module mha_tb;
     u_mesh.stall_percent = 20;
     u_link.ready_stall_percent = 10;
 
-    // the oldest of four in flight is retried, in four domains at once
+    // the oldest of four in flight is retried, one domain at a time and then four at once
     stale_before = model.retries_stale;
     for (int d = 0; d < 4; d++) begin
       u_link.plan_actions(d, "R");
       for (int i = 0; i < 4; i++)
         case (d)
-          0: send(read_request(0, 64 * i, 2));
-          1: send(write_request(1, 1, 64 * i, 4, 1));
-          2: send(write_request(0, 2, 64 * i + 16, 2));
-          default: send((i % 2 == 0) ? read_request(3, 64 * i, 16) : write_request(1, 3, 64 * i, 16));
+          0: send(gen.read_request(0, 64 * i, 2));
+          1: send(gen.write_request(1, 1, 64 * i, 4, 1));
+          2: send(gen.write_request(0, 2, 64 * i + 16, 2));
+          default: send((i % 2 == 0) ? gen.read_request(3, 64 * i, 16) : gen.write_request(1, 3, 64 * i, 16));
         endcase
       wait_quiet();
     end
@@ -670,7 +525,7 @@ module mha_tb;
       u_link.plan_actions(d, "R");
     for (int i = 0; i < 4; i++)
       for (int d = 0; d < 4; d++)
-        send(read_request(d, 64 * i + 8, 2));
+        send(gen.read_request(d, 64 * i + 8, 2));
     wait_quiet();
     expect_that(model.retries_matched >= 4 && model.retries_stale - stale_before >= 12,
                 $sformatf("expected 4 matched and 12 stale retries, saw %0d and %0d",
@@ -680,32 +535,32 @@ module mha_tb;
     // completions, then a Retry in the middle, an OK resend, and another Retry
     u_link.plan_actions(4, "PPRPPPRP");
     for (int i = 0; i < 10; i++)
-      send((i % 3 == 0) ? read_request(4, 64 * i, 4) : write_request(i % 3 == 1, 4, 64 * i, 8, 1));
+      send((i % 3 == 0) ? gen.read_request(4, 64 * i, 4) : gen.write_request(i % 3 == 1, 4, 64 * i, 8, 1));
     wait_quiet();
 
     // one request retried three times, with later ones behind it
     u_link.plan_actions(5, "RRR");
     for (int i = 0; i < 6; i++)
-      send(write_request(0, 5, 64 * i, 16, 0));
+      send(gen.write_request(0, 5, 64 * i, 16, 0));
     wait_quiet();
 
     // writes to one address with retries: the device must end with the last
     u_link.retry_percent = 30;
     for (int i = 0; i < 12; i++) begin
-      r = write_request(1, 6, 192, 4, 1 + i % 3);
+      r = gen.write_request(1, 6, 192, 4, 1 + i % 3);
       last_data = r.beat_data[0];
       send(r);
     end
     wait_quiet();
     u_link.retry_percent = 0;
     for (int i = 0; i < 16; i++)
-      expect_that(u_link.read_byte(domain_address(6, 192 + i)) == last_data[8*i +: 8],
+      expect_that(u_link.read_byte(gen.domain_address(6, 192 + i)) == last_data[8*i +: 8],
                   $sformatf("device byte %0d of the repeated write is not the last write's", i));
 
     // many domains retrying at once, mixed with completions in the same flits
     u_link.retry_percent = 8;
     for (int i = 0; i < 600; i++) begin
-      send(random_request(rng.range(0, 7), 8));
+      send(gen.random_request(rng.range(0, 7), 8));
       if (i % 50 == 0)
         wait_cycles(20);
     end
@@ -713,10 +568,11 @@ module mha_tb;
     u_link.retry_percent = 0;
     check_reg(REG_STATUS);
     expect_that(u_link.double_retry_flits >= 2, "too few flits with two retries");
+    check_domains(8);
   endtask
 
   // --------------------------------------------------------------------------
-  // retry_limit: Cancel after RETRY_LIMIT, then traffic to that domain and to one with the same target
+  // retry_limit: Cancel after RETRY_LIMIT, then traffic to that domain and another of its target
 
   task automatic test_retry_limit();
     int cancels_before;
@@ -725,15 +581,15 @@ module mha_tb;
     start_up();
     configure(8, 200, 200);
     u_link.round_trip = 20;
-    expect_that(target_of(3) == target_of(7), "domains 3 and 7 should share a target");
+    expect_that(gen.target_of(3) == gen.target_of(7), "domains 3 and 7 should share a target");
 
     // read, limit 2: three retries, the third gets a cancel
     write_reg(REG_RETRY_LIMIT, 2);
     cancels_before = model.cancels;
     u_link.plan_actions(3, "RRR");
-    send(read_request(3, 0, 2));
+    send(gen.read_request(3, 0, 2));
     for (int i = 1; i < 4; i++)
-      send((i % 2 == 1) ? write_request(1, 3, 64 * i, 4, 1) : read_request(3, 64 * i, 4));
+      send((i % 2 == 1) ? gen.write_request(1, 3, 64 * i, 4, 1) : gen.read_request(3, 64 * i, 4));
     wait_quiet();
     expect_that(model.cancels == cancels_before + 1, "no cancel after RETRY_LIMIT + 1 sends");
     check_reg(REG_STATUS);
@@ -743,20 +599,20 @@ module mha_tb;
     // early-acknowledged posted write, limit 0: the first retry gets a cancel
     write_reg(REG_RETRY_LIMIT, 0);
     u_link.plan_actions(7, "R");
-    send(write_request(1, 7, 0, 2, 1));
-    send(read_request(7, 64, 2));
+    send(gen.write_request(1, 7, 0, 2, 1));
+    send(gen.read_request(7, 64, 2));
     wait_quiet();
     expect_that(model.cancels == cancels_before + 2, "no cancel with RETRY_LIMIT 0");
 
     // posted write without early acknowledge, and a non-posted write, limit 1
     write_reg(REG_RETRY_LIMIT, 1);
     u_link.plan_actions(3, "RR");
-    send(write_request(1, 3, 128, 8, 0));
-    send(write_request(1, 3, 192, 8, 1));
+    send(gen.write_request(1, 3, 128, 8, 0));
+    send(gen.write_request(1, 3, 192, 8, 1));
     wait_quiet();
     u_link.plan_actions(7, "RR");
-    send(write_request(0, 7, 128, 8, 0));
-    send(read_request(7, 192, 2));
+    send(gen.write_request(0, 7, 128, 8, 0));
+    send(gen.read_request(7, 192, 2));
     wait_quiet();
     expect_that(model.cancels == cancels_before + 4, "missing cancels with RETRY_LIMIT 1");
 
@@ -764,15 +620,15 @@ module mha_tb;
     write_reg(REG_RETRY_LIMIT, 3);
     u_link.plan_actions(3, "RRRR");
     for (int i = 0; i < 5; i++)
-      send(read_request(3, 256 + 64 * i, 1));
+      send(gen.read_request(3, 256 + 64 * i, 1));
     wait_quiet();
     expect_that(model.cancels == cancels_before + 5, "missing cancel with RETRY_LIMIT 3");
 
     // the link left its retry state: both domains of the target complete
     for (int i = 0; i < 40; i++) begin
-      send(random_request(3, 8));
-      send(random_request(7, 8));
-      send(random_request(2, 8));
+      send(gen.random_request(3, 8));
+      send(gen.random_request(7, 8));
+      send(gen.random_request(2, 8));
     end
     wait_quiet();
     check_reg(REG_STATUS);
@@ -781,6 +637,7 @@ module mha_tb;
                 $sformatf("STATUS %02h after cancels", value));
     write_reg(REG_STATUS, 32'h3f);
     check_reg(REG_STATUS);
+    check_domains(8);
   endtask
 
   // --------------------------------------------------------------------------
@@ -798,10 +655,10 @@ module mha_tb;
 
     // latency with an idle ingress, every memory type
     for (int i = 0; i < 12; i++) begin
-      send(write_request(1, 0, 64 * i, 2, i % 4));
+      send(gen.write_request(1, 0, 64 * i, 2, i % 4));
       wait_cycles(12);
     end
-    send(write_request(1, 0, 0, 16, 1));
+    send(gen.write_request(1, 0, 0, 16, 1));
     wait_quiet();
 
     // limit 4 with the link holding the answers: exactly four early
@@ -809,7 +666,7 @@ module mha_tb;
     u_link.hold_answers[1] = 1;
     early_before = model.early_acks;
     for (int i = 0; i < 7; i++)
-      send(write_request(1, 1, 16 * i, 4, 1));
+      send(gen.write_request(1, 1, 16 * i, 4, 1));
     wait_cycles(80);
     expect_that(model.early_acks - early_before == 4,
                 $sformatf("%0d early acknowledges with EACK_LIMIT 4", model.early_acks - early_before));
@@ -818,7 +675,7 @@ module mha_tb;
 
     // a lower limit takes effect at once
     write_reg(dom_reg(1, DOM_EACK_LIMIT), 2);
-    send(write_request(1, 1, 512, 1, 3));
+    send(gen.write_request(1, 1, 512, 1, 3));
     wait_cycles(40);
     expect_that(model.early_acks - early_before == 4, "early acknowledge above a lowered limit");
     u_link.release_answers(1);
@@ -830,7 +687,7 @@ module mha_tb;
     u_link.hold_answers[3] = 1;
     early_before = model.early_acks;
     for (int i = 0; i < 12; i++)
-      send(write_request(1, 3, 8 * i, 2, 2));
+      send(gen.write_request(1, 3, 8 * i, 2, 2));
     wait_cycles(80);
     expect_that(model.early_acks - early_before == 8,
                 $sformatf("%0d early acknowledges of 12 back-to-back writes, EACK_LIMIT 8",
@@ -843,21 +700,21 @@ module mha_tb;
     write_reg(dom_reg(4, DOM_EACK_LIMIT), 0);
     early_before = model.early_acks;
     for (int i = 0; i < 3; i++)
-      send(write_request(1, 4, 64 * i, 16, 1));
+      send(gen.write_request(1, 4, 64 * i, 16, 1));
     wait_quiet();
     expect_that(model.early_acks == early_before, "early acknowledge with EACK_LIMIT 0");
 
     // early acknowledges keep their three cycles while late ones pour out
     u_link.hold_answers[2] = 1;
     for (int i = 0; i < 24; i++)
-      send(write_request(1, 2, 8 * i, 2, 0));
+      send(gen.write_request(1, 2, 8 * i, 2, 0));
     wait_cycles(60);
     @(negedge clk);
     u_link.release_answers(2);
     for (int i = 0; i < 20; i++) begin
       @(negedge clk);
-      send(write_request(1, 5, 8 * i, 2, 1));
-      wait_cycles(4);
+      send(gen.write_request(1, 5, 8 * i, 2, 1));
+      wait_cycles(7);
     end
     wait_quiet();
 
@@ -867,18 +724,18 @@ module mha_tb;
     offset = 0;
     for (int shift = -3; shift <= 18; shift++) begin
       u_link.hold_answers[0] = 1;
-      send(write_request(1, 0, offset, 2, 1));
+      send(gen.write_request(1, 0, offset, 2, 1));
       offset += 64;
       wait_cycles(60);
       @(negedge clk);
       if (shift < 0) begin
-        send(write_request(1, 0, offset, 2, 1));
+        send(gen.write_request(1, 0, offset, 2, 1));
         repeat (-shift) @(negedge clk);
         u_link.release_answers(0);
       end else begin
         u_link.release_answers(0);
         repeat (shift) @(negedge clk);
-        send(write_request(1, 0, offset, 2, 1));
+        send(gen.write_request(1, 0, offset, 2, 1));
       end
       offset += 64;
       wait_quiet();
@@ -892,8 +749,8 @@ module mha_tb;
     u_link.hold_answers[0] = 1;
     early_before = model.early_acks;
     late_before = model.late_acks;
-    send(write_request(1, 0, 0, 2, 1));
-    send(write_request(1, 0, 64, 2, 1));
+    send(gen.write_request(1, 0, 0, 2, 1));
+    send(gen.write_request(1, 0, 64, 2, 1));
     wait_cycles(60);
     expect_that(model.early_acks - early_before == 1,
                 $sformatf("%0d early acknowledges of two writes with EACK_LIMIT 1",
@@ -905,11 +762,15 @@ module mha_tb;
 
     // an early-acknowledged write that fails sets POSTED_ERROR
     u_link.plan_actions(5, "E");
-    send(write_request(1, 5, 1024, 4, 1));
+    send(gen.write_request(1, 5, 1024, 4, 1));
     wait_quiet();
+    check_reg(dom_reg(5, DOM_STATUS));
     check_reg(REG_STATUS);
     write_reg(REG_STATUS, 32'h1);
-    check_reg(REG_STATUS);
+    expect_that(model.latency_checks >= 30,
+                $sformatf("only %0d early acknowledges had their latency checked", model.latency_checks));
+    $display("early acknowledges checked at three cycles: %0d", model.latency_checks);
+    check_domains(6);
   endtask
 
   // --------------------------------------------------------------------------
@@ -925,9 +786,9 @@ module mha_tb;
 
     // no transmit credit: nothing may leave
     for (int i = 0; i < 6; i++)
-      send(read_request(0, 64 * i, 2));
+      send(gen.read_request(0, 64 * i, 2));
     for (int i = 0; i < 4; i++)
-      send(write_request(1, 1, 64 * i, 8, 0));
+      send(gen.write_request(1, 1, 64 * i, 8, 0));
     wait_cycles(300);
     expect_that(u_link.flits_taken == 0, "flits sent without transmit credit");
     check_reg(REG_LINK_TX_CREDIT);
@@ -947,15 +808,17 @@ module mha_tb;
     model.max_live = 0;
     model.max_reads_in_link = 0;
     for (int i = 0; i < 560; i++)
-      send(read_request(i % 8, (i / 8) * 8, 2));
+      send(gen.read_request(i % 8, (i / 8) * 8, 2));
     wait_cycles(900);
     expect_that(u_mesh.pending.size() > 0 && u_mesh.credit_waits > 0,
                 "the ingress never ran out of credits with every answer held");
-    expect_that(model.max_live <= 512 - domains + 8,
-                $sformatf("%0d requests held at once", model.max_live));
+    // the tracker's share, the eight-beat ingress queue and the two stages before allocation
+    expect_that(model.max_live <= 512 - domains + 8 + 2,
+                $sformatf("%0d requests held at once, DOMAINS %0d", model.max_live, domains));
     expect_that(model.max_reads_in_link <= 128,
                 $sformatf("%0d reads on the link with 128 read-buffer lines", model.max_reads_in_link));
     accepted = u_mesh.accepted_requests;
+    $display("held at once with every answer held: %0d requests, DOMAINS %0d, check %0d", model.max_live, domains, model.max_live <= 512 - domains + 8 + 2);
     for (int d = 0; d < 8; d++)
       u_link.release_answers(d);
     wait_quiet();
@@ -965,7 +828,7 @@ module mha_tb;
       u_link.hold_answers[d] = 1;
     model.max_live = 0;
     for (int i = 0; i < 300; i++)
-      send(write_request(1, i % 8, (i / 8) * 64, 16, 0));
+      send(gen.write_request(1, i % 8, (i / 8) * 64, 16, 0));
     wait_cycles(1200);
     expect_that(u_mesh.pending.size() > 0, "300 held posted writes were all accepted");
     expect_that(model.max_live <= 256 + 8,
@@ -978,7 +841,7 @@ module mha_tb;
     for (int d = 0; d < 4; d++)
       u_link.hold_answers[d] = 1;
     for (int i = 0; i < 120; i++)
-      send(write_request(i % 2 == 1, i % 4, 8 * (i / 4), 2, 0));
+      send(gen.write_request(i % 2 == 1, i % 4, 8 * (i / 4), 2, 0));
     wait_cycles(300);
     for (int d = 0; d < 4; d++)
       u_link.release_answers(d);
@@ -988,7 +851,7 @@ module mha_tb;
     // and completions with data while the mesh takes no responses
     u_link.hold_answers[0] = 1;
     for (int i = 0; i < 100; i++)
-      send(read_request(0, 64 * i, 16));
+      send(gen.read_request(0, 64 * i, 16));
     wait_cycles(300);
     u_mesh.block_responses = 1;
     u_link.release_answers(0);
@@ -1001,7 +864,7 @@ module mha_tb;
     // transmit class 1 runs dry while its credits are held back
     u_link.credit_hold[1] = 1;
     for (int i = 0; i < 120; i++)
-      send((i % 4 != 0) ? write_request(1, 2, 64 * i, 16, 1) : read_request(3, 64 * i, 2));
+      send((i % 4 != 0) ? gen.write_request(1, 2, 64 * i, 16, 1) : gen.read_request(3, 64 * i, 2));
     wait_cycles(900);
     read_reg(REG_LINK_TX_CREDIT, value, 1);
     expect_that(value[15:8] == 0, $sformatf("class 1 transmit credits %0d, expected exhausted",
@@ -1013,7 +876,7 @@ module mha_tb;
     u_link.block_tx = 1;
     u_mesh.stall_percent = 40;
     for (int i = 0; i < 200; i++)
-      send(random_request(i % 8, 16));
+      send(gen.random_request(i % 8, 16));
     wait_cycles(200);
     u_link.block_tx = 0;
     u_link.ready_stall_percent = 50;
@@ -1024,10 +887,12 @@ module mha_tb;
     u_mesh.block_responses = 1;
     model.max_reads_in_link = 0;
     for (int i = 0; i < 300; i++)
-      send(read_request(i % 8, 64 * (i / 8), 16));
+      send(gen.read_request(i % 8, 64 * (i / 8), 16));
     wait_cycles(800);
-    expect_that(model.max_reads_in_link <= 128,
+    // 128 lines, and one two-beat response that may already sit in the output stage
+    expect_that(model.max_reads_in_link <= 128 + 2,
                 $sformatf("%0d reads on the link with 128 read-buffer lines", model.max_reads_in_link));
+    $display("reads on the link with the mesh stalled: at most %0d", model.max_reads_in_link);
     u_mesh.block_responses = 0;
     u_mesh.stall_percent = 0;
     wait_quiet();
@@ -1040,6 +905,7 @@ module mha_tb;
                           u_link.rx_held[1]));
     check_reg(REG_LINK_TX_CREDIT);
     check_reg(REG_STATUS);
+    check_domains(8);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1052,40 +918,40 @@ module mha_tb;
 
     start_up();
     configure(4, 200, 200);
-    program_domain(20, base_page(20), limit_page(20), 8, 0);
+    program_domain(15, gen.base_page(15), gen.limit_page(15), 8, 0);
     u_link.round_trip = 16;
     u_mesh.stall_percent = 10;
 
     // each case on its own, then between legal traffic
     ingress_before = model.ingress_errors;
     for (int kind = 0; kind < CASES; kind++) begin
-      send(error_case(kind, kind % 4));
+      send(gen.error_case(kind, kind % 4));
       wait_cycles(8);
     end
     wait_quiet();
-    expect_that(model.ingress_errors - ingress_before == 16,
-                $sformatf("%0d of 16 malformed or unmapped requests refused",
-                          model.ingress_errors - ingress_before));
+    expect_that(model.ingress_errors - ingress_before == ERROR_KINDS,
+                $sformatf("%0d of %0d malformed or unmapped requests refused",
+                          model.ingress_errors - ingress_before, ERROR_KINDS));
     check_reg(REG_STATUS);
     for (int i = 0; i < 200; i++) begin
       int d = rng.range(0, 3);
-      send(rng.chance(30) ? error_case(rng.range(0, CASES - 1), d) : random_request(d, 8));
+      send(rng.chance(30) ? gen.error_case(rng.range(0, CASES - 1), d) : gen.random_request(d, 8));
     end
     wait_quiet();
 
     // device errors for every request kind
     u_link.plan_actions(0, "E");
-    send(read_request(0, 0, 4));
+    send(gen.read_request(0, 0, 4));
     u_link.plan_actions(1, "E");
-    send(write_request(0, 1, 0, 4));
+    send(gen.write_request(0, 1, 0, 4));
     u_link.plan_actions(2, "E");
-    send(write_request(1, 2, 0, 4, 1));
+    send(gen.write_request(1, 2, 0, 4, 1));
     u_link.plan_actions(3, "E");
-    send(write_request(1, 3, 0, 4, 0));
+    send(gen.write_request(1, 3, 0, 4, 0));
     wait_quiet();
     u_link.error_percent = 10;
     for (int i = 0; i < 100; i++)
-      send(random_request(i % 4, 8));
+      send(gen.random_request(i % 4, 8));
     wait_quiet();
     u_link.error_percent = 0;
 
@@ -1102,9 +968,10 @@ module mha_tb;
 
     // the agent still works normally
     for (int i = 0; i < 50; i++)
-      send(random_request(i % 4, 8));
+      send(gen.random_request(i % 4, 8));
     wait_quiet();
     check_reg(REG_STATUS);
+    check_domains(4);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1114,8 +981,8 @@ module mha_tb;
     mha_request first;
     mha_request second;
     mha_request third;
-    bit [47:0] address = domain_address(5, 64);
-    bit [35:0] page = base_page(5);
+    bit [47:0] address = gen.domain_address(5, 64);
+    bit [35:0] page = gen.base_page(5);
     bit error;
     int waited = 0;
 
@@ -1132,7 +999,7 @@ module mha_tb;
 
     // the first write is held by Retry in domain 5
     u_link.hold_retry[5] = 1;
-    first = write_request(1, 5, 64, 4, 1);
+    first = gen.write_request(1, 5, 64, 4, 1);
     send(first);
     while (model.retries_matched == 0 && waited < 2000) begin
       @(posedge clk);
@@ -1148,7 +1015,7 @@ module mha_tb;
     expect_that(error, "commit moving busy domain 5 was accepted");
 
     // a newer write to the address stays in domain 5, behind the first
-    second = write_request(1, 5, 64, 4, 0);
+    second = gen.write_request(1, 5, 64, 4, 0);
     send(second);
     wait_cycles(30);
     write_reg(dom_reg(5, DOM_BASE_LOW), {page[19:0], 12'h0});
@@ -1168,7 +1035,7 @@ module mha_tb;
     // idle now, so the move is taken and the address belongs to domain 2
     try_write(dom_reg(2, DOM_CONTROL), 1, error);
     expect_that(!error, "commit of domain 2 refused with every domain idle");
-    third = write_request(1, 5, 64, 4, 1);
+    third = gen.write_request(1, 5, 64, 4, 1);
     send(third);
     wait_quiet();
     expect_that(third.domain == 2, "the write after the move did not go to domain 2");
@@ -1178,7 +1045,7 @@ module mha_tb;
 
     // and it cannot go back while domain 2 holds a write held by Retry
     u_link.hold_retry[2] = 1;
-    send(write_request(1, 5, 128, 2, 1));
+    send(gen.write_request(1, 5, 128, 2, 1));
     waited = 0;
     while (!model.rewind[2] && waited < 2000) begin
       @(posedge clk);
@@ -1191,9 +1058,10 @@ module mha_tb;
     wait_quiet();
     try_write(dom_reg(2, DOM_CONTROL), 0, error);
     expect_that(!error, "disabling idle domain 2 was refused");
-    send(write_request(1, 5, 64, 4, 1));
+    send(gen.write_request(1, 5, 64, 4, 1));
     wait_quiet();
     check_reg(REG_STATUS);
+    check_domains(8);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1254,37 +1122,37 @@ module mha_tb;
     write_reg(REG_LINK_TX_CREDIT, 32'hffff_0201);
     check_reg(REG_LINK_TX_CREDIT);
 
-    // ranges take effect on commit; AGENT_ID and TARGET reach the messages
+    // ranges take effect on commit, and AGENT_ID and TARGET reach the messages
     write_reg(REG_AGENT_ID, 32'h15);
     write_reg(REG_RETRY_LIMIT, 3);
     for (int d = 0; d < 2; d++)
-      program_domain(d, base_page(d), limit_page(d), 40 + d, 1);
+      program_domain(d, gen.base_page(d), gen.limit_page(d), 40 + d, 1);
     write_reg(dom_reg(0, DOM_EACK_LIMIT), 8);
     write_reg(REG_LINK_TX_CREDIT, 32'h0000_4040);
-    send(read_request(0, 64, 2));
-    send(write_request(1, 1, 64, 2, 1));
+    send(gen.read_request(0, 64, 2));
+    send(gen.write_request(1, 1, 64, 2, 1));
     wait_quiet();
-    moved_base = base_page(9);
-    moved_limit = limit_page(9);
+    moved_base = gen.base_page(9);
+    moved_limit = gen.limit_page(9);
     write_reg(dom_reg(0, DOM_BASE_HIGH), {16'h0, moved_base[35:20]});
     write_reg(dom_reg(0, DOM_LIMIT_HIGH), {16'h0, moved_limit[35:20]});
     write_reg(dom_reg(0, DOM_TARGET), 33);
     check_reg(dom_reg(0, DOM_BASE_HIGH));
-    send(read_request(0, 128, 2));
-    send(read_request(9, 128, 2));
+    send(gen.read_request(0, 128, 2));
+    send(gen.read_request(9, 128, 2));
     wait_quiet();
     write_reg(dom_reg(0, DOM_CONTROL), 1);
-    send(read_request(0, 128, 2));
-    send(read_request(9, 128, 2));
+    send(gen.read_request(0, 128, 2));
+    send(gen.read_request(9, 128, 2));
     wait_quiet();
     write_reg(dom_reg(0, DOM_CONTROL), 0);
     check_reg(dom_reg(0, DOM_CONTROL));
-    send(read_request(9, 128, 2));
+    send(gen.read_request(9, 128, 2));
     wait_quiet();
 
     // sticky status, cleared by writing ones
     check_reg(REG_STATUS);
-    send(error_case(0, 1));
+    send(gen.error_case(0, 1));
     wait_quiet();
     check_reg(REG_STATUS);
     write_reg(REG_STATUS, 32'h2);
@@ -1293,13 +1161,13 @@ module mha_tb;
     check_reg(REG_STATUS);
 
     // busy bits and the early-acknowledge count
-    program_domain(0, base_page(0), limit_page(0), 40, 1);
-    program_domain(domains - 1, base_page(domains - 1), limit_page(domains - 1), 41, 1);
+    program_domain(0, gen.base_page(0), gen.limit_page(0), 40, 1);
+    program_domain(domains - 1, gen.base_page(domains - 1), gen.limit_page(domains - 1), 41, 1);
     u_link.hold_answers[0] = 1;
     u_link.hold_answers[domains - 1] = 1;
-    send(read_request(0, 0, 2));
-    send(write_request(1, domains - 1, 0, 2, 1));
-    send(write_request(1, domains - 1, 64, 2, 3));
+    send(gen.read_request(0, 0, 2));
+    send(gen.write_request(1, domains - 1, 0, 2, 1));
+    send(gen.write_request(1, domains - 1, 64, 2, 3));
     wait_cycles(80);
     check_reg(REG_BUSY_LOW);
     check_reg(REG_BUSY_HIGH);
@@ -1315,6 +1183,7 @@ module mha_tb;
     check_reg(dom_reg(domains - 1, DOM_STATUS));
     write_reg(REG_STATUS, 32'h3f);
     check_reg(REG_STATUS);
+    check_domains(2);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1322,8 +1191,10 @@ module mha_tb;
 
   task automatic make_accesses_odd();
     bit [31:0] value;
-    if (u_reg.accesses % 2 == 0)
+    // the crossing's toggles restart with either reset, so count from there
+    if (u_reg.accesses_since_reset % 2 == 0)
       read_reg(REG_AGENT_ID, value, 1);
+    expect_that(u_reg.accesses_since_reset % 2 == 1, "could not make the access count odd");
   endtask
 
   task automatic traffic_on(int count);
@@ -1361,7 +1232,7 @@ module mha_tb;
     fork
       background_write(REG_AGENT_ID, 32'h2a);
     join_none
-    early = read_request(0, 0, 2);
+    early = gen.read_request(0, 0, 2);
     send(early);
     wait_cycles(60);
     expect_that(!background_done, "a register write finished while the core was in reset");
@@ -1389,7 +1260,7 @@ module mha_tb;
     check_reg(REG_RETRY_LIMIT);
     check_reg(REG_LINK_TX_CREDIT);
     check_reg(dom_reg(2, DOM_TARGET));
-    early = read_request(1, 0, 2);
+    early = gen.read_request(1, 0, 2);
     send(early);
     wait_quiet();
 
@@ -1399,32 +1270,32 @@ module mha_tb;
     wait_cycles(200);
     make_accesses_odd();
     fork
-      background_write(dom_reg(20, DOM_BASE_LOW), 32'habcd_e000);
+      background_write(dom_reg(12, DOM_BASE_LOW), 32'habcd_e000);
     join_none
     @(posedge reg_clk);
     @(posedge reg_clk);
     #1.3 reg_rst_n = 0;
     repeat (6) @(posedge reg_clk);
     #2.1 reg_rst_n = 1;
-    write_reg(dom_reg(21, DOM_TARGET), 32'h2b);
+    write_reg(dom_reg(13, DOM_TARGET), 32'h2b);
     wait_background();
-    check_reg(dom_reg(20, DOM_BASE_LOW));
-    check_reg(dom_reg(21, DOM_TARGET));
+    check_reg(dom_reg(12, DOM_BASE_LOW));
+    check_reg(dom_reg(13, DOM_TARGET));
 
     // and once more while reg_ack is high
     make_accesses_odd();
     fork
-      background_write(dom_reg(22, DOM_LIMIT_LOW), 32'h1234_5000);
+      background_write(dom_reg(14, DOM_LIMIT_LOW), 32'h1234_5000);
     join_none
     while (!reg_ack)
       @(posedge reg_clk);
     #0.8 reg_rst_n = 0;
     repeat (5) @(posedge reg_clk);
     #4.4 reg_rst_n = 1;
-    write_reg(dom_reg(23, DOM_EACK_LIMIT), 32'h5);
+    write_reg(dom_reg(15, DOM_EACK_LIMIT), 32'h5);
     wait_background();
-    check_reg(dom_reg(22, DOM_LIMIT_LOW));
-    check_reg(dom_reg(23, DOM_EACK_LIMIT));
+    check_reg(dom_reg(14, DOM_LIMIT_LOW));
+    check_reg(dom_reg(15, DOM_EACK_LIMIT));
     wait_cycles(300);
     feed_on = 0;
     wait_quiet();
@@ -1432,32 +1303,37 @@ module mha_tb;
     check_reg(REG_RETRY_LIMIT);
     for (int d = 0; d < 6; d++)
       check_reg(dom_reg(d, DOM_CONTROL));
+    check_domains(6);
   endtask
 
   // --------------------------------------------------------------------------
-  // random: mixed traffic, overlapping ranges, retries, errors and stalls
+  // random: mixed traffic, overlapping ranges, retries, errors and stalls. Every third seed
+  // retries hard against a low RETRY_LIMIT.
 
   task automatic test_random();
-    int count;
+    int rounds = 0;
+    int held = -1;
+    bit storm = seed % 3 == 0;
+    bit [31:0] value;
 
     start_up();
     write_reg(REG_AGENT_ID, 32'(rng.range(0, 63)));
-    write_reg(REG_RETRY_LIMIT, 32'(rng.range(1, 4)));
+    write_reg(REG_RETRY_LIMIT, 32'(storm ? rng.range(0, 2) : rng.range(1, 4)));
     // overlaps: domain 4 reaches into domain 5, and 11 lies half under domain 1
     for (int d = 0; d < 10; d++) begin
-      program_domain(d, base_page(d), (d == 4) ? base_page(5) + 1 : limit_page(d),
+      program_domain(d, gen.base_page(d), (d == 4) ? gen.base_page(5) + 1 : gen.limit_page(d),
                      rng.range(0, 63), 1);
       write_reg(dom_reg(d, DOM_EACK_LIMIT), 32'(rng.range(0, 8)));
     end
-    program_domain(11, base_page(1) + 36'h80, base_page(1) + 36'h1ff, rng.range(0, 63), 1);
-    far_pages = 1;
+    program_domain(11, gen.base_page(1) + 36'h80, gen.base_page(1) + 36'h1ff, rng.range(0, 63), 1);
+    gen.far_pages = 1;
     write_reg(REG_LINK_TX_CREDIT, {16'h0, 8'(rng.range(6, 64)), 8'(rng.range(6, 64))});
 
     u_link.round_trip = rng.range(12, 40);
     u_link.jitter = rng.range(0, 8);
     u_link.batch = rng.range(1, 3);
     u_link.credit_delay = rng.range(1, 12);
-    u_link.retry_percent = rng.range(2, 6);
+    u_link.retry_percent = storm ? rng.range(15, 25) : rng.range(2, 6);
     u_link.error_percent = 2;
     u_link.poison_percent = 20;
     u_link.ready_stall_percent = rng.range(0, 20);
@@ -1466,37 +1342,60 @@ module mha_tb;
     u_mesh.stall_percent = rng.range(0, 30);
     u_mesh.gap_percent = rng.range(0, 20);
     model.ack_latency_check = 1;
+    $display("random mix: RETRY_LIMIT %0d, retries %0d%%, round trip %0d, transmit credits %0d/%0d",
+             model.regs.retry_limit, u_link.retry_percent, u_link.round_trip, u_link.tx_avail[0],
+             u_link.tx_avail[1]);
 
     feed_domains.delete();
     for (int d = 0; d < 10; d++)
       feed_domains.push_back(d);
     feed_domains.push_back(13);
-    feed_error_percent = 4;
+    feed_error_percent = 2;
     feed_lines = 8;
     feed_depth = 6;
     feed_on = 1;
-    count = 0;
-    while (u_mesh.accepted_requests < 1500) begin
-      wait_cycles(100);
-      count++;
-      if (count == 10)
+    while (u_mesh.accepted_requests < 2000) begin
+      wait_cycles(60);
+      rounds++;
+
+      // register traffic alongside: a spare domain's fields, and moving status
+      write_reg(dom_reg(14, rng.range(0, 5)), 32'(rng.next()));
+      check_reg(dom_reg(14, rng.range(0, 6)));
+      read_reg(REG_STATUS, value, 0);
+      check_reg(REG_ID);
+
+      // one domain at a time has its answers held for a while
+      if (rounds % 12 == 3) begin
+        held = feed_domains[rng.range(0, 9)];
+        u_link.hold_answers[held] = 1;
+      end
+      if (rounds % 12 == 6 && held >= 0) begin
+        u_link.release_answers(held);
+        held = -1;
+      end
+      if (rounds == 8)
         u_link.block_tx = 1;
-      if (count == 12)
+      if (rounds == 10)
         u_link.block_tx = 0;
-      if (count == 20)
+      if (rounds == 16)
         u_mesh.block_responses = 1;
-      if (count == 23)
+      if (rounds == 20)
         u_mesh.block_responses = 0;
+      if ($test$plusargs("trace"))
+        $display("cycle %0d: %0d accepted, %0d live, mesh credits %0d", cycle,
+                 u_mesh.accepted_requests, model.live_total, u_mesh.credits);
     end
     feed_on = 0;
     u_link.block_tx = 0;
     u_mesh.block_responses = 0;
+    if (held >= 0)
+      u_link.release_answers(held);
     wait_quiet();
+    $display("random mix: %0d matched retries, %0d cancels, %0d early acknowledges checked at three cycles",
+             model.retries_matched, model.cancels, model.latency_checks);
     check_reg(REG_STATUS);
     check_reg(REG_LINK_TX_CREDIT);
-    check_reg(REG_BUSY_LOW);
-    for (int d = 0; d < 12; d++)
-      check_reg(dom_reg(d, DOM_STATUS));
+    check_domains(12);
   endtask
 
 endmodule

@@ -73,7 +73,7 @@ package mha_tb_pkg;
     bit [3:0]  opcode;
   } msg_header_t;
 
-  // A whole message; data slot j sits at its chunk position of the line
+  // A whole message, with data slot j at its chunk's place in the line
   typedef struct {
     msg_header_t header;
     bit [511:0]  line;
@@ -205,52 +205,52 @@ package mha_tb_pkg;
 
   // One mesh request as sent, with what the reference model derives from it
   class mha_request;
-    int         id;
-    bit [127:0] header;
+    int         id = 0;
+    bit [127:0] header = '0;
     bit [255:0] beat_data[$];
     bit [31:0]  beat_be[$];
-    bit         isolated;
-    longint     accept_cycle;
+    bit         isolated = 0;
+    longint     accept_cycle = 0;
 
     // fields
-    bit [47:0]  address;
-    int         opcode;
-    int         memory_type;
-    int         qos;
-    int         length;
-    int         w0;
-    int         w1;
-    bit [3:0]   first_be;
-    bit [3:0]   last_be;
-    bit [11:0]  transaction;
-    bit [5:0]   source;
-    bit [7:0]   poison;
-    bit [511:0] line_data;
-    bit [63:0]  line_be;
+    bit [47:0]  address = '0;
+    int         opcode = 0;
+    int         memory_type = 0;
+    int         qos = 0;
+    int         length = 0;
+    int         w0 = 0;
+    int         w1 = 0;
+    bit [3:0]   first_be = '0;
+    bit [3:0]   last_be = '0;
+    bit [11:0]  transaction = '0;
+    bit [5:0]   source = '0;
+    bit [7:0]   poison = '0;
+    bit [511:0] line_data = '0;
+    bit [63:0]  line_be = '0;
 
     // reference state
-    int         ingress_status;
-    int         domain;
-    int         position;
-    bit [5:0]   target;
-    bit [5:0]   agent_id;
-    bit         bound;
-    int         entry;
-    int         sends;
-    int         matched_retries;
-    bit         cancel_sent;
-    int         performs;
-    bit         answered;
-    int         final_status;
-    bit [511:0] read_data;
-    bit [7:0]   read_poison;
-    bit         mesh_done;
-    bit         retired;
-    bit         eack_open;
-    int         eack_low;
-    int         eack_high;
-    int         eack_limit;
-    bit         early;
+    int         ingress_status = 0;
+    int         domain = 0;
+    int         position = 0;
+    bit [5:0]   target = '0;
+    bit [5:0]   agent_id = '0;
+    bit         bound = 0;
+    int         entry = 0;
+    int         sends = 0;
+    int         matched_retries = 0;
+    bit         cancel_sent = 0;
+    int         performs = 0;
+    bit         answered = 0;
+    int         final_status = 0;
+    bit [511:0] read_data = '0;
+    bit [7:0]   read_poison = '0;
+    bit         mesh_done = 0;
+    bit         retired = 0;
+    bit         eack_open = 0;
+    int         eack_low = 0;
+    int         eack_high = 0;
+    int         eack_limit = 0;
+    bit         early = 0;
 
     function bit [17:0] tag();
       return {header[85:80], header[79:68]};
