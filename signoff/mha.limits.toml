@@ -97,3 +97,9 @@ min = 32.0
 [[goal]]
 figure = "bench_link_rx_bytes_per_cycle"
 min = 32.0
+
+# Outline fixed at RTL freeze: 255.26 x 196.29 um, from 56% utilization at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+min = 49600.0
+max = 50610.0
