@@ -1,4 +1,4 @@
-# Four-state reset check of the RTL on Poppy
+# Poppy runs of the four-state reset check and the scan shift
 
 XCHECK_DIR ?= build/xcheck
 XCHECK_SIM := poppy sim --threads 4 --build-threads 4 -nospecify
@@ -34,3 +34,8 @@ xcheck-selftest:
 	if [ $$verdict = fail ] && grep -q '^link_tx_valid unknown' $(XCHECK_DIR)/selftest.log; then \
 	  echo "xcheck-selftest: the undriven link_tx_valid fails, as it must"; \
 	else echo "xcheck-selftest: expected link_tx_valid unknown, got $$verdict"; tail -n 10 $(XCHECK_DIR)/selftest.log; exit 1; fi
+
+# Scan shift
+# The cell models written from the Liberty carry no time unit, so one is
+# given. scripts/scan_shift.tcl adds the file list behind -f, then the plusargs.
+SCAN_SHIFT_SIM := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top scan_shift_tb -f
