@@ -6,19 +6,20 @@ KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Scan shift
 # The cell models come from the kit's typical Liberty, one file a group and
-# flavour. The build is kept in SCAN_SHIFT_DIR/build while the netlist stays.
+# flavour. The simulator command SCAN_SHIFT_SIM is set in tools/checks.mk.
 SCAN_SHIFT_DIR ?= build/scan-shift
 SCAN_SHIFT_NETLIST ?= $(PNR_DIR)/scan_stitch.v
 SCAN_SHIFT_CHAINS ?= $(PNR_DIR)/scan_chains.rpt
 SCAN_SHIFT_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,RVT LVT SLVT,\
   $(firstword $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_*.lib*))))
 SCAN_SHIFT_MODELS = $(sort $(wildcard models/*.sv))
-scan_shift = tclsh scripts/scan_shift.tcl -liberty "$(SCAN_SHIFT_LIBERTY)" -models "$(SCAN_SHIFT_MODELS)" -jobs 4
+scan_shift = tclsh scripts/scan_shift.tcl -liberty "$(SCAN_SHIFT_LIBERTY)" -models "$(SCAN_SHIFT_MODELS)" \
+  -simulate "$(SCAN_SHIFT_SIM)"
 
 scan-shift: $(PNR_DIR)/scan_stitch.odb
 	@started=$$SECONDS; status=0; \
-	$(scan_shift) -netlist $(SCAN_SHIFT_NETLIST) -chains $(SCAN_SHIFT_CHAINS) \
-	  -work $(SCAN_SHIFT_DIR) -build $(SCAN_SHIFT_DIR)/build || status=$$?; \
+	$(scan_shift) -netlist $(SCAN_SHIFT_NETLIST) -chains $(SCAN_SHIFT_CHAINS) -work $(SCAN_SHIFT_DIR) \
+	  || status=$$?; \
 	echo "scan-shift: status $$status in $$((SECONDS - started)) s"; exit $$status
 
 # Three bad inputs, each of which must end in a failed chain (status 1): a
@@ -41,12 +42,12 @@ scan-shift-selftest: $(PNR_DIR)/scan_stitch.odb
 	@awk -f tests/cases/scan_chains_moved_flop.awk $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_CHAINS) \
 	  > $(SCAN_SHIFT_SELFTEST_DIR)/moved_flop.rpt
 	@$(call scan_shift_expect_failure,$(scan_shift) -netlist $(SCAN_SHIFT_NETLIST) \
-	  -chains $(SCAN_SHIFT_SELFTEST_DIR)/moved_flop.rpt -work $(SCAN_SHIFT_SELFTEST_DIR)/moved_flop \
-	  -build $(SCAN_SHIFT_DIR)/build,$(SCAN_SHIFT_SELFTEST_DIR)/moved_flop,one flop moved to another chain)
+	  -chains $(SCAN_SHIFT_SELFTEST_DIR)/moved_flop.rpt \
+	  -work $(SCAN_SHIFT_SELFTEST_DIR)/moved_flop,$(SCAN_SHIFT_SELFTEST_DIR)/moved_flop,one flop moved to another chain)
 	@awk -f tests/cases/scan_chains_wrong_clock.awk $(SCAN_SHIFT_CHAINS) > $(SCAN_SHIFT_SELFTEST_DIR)/wrong_clock.rpt
 	@$(call scan_shift_expect_failure,$(scan_shift) -netlist $(SCAN_SHIFT_NETLIST) \
-	  -chains $(SCAN_SHIFT_SELFTEST_DIR)/wrong_clock.rpt -work $(SCAN_SHIFT_SELFTEST_DIR)/wrong_clock \
-	  -build $(SCAN_SHIFT_DIR)/build,$(SCAN_SHIFT_SELFTEST_DIR)/wrong_clock,a chain claimed for the wrong clock)
+	  -chains $(SCAN_SHIFT_SELFTEST_DIR)/wrong_clock.rpt \
+	  -work $(SCAN_SHIFT_SELFTEST_DIR)/wrong_clock,$(SCAN_SHIFT_SELFTEST_DIR)/wrong_clock,a chain claimed for the wrong clock)
 	@tclsh tests/cases/scan_netlist_broken_chain.tcl $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_NETLIST) \
 	  $(SCAN_SHIFT_SELFTEST_DIR)/broken_chain.v
 	@$(call scan_shift_expect_failure,$(scan_shift) -netlist $(SCAN_SHIFT_SELFTEST_DIR)/broken_chain.v \

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Scan shift simulation of a stitched netlist in Verilator.
+# Scan shift simulation of a stitched netlist.
 # Exit status: 0 every chain shifts, 1 a chain fails, 2 the check could not run.
 
 package require cmdline
@@ -8,13 +8,12 @@ set options {
   {netlist.arg  ""  "stitched netlist"}
   {chains.arg   ""  "chain list written by the scan stitch stage"}
   {work.arg     ""  "work folder"}
-  {build.arg    ""  "build folder, work/build unless given"}
   {liberty.arg  ""  "Liberty files that give the cell functions"}
   {models.arg   ""  "models of the macros"}
   {top.arg      mha "top module"}
-  {jobs.arg     4   "build jobs"}
+  {simulate.arg ""  "simulator command, to which a file list and the plusargs are added"}
 }
-set usage "scan_shift.tcl -netlist V -chains RPT -work DIR \[-build DIR\] -liberty LIBS -models FILES"
+set usage "scan_shift.tcl -netlist V -chains RPT -work DIR -liberty LIBS -models FILES -simulate COMMAND"
 if {[catch {array set arg [cmdline::getoptions argv $options $usage]} message]} {
   puts stderr $message
   exit 2
@@ -39,15 +38,12 @@ proc read_file {path} {
   return $text
 }
 
-foreach name {netlist chains work liberty models} {
+foreach name {netlist chains work liberty models simulate} {
   if {$arg($name) eq ""} {
     give_up "-$name is not given"
   }
 }
-if {$arg(build) eq ""} {
-  set arg(build) [file join $arg(work) build]
-}
-file mkdir $arg(work) $arg(build)
+file mkdir $arg(work)
 
 # Chain list
 # A header line "chain INDEX CLOCK LENGTH" is followed by the flops from
@@ -192,7 +188,7 @@ foreach lib $arg(liberty) {
   }
   lappend commands "read_liberty -ignore_miss_func $lib"
 }
-set cell_models [file join $arg(build) cells.v]
+set cell_models [file join $arg(work) cells.v]
 lappend commands "write_verilog -noattr $cell_models"
 if {[catch {exec yosys -q -p [join $commands "; "] 2>@1} message]} {
   give_up "yosys could not write the cell models: $message"
@@ -203,7 +199,7 @@ foreach file [concat [list $cell_models] $arg(models)] {
     dict set modelled $module 1
   }
 }
-set extra_models [file join $arg(build) extra_cells.v]
+set extra_models [file join $arg(work) extra_cells.v]
 set channel [open $extra_models w]
 puts $channel "// Written by scripts/scan_shift.tcl"
 dict for {master connected} $masters {
@@ -237,7 +233,7 @@ if {[llength $failures] > 0} {
 }
 
 # Chain table for the testbench
-set channel [open [file join $arg(build) scan_ports.svh] w]
+set channel [open [file join $arg(work) scan_ports.svh] w]
 puts $channel "// Written by scripts/scan_shift.tcl"
 puts $channel "localparam int SCAN_PORTS = $scan_ports;"
 close $channel
@@ -252,49 +248,29 @@ foreach index [lsort -integer [dict keys $chains]] {
 }
 close $channel
 
-# Build
-# The build is kept while its inputs stay the same, so that other chain
-# lists of one netlist run at once.
-set build_dir [file join $arg(build) obj]
-set sources [concat [list $cell_models $extra_models] $arg(models) \
-  [list $arg(netlist) [file join $script_dir scan_shift_tb.sv] [file join $arg(build) scan_ports.svh]]]
-set sources [lmap file $sources {file normalize $file}]
-set signature [exec verilator --version]
-foreach file $sources {
-  append signature \n [lindex [exec sha256sum $file] 0]
-}
-set stamp [file join $build_dir inputs.sha256]
-set binary [file join $build_dir Vscan_shift_tb]
-if {![file exists $stamp] || ![file exists $binary] || [read_file $stamp] ne $signature} {
-  file delete -force $build_dir
-  set build [list verilator --binary --timing --top-module scan_shift_tb --timescale 1ns/1ps \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    --x-assign unique --x-initial unique \
-    -j $arg(jobs) --threads 1 -CFLAGS -O1 \
-    -Mdir $build_dir -I[file normalize $arg(build)] {*}[lrange $sources 0 end-1]]
-  set started [clock seconds]
-  if {[catch {exec {*}$build > [file join $arg(build) build.log] 2>@1}]} {
-    give_up "the build failed, see [file join $arg(build) build.log]"
-  }
-  set channel [open $stamp w]
-  puts -nonewline $channel $signature
-  close $channel
-  puts "scan-shift: built in [expr {[clock seconds] - $started}] s"
-} else {
-  puts "scan-shift: build of the same inputs kept"
-}
-
 # Run
+# The simulator compiles and runs in one call. It exits non-zero on a failed
+# chain and on an error alike, so the verdict line decides.
+set file_list [file join $arg(work) sources.f]
+set channel [open $file_list w]
+puts $channel "+incdir+[file normalize $arg(work)]"
+foreach file [concat [list $cell_models $extra_models] $arg(models) \
+    [list $arg(netlist) [file join $script_dir scan_shift_tb.sv]]] {
+  puts $channel [file normalize $file]
+}
+close $channel
+
 set started [clock seconds]
 set run_log [file join $arg(work) run.log]
-set status [catch {exec $binary +verilator+rand+reset+2 +chains=[file normalize $chain_table] > $run_log 2>@1}]
+set status [catch {exec {*}$arg(simulate) [file normalize $file_list] +chains=[file normalize $chain_table] \
+  > $run_log 2>@1}]
 set log [read_file $run_log]
 foreach line [split $log \n] {
   if {[regexp {FAIL|PASS} $line]} {
     puts $line
   }
 }
-puts "scan-shift: ran in [expr {[clock seconds] - $started}] s"
+puts "scan-shift: compiled and ran in [expr {[clock seconds] - $started}] s"
 if {[string match "*SCAN SHIFT PASS*" $log] && $status == 0} {
   exit 0
 }

@@ -50,8 +50,7 @@ module scan_shift_tb;
 
   // Chain table
   // One line a chain: index, scan port, clock (0 clk, 1 reg_clk), length and
-  // the parity of its inversions. It is read at run time, so that one build
-  // serves every chain list of a netlist.
+  // the parity of its inversions. It is read at run time from +chains=FILE.
   int chain_count;
   int chain_index [SCAN_PORTS];
   int chain_port [SCAN_PORTS];
