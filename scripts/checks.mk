@@ -63,3 +63,38 @@ slvt-share-selftest:
 	@status=0; tclsh scripts/slvt_share.tcl tests/cases/slvt_share_over_limit.def || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "slvt-share-selftest: the share over the limit fails, as it must"; \
 	else echo "slvt-share-selftest: expected status 1, got $$status"; exit 1; fi
+
+# Clock tree figures of the routed layout: insertion delay, port register
+# skew, levels and wire by layer, both modes at SS_aged and FF on the
+# extracted parasitics. Filling adds no clock cell or wire, so the routed
+# database serves. The self-test's case hangs every clock pin straight on
+# its port, so only status 1 with the levels and trunk sections refused
+# passes it; a run that cannot load (2) does not.
+CLOCK_TREE_RPT := $(PNR_DIR)/reports/clock_tree.rpt
+CLOCK_TREE_CASE := tests/cases/clock_tree_absent
+CLOCK_TREE_SELFTEST_RPT := $(PNR_DIR)/reports/clock_tree_selftest.rpt
+clock_tree_report = CLOCK_TREE_LAYOUT=$(1) CLOCK_TREE_SPEF=$(2) CLOCK_TREE_CLOCKS="$(CLOCK_PORTS)" \
+  CLOCK_TREE_REPORT=$(3) $(PNR_CMD) scripts/clock_tree_report.tcl
+.PHONY: clock-tree-report clock-tree-report-selftest
+
+clock-tree-report: $(PNR_DIR)/detail_route.odb | $(GRADE_TARGET)
+	$(if $(PNR_CMD),,$(error PNR_CMD is not set, tools/tools.mk defines it))
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	@rm -f $(CLOCK_TREE_RPT)
+	@$(call clock_tree_report,$(PNR_DIR)/detail_route.odb,$(PNR_DIR)/detail_route.spef,$(CLOCK_TREE_RPT)) \
+	  > $(PNR_DIR)/logs/clock_tree.log 2>&1 || { cat $(CLOCK_TREE_RPT) 2>/dev/null || \
+	  tail -n 20 $(PNR_DIR)/logs/clock_tree.log; exit 1; }
+	@cat $(CLOCK_TREE_RPT)
+
+clock-tree-report-selftest: | $(GRADE_TARGET)
+	$(if $(PNR_CMD),,$(error PNR_CMD is not set, tools/tools.mk defines it))
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	@rm -f $(CLOCK_TREE_SELFTEST_RPT)
+	@status=0; $(call clock_tree_report,$(CLOCK_TREE_CASE).def,$(CLOCK_TREE_CASE).spef,$(CLOCK_TREE_SELFTEST_RPT)) \
+	  > $(PNR_DIR)/logs/clock_tree_selftest.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^cannot compute levels for clk' $(CLOCK_TREE_SELFTEST_RPT) \
+	  && grep -q '^cannot compute trunk for clk' $(CLOCK_TREE_SELFTEST_RPT); then \
+	  echo "clock-tree-report-selftest: the layout without a tree fails, as it must"; \
+	  grep '^cannot compute' $(CLOCK_TREE_SELFTEST_RPT); \
+	else echo "clock-tree-report-selftest: expected status 1 with levels and trunk refused, got $$status"; \
+	  tail -n 20 $(PNR_DIR)/logs/clock_tree_selftest.log; exit 1; fi
