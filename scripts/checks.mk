@@ -98,3 +98,32 @@ clock-tree-report-selftest: | $(GRADE_TARGET)
 	  grep '^cannot compute' $(CLOCK_TREE_SELFTEST_RPT); \
 	else echo "clock-tree-report-selftest: expected status 1 with levels and trunk refused, got $$status"; \
 	  tail -n 20 $(PNR_DIR)/logs/clock_tree_selftest.log; exit 1; fi
+
+# Cell growth from synthesis to the routed layout, by cause. The stage DEFs
+# date each added cell, and the optional power table (instance and total_w
+# columns) must list exactly the instances of fill.def. CELL_GROWTH_STAGES
+# narrows the stage list for a copied layout that lacks some stage DEFs.
+CELL_GROWTH_POWER ?=
+CELL_GROWTH_STAGES ?=
+CELL_GROWTH_OUT := $(PNR_DIR)/reports/cell_growth
+.PHONY: cell-growth cell-growth-selftest
+
+cell-growth: $(PNR_DIR)/fill.odb $(SYNTH_DIR)/mha.v
+	@mkdir -p $(PNR_DIR)/reports
+	@rm -f $(CELL_GROWTH_OUT).txt $(CELL_GROWTH_OUT).json
+	$(PYTHON) scripts/cell_growth.py --layout $(PNR_DIR) --netlist $(SYNTH_DIR)/mha.v \
+	  $(if $(CELL_GROWTH_POWER),--power $(CELL_GROWTH_POWER)) $(if $(CELL_GROWTH_STAGES),--stages $(CELL_GROWTH_STAGES)) \
+	  --output $(CELL_GROWTH_OUT)
+
+# A layout folder without its stage DEFs must end in status 2.
+CELL_GROWTH_SELFTEST_DIR := $(PNR_DIR)/cell_growth_selftest
+
+cell-growth-selftest:
+	@rm -rf $(CELL_GROWTH_SELFTEST_DIR) && mkdir -p $(CELL_GROWTH_SELFTEST_DIR)
+	@status=0; $(PYTHON) scripts/cell_growth.py --layout $(CELL_GROWTH_SELFTEST_DIR) \
+	  --netlist $(SYNTH_DIR)/mha.v --output $(CELL_GROWTH_SELFTEST_DIR)/cell_growth \
+	  > $(CELL_GROWTH_SELFTEST_DIR)/run.log 2>&1 || status=$$?; \
+	if [ $$status -eq 2 ] && grep -q 'no DEF for stage' $(CELL_GROWTH_SELFTEST_DIR)/run.log; then \
+	  echo "cell-growth-selftest: the layout without DEFs fails, as it must"; cat $(CELL_GROWTH_SELFTEST_DIR)/run.log; \
+	else echo "cell-growth-selftest: expected status 2 with the DEFs missing, got $$status"; \
+	  cat $(CELL_GROWTH_SELFTEST_DIR)/run.log; exit 1; fi
