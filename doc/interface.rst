@@ -320,9 +320,11 @@ later completes with an error, status bit ``POSTED_ERROR`` is set.
 Timing: a posted write whose last beat is taken in cycle 0, with the agent's
 ingress queue empty, has its early acknowledge on ``mesh_ack_valid`` in cycle
 3, unless its allocation waits: one cycle when it meets the decision cycle of
-a ``CONTROL`` commit, or while a tracker bank that it needs is draining its
-write buffer. The mesh allows at most five cycles without contention. Early
-acknowledges have ``mesh_ack`` to themselves and never wait for it.
+a ``CONTROL`` commit, or, for a two-beat write, while the write-buffer pair of
+its last beat is being read. The mesh allows at most five cycles without
+contention, and the cases that count as contention are listed in the
+Ulithi-MHA specification, section Early acknowledge. Early acknowledges have
+``mesh_ack`` to themselves and never wait for it.
 
 A posted write that is not acknowledged early completes on ``mesh_rsp`` as a
 response without data, with the status of its completion (OK, device error,

@@ -260,16 +260,27 @@ The packer reads the record at issue and the response unit reads it at
 completion. The issue read has priority. The response unit takes from its
 queue the oldest answer whose bank is free, within the order rule given under
 Ordering and replay. An allocation write waits in a two-entry buffer per bank,
-and both readers look in that buffer first. A full buffer drains at the next
-cycle in which its bank is not read, so completion reads stay out of a bank
-whose buffer is full. When the issue read takes that bank in the same cycle,
-the allocation waits until the buffer has drained, and the early acknowledge
-of a posted write comes later than the three cycles given below by the same
-number of cycles. This is contention in the sense of the mesh's five-cycle
-bound. In random runs of seeds 1 to 30 it delayed 73 early acknowledges with
-an empty ingress queue (a count from a bench probe, not a bound). The bank mux and the compare of
-the completion read sit in the channel between the tracker macros, because
-they must finish within the SRAM read cycle.
+and both readers look in that buffer first. The buffer drains in any cycle in
+which neither reader takes its bank. A full buffer keeps both readers out of
+its bank, so its head always drains in the next cycle, and an allocation into
+it is taken in that same cycle. Allocation therefore never waits for a bank,
+and the early acknowledge keeps cycle 3. The bank mux and the compare of the
+completion read sit in the channel between the tracker macros, because they
+must finish within the SRAM read cycle.
+
+The issue stream stops at a bank whose buffer is full, and its domain starts
+again through the round robin, as after a yield. The full flags come from
+registers, so the issue path gains only a select by the bank bits of the next
+entry. A bank stays full only while allocations push into it in consecutive
+cycles. Each of them uses a reserved entry in that bank and reserves its
+successor from the banks in turn, so only about one in four puts a new
+reserved entry there. Even with every domain's reserved entry in one bank,
+the issue read is kept out of it for at most about 4/3 × ``DOMAINS`` cycles
+(43 at 32 domains), and only the records of that bank wait. In the RTL of
+commit 5985480 the issue read kept a full bank and the allocation waited
+instead, for as long as a list in that bank was being read. The bench's
+``early_ack`` run on that RTL saw acknowledges up to 43 cycles after
+acceptance with the ingress queue empty.
 
 The order record holds a copy of the next entry, the retry count and a backoff
 time. It is written at allocation and otherwise read and rewritten only for
@@ -373,16 +384,37 @@ Early acknowledge
 -----------------
 
 The mesh write-credit timing needs the early acknowledge of a posted write at
-most five cycles after acceptance. The check and the update of the domain
-count are one step in cycle 2, so the acknowledge is on ``mesh_ack_valid`` in
-cycle 3 with two cycles to spare. A completion can retire an early-acknowledged
-write of the same domain in the same cycle, so the update is merged (count plus
-increment minus decrement) to avoid losing either. Only early
-acknowledges use ``mesh_ack``. A write that is not acknowledged early (its
-limit is reached, or its memory type forbids it) completes on ``mesh_rsp``
-with one response without data, like a non-posted write. If an
-early-acknowledged write later completes with an error or is cancelled, the
-sticky ``POSTED_ERROR`` status bit is set.
+most five cycles after acceptance, without contention. The check and the
+update of the domain count are one step in cycle 2, so the acknowledge is on
+``mesh_ack_valid`` in cycle 3 with two cycles to spare. A completion can
+retire an early-acknowledged write of the same domain in the same cycle, so
+the update is merged (count plus increment minus decrement) to avoid losing
+either. Only early acknowledges use ``mesh_ack``. A write that is not
+acknowledged early (its limit is reached, or its memory type forbids it)
+completes on ``mesh_rsp`` with one response without data, like a non-posted
+write. If an early-acknowledged write later completes with an error or is
+cancelled, the sticky ``POSTED_ERROR`` status bit is set.
+
+Contention covers the cases in which the five-cycle bound need not hold:
+
+* The ingress queue holds beats of earlier requests when the write arrives,
+  because the mesh sends faster than the agent accepts, or because a later
+  stage is held for one of the cases below.
+* The write meets the decision cycle of a ``CONTROL`` commit, which holds the
+  range decoder for one cycle and moves the acknowledge to cycle 4.
+* Allocation needs something that is used up: a tracker entry (512 −
+  ``DOMAINS`` requests held), a write-buffer line or, for a write with gaps in
+  its middle words, a byte-mask slot.
+* The domain has reached its ``EACK_LIMIT``. The write is then acknowledged
+  late on ``mesh_rsp``, by rule.
+
+Nothing else inside the agent counts as contention. A tracker bank draining
+its allocation buffer is not contention, and it never delays an allocation
+(Memories, above). The last beat of a two-beat write can still wait a cycle
+or two while the packer claims the write-buffer pair of its line. In the
+bench's random runs of seeds 1 to 30 this gave the latest acknowledge with
+an empty ingress queue, 5 cycles (seed 26), but no bound on that wait is
+proven.
 
 Responses with data and responses without data wait in two queues of eight
 in the read buffer and take turns on ``mesh_rsp``, a whole response at a
@@ -735,6 +767,13 @@ The RTL is frozen at commit 5985480, whose synthesis gives 72,218 cells at
 on an RTL change needs a reason from a report, a review or a failing test,
 and the outline moves only with it.
 
+One change followed the freeze. The ``early_ack`` run found early
+acknowledges up to 43 cycles late while a tracker bank drained its
+allocation buffer with the ingress queue empty, against the five-cycle bound
+of the mesh, so the issue read now stays out of a bank whose buffer is full
+(Memories). Synthesis of the changed RTL gives 72,686 cells at 16 domains,
+468 more, and the outline has not been measured again.
+
 The last changes before the freeze came from the bench and from a second
 reading of the plan: the order memory's write buffer under a burst of
 Retries, busy counted from decode, credits after the neighbours leave reset,
@@ -827,7 +866,9 @@ seconds together.
        in which their predecessor completes, and 8-byte posted writes at one a
        cycle. A write without an early acknowledge inside 2,000-cycle streams
        of early-acknowledged writes and of reads must complete on
-       ``mesh_rsp`` within a bound.
+       ``mesh_rsp`` within a bound. Lone posted writes go into a tracker bank
+       whose allocation buffer is full while long lists in that bank are
+       issued, and must keep the three-cycle latency.
    * - ``credits``
      - Credit exhaustion on the mesh request channel and on each link class in
        both directions, and a stalled mesh response.
@@ -855,7 +896,9 @@ seconds together.
      - Random mixes of all the above against the reference model.
 
 An assertion in the testbench checks in all runs that no tracker entry or
-buffer line is both free and held by a request.
+buffer line is both free and held by a request. The reference model checks in
+all runs that an early acknowledge of a write that met an empty ingress
+queue, outside a commit, comes at most five cycles after acceptance.
 
 The ordering and replay protocol and the tracker pipeline are model-checked in
 Murphi before the tracker RTL is written. The message model

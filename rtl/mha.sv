@@ -178,6 +178,7 @@ module mha #(
 
   mha_ingress u_ingress (
     .clk                  (clk),
+    .rst_n                (rst_n),
     .core_rst_n           (core_rst_n),
     .test_mode            (test_mode),
     .mesh_req_valid       (mesh_req_valid),
@@ -251,6 +252,7 @@ module mha #(
 
   mha_write_buffer u_write_buffer (
     .clk                (clk),
+    .rst_n              (rst_n),
     .core_rst_n         (core_rst_n),
     .scan_en            (scan_en),
     .alloc_take         (line_take),
@@ -281,6 +283,7 @@ module mha #(
 
   mha_byte_mask u_byte_mask (
     .clk         (clk),
+    .rst_n       (rst_n),
     .core_rst_n  (core_rst_n),
     .test_mode   (test_mode),
     .store_valid (mask_store),
@@ -384,6 +387,7 @@ module mha #(
 
   mha_early_ack #(.DOMAINS(DOMAINS)) u_early_ack (
     .clk              (clk),
+    .rst_n            (rst_n),
     .core_rst_n       (core_rst_n),
     .check_request    (eack_request),
     .check_commit     (alloc_valid),
@@ -404,6 +408,7 @@ module mha #(
 
   mha_link_packer #(.DOMAINS(DOMAINS)) u_link_packer (
     .clk                      (clk),
+    .rst_n                    (rst_n),
     .core_rst_n               (core_rst_n),
     .issue_enable             (issue_enable),
     .issue_valid              (issue_valid),
@@ -450,6 +455,7 @@ module mha #(
 
   mha_link_rx u_link_rx (
     .clk            (clk),
+    .rst_n          (rst_n),
     .core_rst_n     (core_rst_n),
     .test_mode      (test_mode),
     .link_tx_ready  (link_tx_ready),
@@ -485,6 +491,7 @@ module mha #(
 
   mha_response #(.DOMAINS(DOMAINS)) u_response (
     .clk                 (clk),
+    .rst_n               (rst_n),
     .core_rst_n          (core_rst_n),
     .error_valid         (error_valid),
     .error_info          (error_info),
@@ -534,6 +541,7 @@ module mha #(
 
   mha_read_buffer u_read_buffer (
     .clk             (clk),
+    .rst_n           (rst_n),
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .alloc_take      (rx_line_take),

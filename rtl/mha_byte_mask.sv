@@ -4,6 +4,7 @@
 // sends the write. A slot is freed when the response unit frees its line.
 module mha_byte_mask (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        core_rst_n,
   input  logic        test_mode,
 
@@ -79,11 +80,11 @@ module mha_byte_mask (
 
   assign read_mask = slot_mask[read_slot];
 
-  store_only_when_ready : assert property (@(posedge clk) disable iff (!core_rst_n)
+  store_only_when_ready : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !store_valid || store_ready);
-  one_slot_a_line : assert property (@(posedge clk) disable iff (!core_rst_n)
+  one_slot_a_line : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !store_valid || (line_held == '0));
-  read_only_held_slot : assert property (@(posedge clk) disable iff (!core_rst_n)
+  read_only_held_slot : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !read_valid || held[read_slot]);
 
 endmodule

@@ -9,6 +9,7 @@ module mha_early_ack #(
   parameter int DOMAINS = 32
 ) (
   input  logic                    clk,
+  input  logic                    rst_n,
   input  logic                    core_rst_n,
 
   // allocation-cycle check
@@ -70,7 +71,7 @@ module mha_early_ack #(
       end
     end
 
-    count_never_underflows : assert property (@(posedge clk) disable iff (!core_rst_n)
+    count_never_underflows : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       !decrement || (eack_count[d] != 8'd0) || increment);
   end
 

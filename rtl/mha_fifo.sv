@@ -4,6 +4,7 @@ module mha_fifo #(
   parameter int DEPTH = 4
 ) (
   input  logic                     clk,
+  input  logic                     rst_n,
   input  logic                     core_rst_n,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
@@ -46,9 +47,11 @@ module mha_fifo #(
   assign second = store[PW'(read_pointer + 1'b1)];
   assign head_valid = count != '0;
 
-  push_within_depth : assert property (@(posedge clk) disable iff (!core_rst_n)
+  // The pin reset is watched as well, because the synchronized reset holds a
+  // random value until the pin has reached it.
+  push_within_depth : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !push || (count < (PW + 1)'(DEPTH)) || pop);
-  pop_only_when_filled : assert property (@(posedge clk) disable iff (!core_rst_n)
+  pop_only_when_filled : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !pop || head_valid);
 
 endmodule

@@ -9,6 +9,7 @@
 // line enables in the byte-mask store.
 module mha_ingress (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         core_rst_n,
   input  logic         test_mode,
 
@@ -139,7 +140,7 @@ module mha_ingress (
     end
   end
 
-  queue_never_overflows : assert property (@(posedge clk) disable iff (!core_rst_n)
+  queue_never_overflows : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !queue_push || (queue_count < 4'd8) || queue_pop);
 
   // Mesh credits. The mesh stop holds mesh_rsp_ready low while it is in
@@ -163,7 +164,7 @@ module mha_ingress (
     end
   end
 
-  credits_within_queue : assert property (@(posedge clk) disable iff (!core_rst_n)
+  credits_within_queue : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     credit_pending <= 4'd8);
 
   // Check stage (cycle 1). Its register takes a beat straight from the pins

@@ -10,6 +10,7 @@ module mha_link_packer #(
   parameter int DOMAINS = 32
 ) (
   input  logic                    clk,
+  input  logic                    rst_n,
   input  logic                    core_rst_n,
 
   // issue from the tracker
@@ -68,6 +69,7 @@ module mha_link_packer #(
 
   mha_fifo #(.WIDTH(MESSAGE_BITS), .DEPTH(4)) u_messages (
     .clk        (clk),
+    .rst_n      (rst_n),
     .core_rst_n (core_rst_n),
     .push       (issue_valid),
     .push_data  (message_in),
@@ -364,7 +366,7 @@ module mha_link_packer #(
     end
   end
 
-  slots_within_depth : assert property (@(posedge clk) disable iff (!core_rst_n)
+  slots_within_depth : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     slot_count <= 4'(SLOT_DEPTH));
 
   // Transmit credits
@@ -402,9 +404,9 @@ module mha_link_packer #(
     end
   end
 
-  read_within_claim : assert property (@(posedge clk) disable iff (!core_rst_n)
+  read_within_claim : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !read_now || data_claim);
-  reservations_within_buffer : assert property (@(posedge clk) disable iff (!core_rst_n)
+  reservations_within_buffer : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     reservations <= 8'd128);
 
 endmodule

@@ -7,6 +7,7 @@
 // our reset, and again as messages leave the queue.
 module mha_link_rx (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         core_rst_n,
   input  logic         test_mode,
 
@@ -255,7 +256,7 @@ module mha_link_rx (
     end
   end
 
-  head_select_follows_head : assert property (@(posedge clk) disable iff (!core_rst_n)
+  head_select_follows_head : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     head_select == (32'd1 << queue_head));
 
   // The head step arrives late, so every result it can pick is formed first.
@@ -292,9 +293,9 @@ module mha_link_rx (
     end
   end
 
-  queue_never_overflows : assert property (@(posedge clk) disable iff (!core_rst_n)
+  queue_never_overflows : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     queue_count + 6'(push_count) <= 6'd32);
-  take_only_present : assert property (@(posedge clk) disable iff (!core_rst_n)
+  take_only_present : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     (!take0 || head0_valid) && (!take1 || head1_valid));
 
   // The link controller holds link_tx_ready low in its own reset, so the
@@ -344,7 +345,7 @@ module mha_link_rx (
       end
     end
 
-    credits_within_queue : assert property (@(posedge clk) disable iff (!core_rst_n)
+    credits_within_queue : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       grant_pending[c] <= 5'd16);
   end
 

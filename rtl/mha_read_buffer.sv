@@ -7,6 +7,7 @@
 // the mesh_rsp port register.
 module mha_read_buffer (
   input  logic              clk,
+  input  logic              rst_n,
   input  logic              core_rst_n,
   input  logic              scan_en,
 
@@ -108,6 +109,7 @@ module mha_read_buffer (
 
   mha_fifo #(.WIDTH(52), .DEPTH(8)) u_descriptors (
     .clk        (clk),
+    .rst_n      (rst_n),
     .core_rst_n (core_rst_n),
     .push       (descriptor_push & descriptor[21]),
     .push_data  (descriptor),
@@ -120,6 +122,7 @@ module mha_read_buffer (
 
   mha_fifo #(.WIDTH(52), .DEPTH(8)) u_plain (
     .clk        (clk),
+    .rst_n      (rst_n),
     .core_rst_n (core_rst_n),
     .push       (descriptor_push & ~descriptor[21]),
     .push_data  (descriptor),
@@ -241,7 +244,7 @@ module mha_read_buffer (
     end
   end
 
-  only_one_write_deferred : assert property (@(posedge clk) disable iff (!core_rst_n)
+  only_one_write_deferred : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !(defer_read && defer_hold));
 
   always_ff @(posedge clk) begin
@@ -282,9 +285,9 @@ module mha_read_buffer (
       .rdata   (macro_rdata[m])
     );
 
-    one_write_per_macro : assert property (@(posedge clk) disable iff (!core_rst_n)
+    one_write_per_macro : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       !(write0_here && write1_here));
-    one_access_per_macro : assert property (@(posedge clk) disable iff (!core_rst_n)
+    one_access_per_macro : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       32'(hold_here[m]) + 32'(write_here) + 32'(read_here) <= 1);
   end
 
@@ -368,9 +371,9 @@ module mha_read_buffer (
     end
   end
 
-  take_only_free_line : assert property (@(posedge clk) disable iff (!core_rst_n)
+  take_only_free_line : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !alloc_take || alloc_ready);
-  release_only_held_line : assert property (@(posedge clk) disable iff (!core_rst_n)
+  release_only_held_line : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     (!line_release || !free_map[head_line]) && (!drop_valid || !free_map[drop_line])
     && !(line_release && drop_valid && (head_line == drop_line)));
 

@@ -218,7 +218,7 @@ module mha_reg_port (
   end
 
   // A command is taken only with the crossing out of its reset
-  take_outside_clearing : assert property (@(posedge clk) disable iff (core_crossing_clear)
+  take_outside_clearing : assert property (@(posedge clk) disable iff (!rst_n || core_crossing_clear)
     !cmd_valid || $past(!core_clearing));
 
 endmodule

@@ -11,6 +11,7 @@ module mha_response #(
   parameter int DOMAINS = 32
 ) (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               core_rst_n,
 
   // errored requests
@@ -86,6 +87,7 @@ module mha_response #(
 
   mha_fifo #(.WIDTH(31), .DEPTH(4)) u_errors (
     .clk        (clk),
+    .rst_n      (rst_n),
     .core_rst_n (core_rst_n),
     .push       (error_valid),
     .push_data  (error_info),
@@ -290,11 +292,11 @@ module mha_response #(
     assign remaining = outstanding - 9'(decrement);
     assign domain_busy[d] = outstanding != 9'd0;
 
-    busy_never_underflows : assert property (@(posedge clk) disable iff (!core_rst_n)
+    busy_never_underflows : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       9'(decrement) <= outstanding + 9'(increment));
   end
 
-  record_opcode_known : assert property (@(posedge clk) disable iff (!core_rst_n)
+  record_opcode_known : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !complete || (is_read | is_posted | is_nonposted));
 
 endmodule

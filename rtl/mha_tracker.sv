@@ -88,6 +88,11 @@ module mha_tracker #(
   logic [3:0]              buffer_head;
   logic [3:0][1:0]         buffer_count;
   logic [3:0][127:0]       bank_rdata;
+  logic [3:0]              buffer_full;
+
+  for (genvar b = 0; b < 4; b++) begin : g_full
+    assign buffer_full[b] = buffer_count[b] == 2'd2;
+  end
 
   // Replay step from the completion compare
   logic       rewind_now;
@@ -156,7 +161,10 @@ module mha_tracker #(
   assign alloc_entry = reserved_view[alloc_domain];
   assign alloc_bank = alloc_entry[1:0];
   assign alloc_next = {candidate_free_index[successor_bank], successor_bank};
-  assign alloc_ready = (bank_eligible != 4'd0) & (buffer_count[alloc_bank] != 2'd2);
+  // A full bank buffer is not checked here. Neither read may take that bank,
+  // so its head drains in the same cycle as the push, and the early
+  // acknowledge keeps its cycle.
+  assign alloc_ready = bank_eligible != 4'd0;
 
   always_comb begin
     alloc_word = alloc_record;
@@ -211,10 +219,12 @@ module mha_tracker #(
 
   assign other_work = (has_work != '0) | start_valid;
 
-  // A stream yields after sixteen entries when another domain waits
+  // A stream yields after sixteen entries when another domain waits, and
+  // stops at a bank whose write buffer is full
   assign stream_continue = stream_live
                          & (stream_next != reserved_view[stream_domain])
                          & issue_enable
+                         & ~buffer_full[stream_next[1:0]]
                          & ((stream_burst != 4'hF) | ~other_work);
 
   // Start candidate, chosen round robin one cycle ahead so that its
@@ -275,7 +285,7 @@ module mha_tracker #(
     end
   end
 
-  assign start_go = ~stream_continue & start_valid & issue_enable;
+  assign start_go = ~stream_continue & start_valid & issue_enable & ~buffer_full[start_address[1:0]];
 
   // Issue read
   logic       issue_read;
@@ -347,16 +357,10 @@ module mha_tracker #(
   assign issue_cancel = stream_cancel;
 
   // Completion read arbitration. The issue read has the bank first, and a
-  // bank whose write buffer is full is left to its write, so allocation
-  // waits only when the issue read keeps a full bank. A Retry also waits
-  // while the order memory drains.
-  logic [3:0] buffer_full;
+  // bank whose write buffer is full is left to its write by both readers.
+  // A Retry also waits while the order memory drains.
   logic       resp0_open;
   logic       resp1_open;
-
-  for (genvar b = 0; b < 4; b++) begin : g_full
-    assign buffer_full[b] = buffer_count[b] == 2'd2;
-  end
 
   assign resp0_open = resp0_valid & ~order_wait & ~buffer_full[resp0_entry[1:0]];
   assign resp1_open = resp1_valid & ~buffer_full[resp1_entry[1:0]];

@@ -6,6 +6,7 @@
 // write falls in the claimed one.
 module mha_write_buffer (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         core_rst_n,
   input  logic         scan_en,
 
@@ -92,13 +93,13 @@ module mha_write_buffer (
     end
   end
 
-  take_only_free_line : assert property (@(posedge clk) disable iff (!core_rst_n)
+  take_only_free_line : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !alloc_take || alloc_ready);
-  release_only_held_line : assert property (@(posedge clk) disable iff (!core_rst_n)
+  release_only_held_line : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     (!free_ingress || !free_map[free_ingress_line]) && (!free_response || !free_map[free_response_line]));
-  read_inside_claim : assert property (@(posedge clk) disable iff (!core_rst_n)
+  read_inside_claim : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !read_valid || (claim_valid && (claim_pair == read_pair)));
-  write_never_meets_read : assert property (@(posedge clk) disable iff (!core_rst_n)
+  write_never_meets_read : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !write_valid || write_ready);
 
   // Macro pairs
