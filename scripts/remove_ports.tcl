@@ -15,7 +15,7 @@ close $channel
 
 set start [string first "module $top " $text]
 if {$start < 0} {
-  set start [string first "module $top(" $text]
+  set start [string first "module ${top}(" $text]
 }
 if {$start < 0} {
   puts stderr "no module $top in $source"
