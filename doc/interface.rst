@@ -293,10 +293,15 @@ Only the bytes that the read enabled are defined. Every other response (a
 non-posted write, a posted write without an early acknowledge, or any error)
 is one beat with ``has_data`` clear.
 
-Responses with data and responses without data take turns on ``mesh_rsp``.
-A response of one kind that is waiting goes out after at most one response of
-the other kind (the beats of a two-beat read stay together), so no stream of
-reads can hold back an acknowledge, and the reverse.
+Responses with data and responses without data wait in two queues of eight
+and take turns on ``mesh_rsp`` (the beats of a two-beat read stay together).
+A response at the head of its queue goes out after at most one response of
+the other kind, and after up to three beats that had already left the queues
+for the port. Before it reaches its queue, a response waits in the agent's
+completion queue of 32 answers, which stops for both kinds while either
+queue is nearly full, so its whole wait is bounded by those 32 answers and
+the two queues. No stream of reads can hold back an acknowledge without
+limit, and the reverse.
 
 Responses may return in any order, also within one domain. The mesh stop
 matches them by transaction and source.

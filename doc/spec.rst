@@ -301,6 +301,29 @@ the lines that earlier reads still hold, so arriving data always finds a line.
 With a 24-cycle round trip and one read a cycle, about 24 lines are in use
 plus those waiting for the mesh, well inside the 128.
 
+A write holds its line from allocation until its entry retires, so with every
+answer held exactly 256 writes reach the link. A mesh credit goes back for
+each beat that leaves the check stage, so the eight credits are held by beats
+in the ingress queue and the check stage, and the allocation stage holds one
+more request whose credit has already gone back. With every line held, the
+mesh stop therefore runs out of credits after 265 one-beat writes, 256 in
+lines and nine waiting. Reads fill the tracker the same way, at 512 -
+``DOMAINS`` + 9 requests (505 at 16 domains).
+
+The read buffer's sequencer reads one beat a cycle for ``mesh_rsp``. When the
+response at the head has two beats, nothing waits in front of the port
+register and no receiver write falls on either macro of its line, it reads
+both beats in one cycle. This pair read only refills the places in front of
+the port register after the sequencer has given cycles to receiver writes, and
+no stated rate depends on it. One-beat reads at one a cycle never use it, and
+64-byte reads bring at most two beats every 2.5 cycles against one beat a
+cycle on ``mesh_rsp``. Reads that cross the middle of the line in three slots
+can bring more than a beat a cycle, and ``mesh_rsp`` then sets their rate,
+which is not specified. In a bench probe with the pair read turned off (not a
+committed run), 64-byte reads at full rate kept 0.80 beats a cycle on
+``mesh_rsp``, 32-byte reads across the middle of the line reached 0.98
+against 0.97 with it, and the ``workload`` figures did not change.
+
 Neither the tracker record nor a write-buffer line has room for 64 byte
 enables. A write whose middle words are not all fully enabled therefore keeps
 its enables in one of four slots of the byte-mask store, from allocation until
@@ -309,9 +332,19 @@ write, also after a Retry. A slot is held for about 32 cycles with a 24-cycle
 link round trip, so four slots take a gapped write every 8 cycles. A gapped
 64-byte write is six slots against five, so the link stays full while up to
 about one write in three is gapped. While all four slots are held, a gapped
-write waits in the ingress and the mesh credits stop. Such writes are rare,
-and a domain held in Retry pins its slots, so four gapped writes to a domain
-that the link holds stop acceptance for every domain until the link answers.
+write waits in the ingress and the mesh credits stop. Such writes are rare.
+
+A write keeps its slot through every Retry, because each resend reads the
+slot again. Four gapped writes of a domain that the link keeps answering with
+Retry therefore hold all four slots. A gapped write of any domain then waits
+in the allocation stage, the requests behind it wait in the ingress queue, and
+acceptance stops for every domain. It resumes when the link performs the
+first held write, or completes the Cancel that the agent sends for it after
+``RETRY_LIMIT`` + 1 attempts, because either one retires the entry and frees
+its line and slot. The held writes need nothing from the ingress to go on, so
+the wait cannot deadlock, and it lasts at most ``RETRY_LIMIT`` + 1 attempts of
+that write. A resend of another held write may meet the waiting write as it
+takes the freed slot, and each keeps its own slot.
 
 The completion queue holds 32 messages of about 40 bits (opcode, transaction
 ID, status, poison and read-buffer line), with 16 receive credits for each
@@ -419,13 +452,18 @@ proven.
 Responses with data and responses without data wait in two queues of eight
 in the read buffer and take turns on ``mesh_rsp``, a whole response at a
 time, so a response at the head of its queue goes out after at most one
-response of the other kind. The response unit holds back its completions
-while either queue has fewer than three free places, because two may already
-be in its pipeline. Late posted writes share ``mesh_rsp`` with read data, so
-a mix of two-beat reads and late writes at one request a cycle needs more
-than one beat a cycle and is held back by the mesh credits. Before this
-change late acknowledges had a low priority on ``mesh_ack``, and a steady
-stream of early acknowledges could hold one back without limit.
+response of the other kind. The turn is taken as a response leaves its queue
+for the two places in front of the ``mesh_rsp`` port register, so up to three
+beats taken before it reached the head can also go out ahead of it. The
+response unit holds back its completions while either queue has fewer than
+three free places, because two may already be in its pipeline. That stops the
+completion queue for both kinds, so a response whose completion is still in
+that queue can wait behind more than one response of the other kind, up to
+the 32 answers of the completion queue. Late posted writes share ``mesh_rsp``
+with read data, so a mix of two-beat reads and late writes at one request a
+cycle needs more than one beat a cycle and is held back by the mesh credits.
+Before this change late acknowledges had a low priority on ``mesh_ack``, and a
+steady stream of early acknowledges could hold one back without limit.
 
 Clocks
 ------
@@ -871,12 +909,17 @@ seconds together.
        issued, and must keep the three-cycle latency.
    * - ``credits``
      - Credit exhaustion on the mesh request channel and on each link class in
-       both directions, and a stalled mesh response.
+       both directions, and a stalled mesh response. With every answer held,
+       the tracker and the write buffer must take exactly the numbers given
+       under Memories. Responses of both kinds wait behind a stalled
+       ``mesh_rsp`` and must then take turns.
    * - ``errors``
      - Range misses, byte-enable and length errors, the reserved opcode, device
        errors from the link and answers for no live entry. Writes with gaps
        in their middle words are legal and are compared at the device byte by
-       byte, one of them resent after a Retry.
+       byte, one of them resent after a Retry. Four gapped writes held by Retry
+       take every mask slot, and the traffic behind them must go on once the
+       link performs or cancels the first of them.
    * - ``range_change``
      - Range changes under traffic, among them a range moved while a Retry
        holds a write to it, checking the write order at the device and the
@@ -884,7 +927,8 @@ seconds together.
        that is being decoded.
    * - ``registers``
      - Every register, its reset value and access type, and addresses at or
-       above ``DOMAINS``.
+       above ``DOMAINS``. Every field of every domain is read back after all
+       are written, and each domain must read idle after its last request.
    * - ``resets``
      - Each reset alone in mid-traffic and an access in the first cycle after
        each reset ends, among them a register write during a core reset after

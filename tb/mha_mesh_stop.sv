@@ -45,6 +45,7 @@ module mha_mesh_stop (
   int         credit_waits = 0;
   int         max_credits = 0;
   bit         queue_empty_at_send = 0;
+  bit         beat_meets_empty_queue = 0;
 
   // response side
   bit [63:0]  response_header = '0;
@@ -155,6 +156,7 @@ module mha_mesh_stop (
         accepted_beats++;
         if (beat_index == 0)
           sending.isolated = queue_empty_at_send && sending.beat_data.size() == 1;
+        sending.ingress_empty = beat_meets_empty_queue && (beat_index == 0 || sending.ingress_empty);
         last_beat_cycle = cycle;
         if (mesh_req_last) begin
           accepted_requests++;
@@ -180,6 +182,8 @@ module mha_mesh_stop (
         // All eight credits at hand means the agent's ingress queue is empty
         if (beat_index == 0)
           queue_empty_at_send = credits == QUEUE_CREDITS;
+        // Only earlier beats of the same request may still hold credits
+        beat_meets_empty_queue = credits + beat_index >= QUEUE_CREDITS;
         mesh_req_valid <= 1;
         mesh_req_hdr <= sending.header;
         mesh_req_data <= sending.beat_data[beat_index];

@@ -35,6 +35,15 @@ package mha_ref_pkg;
     bit          ack_latency_check = 0;
     int          latency_checks = 0;
 
+    // Five-cycle bound of the mesh write credits, kept in every run for the early
+    // acknowledges that met no contention
+    int          early_ack_bound = 5;
+    bit          commit_open = 0;
+    longint      commit_closed_cycle = -1000;
+    int          bounded_acks = 0;
+    int          delayed_bounded_acks = 0;
+    longint      worst_bounded_latency = 0;
+
     // A commit on its way through the register port, and the requests it may have met
     int          window_domain = -1;
     mha_request  window_requests[$];
@@ -163,6 +172,7 @@ package mha_ref_pkg;
       int d;
       r.id = next_id++;
       r.accept_cycle = cycle;
+      r.commit_met = commit_open;
       r.decode();
       r.gather_line();
       accepted++;
@@ -264,6 +274,17 @@ package mha_ref_pkg;
       if (ack_latency_check && r.isolated && !pass(latency == 3))
         fail($sformatf("early acknowledge of %s with an empty ingress queue after %0d cycles, not 3 (%0d requests live)",
                        r.describe(), latency, live_total));
+      // A commit's decision cycle holds the decoder, so a request near one is not bounded
+      if (r.ingress_empty && !r.commit_met && !commit_open && commit_closed_cycle < r.accept_cycle) begin
+        bounded_acks++;
+        if (latency > 3)
+          delayed_bounded_acks++;
+        if (latency > worst_bounded_latency)
+          worst_bounded_latency = latency;
+        if (!pass(latency <= early_ack_bound))
+          fail($sformatf("early acknowledge of %s after %0d cycles with an empty ingress queue, more than %0d",
+                         r.describe(), latency, early_ack_bound));
+      end
       if (r.eack_open)
         close_early(r);
       r.early = 1;
@@ -744,6 +765,8 @@ package mha_ref_pkg;
                accepted, ingress_errors, sent, resent, performed);
       $display("reference: %0d retries matched, %0d stale, %0d cancels, %0d early and %0d late acknowledges, %0d responses",
                retries_matched, retries_stale, cancels, early_acks, late_acks, responses);
+      $display("reference: %0d early acknowledges with an empty ingress queue, %0d later than 3 cycles, worst %0d cycles",
+               bounded_acks, delayed_bounded_acks, worst_bounded_latency);
     endfunction
   endclass
 

@@ -254,13 +254,21 @@ module mha_tb;
 
   task automatic reg_call(bit write, bit [9:0] address, bit [31:0] data, bit check_moving,
                           output bit [31:0] read_data, output bit error);
+    bit commit;
     if (write && address == REG_LINK_TX_CREDIT)
       u_link.grant(int'(data[7:0]), int'(data[15:8]));
+    commit = write && address >= dom_reg(0, 0) && address[2:0] == 3'(DOM_CONTROL);
+    if (commit)
+      model.commit_open = 1;
     u_reg.post_write = write;
     u_reg.post_address = address;
     u_reg.post_data = data;
     u_reg.post = 1;
     wait (!u_reg.post);
+    if (commit) begin
+      model.commit_open = 0;
+      model.commit_closed_cycle = cycle;
+    end
     read_data = u_reg.result_data;
     error = u_reg.result_error;
     model.register_result(write, address, data, read_data, error, u_reg.result_cut,
@@ -750,6 +758,49 @@ module mha_tb;
     write_reg(dom_reg(1, DOM_EACK_LIMIT), 8);
   endtask
 
+  // Lone posted writes meet a tracker bank that the issue read keeps busy. With the link
+  // blocked, reads are taken in the domain order 0 3 4 5 1 3 4 5 2 3 4 5, so that the
+  // successors of domains 0, 1 and 2 all come from one bank, which their lists then read
+  // for about 96 cycles once the link opens. One-beat posted writes to those domains are
+  // sent one at a time, each with all eight credits back, and each takes its entry in that
+  // bank, so its allocation buffer fills while the bank is read. The start of the writes
+  // is swept over the stream.
+  task automatic lone_writes_beside_bank_traffic();
+    int bounded_before;
+    int offset = 0;
+    localparam int ROUNDS = 24;
+    localparam int WRITES = 6;
+
+    for (int d = 0; d < 6; d++)
+      write_reg(dom_reg(d, DOM_EACK_LIMIT), 255);
+    wait_quiet();
+    bounded_before = model.bounded_acks;
+    for (int round = 0; round < ROUNDS; round++) begin
+      u_link.block_tx = 1;
+      for (int i = 0; i < 384; i++)
+        send(gen.read_request((i % 4 == 0) ? (i / 4) % 3 : 2 + i % 4, (offset++ % 512) * 8, 2));
+      while (u_mesh.pending.size() != 0 || u_mesh.sending != null || u_mesh.credits != 8)
+        @(negedge clk);
+      @(negedge clk);
+      u_link.block_tx = 0;
+      repeat (8 * round) @(negedge clk);
+      for (int w = 0; w < WRITES; w++) begin
+        while (u_mesh.credits != 8 || u_mesh.mesh_req_valid)
+          @(negedge clk);
+        send(gen.write_request(1, w % 3, (offset++ % 512) * 8, 2, 1));
+        @(negedge clk);
+      end
+      wait_quiet();
+    end
+    $display("lone writes beside bank traffic: %0d acknowledges, worst so far %0d cycles",
+             model.bounded_acks - bounded_before, model.worst_bounded_latency);
+    expect_that(model.bounded_acks - bounded_before == ROUNDS * WRITES,
+                $sformatf("%0d of %0d lone writes beside bank traffic had their acknowledge bounded",
+                          model.bounded_acks - bounded_before, ROUNDS * WRITES));
+    for (int d = 0; d < 6; d++)
+      write_reg(dom_reg(d, DOM_EACK_LIMIT), 8);
+  endtask
+
   task automatic test_early_ack();
     int early_before;
     int late_before;
@@ -867,6 +918,9 @@ module mha_tb;
     wait_quiet();
     expect_that(model.late_acks - late_before == 1, "the second write was not acknowledged late");
 
+    // allocation buffers meeting the issue read, with the ingress queue empty
+    lone_writes_beside_bank_traffic();
+
     // late completions on mesh_rsp while a stream keeps mesh_ack or mesh_rsp busy
     late_responses_in_streams();
 
@@ -885,6 +939,114 @@ module mha_tb;
 
   // --------------------------------------------------------------------------
   // credits: exhaustion on every channel
+
+  // With every answer held no write-buffer line comes free, so exactly 256 writes reach
+  // the link. The mesh stop runs out of credits with 265 one-beat writes accepted: 256 in
+  // lines, one waiting for a line, and eight that hold the eight credits.
+  task automatic write_buffer_capacity();
+    mha_request writes[$];
+    int accepted_before = u_mesh.accepted_requests;
+    int accepted;
+    int sent = 0;
+    int done = 0;
+
+    for (int d = 0; d < 8; d++)
+      u_link.hold_answers[d] = 1;
+    u_link.credit_hold[1] = 1;
+    for (int i = 0; i < 300; i++) begin
+      writes.push_back(gen.write_request(1, i % 8, 4096 + (i / 8) * 64, 2, 0));
+      send(writes[i]);
+    end
+    wait_cycles(900);
+    accepted = u_mesh.accepted_requests - accepted_before;
+    expect_that(accepted == 256 + 1 + 8,
+                $sformatf("%0d one-beat posted writes accepted with every line held, expected 265",
+                          accepted));
+
+    u_link.credit_hold[1] = 0;
+    wait_cycles(600);
+    foreach (writes[i])
+      if (writes[i].sends > 0)
+        sent++;
+    $display("write buffer: %0d writes accepted and %0d sent with every answer held", accepted, sent);
+    expect_that(sent == 256, $sformatf("%0d writes reached the link with every answer held, expected 256",
+                                       sent));
+    expect_that(u_mesh.accepted_requests - accepted_before == accepted,
+                "a write was accepted with every line held");
+
+    for (int d = 0; d < 8; d++)
+      u_link.release_answers(d);
+    wait_quiet();
+    foreach (writes[i])
+      if (writes[i].mesh_done)
+        done++;
+    expect_that(done == 300, $sformatf("%0d of 300 writes completed after the answers", done));
+  endtask
+
+  // Responses with and without data wait behind a stalled mesh_rsp. The link answers six
+  // without data, then four with data, and then twenty that alternate, so both queues
+  // fill and each class stays within its 16 receive credits. Once mesh_rsp_ready rises,
+  // the three beats of the output stage go first, and from then on no two responses of
+  // one kind may follow each other while one of the other kind waits. A single queue
+  // would send the first group in a row.
+  task automatic response_turns();
+    mha_request responses[$];
+    mha_request sorted[$];
+    longint release_cycle;
+    int remaining[2] = '{0, 0};
+    int previous = -1;
+    int staged_beats = 0;
+    string order = "";
+
+    for (int d = 0; d < 4; d++)
+      u_link.hold_answers[d] = 1;
+    u_mesh.block_responses = 1;
+    for (int i = 0; i < 6; i++)
+      responses.push_back(gen.write_request(i % 2 == 0, 2, 64 * i, 4, 0));
+    for (int i = 0; i < 4; i++)
+      responses.push_back(gen.read_request(3, 64 * i, 16));
+    for (int i = 0; i < 10; i++) begin
+      responses.push_back(gen.write_request(i % 2 == 1, 1, 64 * i, 2, 0));
+      responses.push_back(gen.read_request(0, 64 * i, 16));
+    end
+    // one at a time, so that the link takes them in this order
+    foreach (responses[i]) begin
+      send(responses[i]);
+      wait_cycles(12);
+    end
+    wait_cycles(100);
+    u_link.release_answers(2);
+    wait_cycles(40);
+    u_link.release_answers(3);
+    wait_cycles(40);
+    u_link.release_answers(0);
+    u_link.release_answers(1);
+    wait_cycles(200);
+    release_cycle = cycle;
+    u_mesh.block_responses = 0;
+    wait_quiet();
+
+    foreach (responses[i]) begin
+      expect_that(responses[i].answered && responses[i].answer_cycle < release_cycle,
+                  $sformatf("%s was not answered before mesh_rsp_ready rose", responses[i].describe()));
+      remaining[responses[i].opcode == REQ_READ]++;
+    end
+    sorted = responses;
+    sorted.sort() with (item.response_cycle);
+    foreach (sorted[i]) begin
+      int kind = sorted[i].opcode == REQ_READ;
+      order = {order, kind ? "D" : "n"};
+      if (staged_beats < 3)
+        staged_beats += kind ? 2 : 1;
+      else if (!pass(kind != previous || remaining[1 - kind] == 0))
+        fail($sformatf("%s went out right after another response of its kind while %0d of the other waited",
+                       sorted[i].describe(), remaining[1 - kind]));
+      remaining[kind]--;
+      previous = kind;
+    end
+    $display("mesh_rsp order after the stall (D with data, n without): %s", order);
+    expect_that(order.len() == 30, "response order not complete");
+  endtask
 
   task automatic test_credits();
     bit [31:0] value;
@@ -929,6 +1091,10 @@ module mha_tb;
                 $sformatf("%0d reads on the link with 128 read-buffer lines", model.max_reads_in_link));
     accepted = u_mesh.accepted_requests;
     $display("held at once with every answer held: %0d requests, DOMAINS %0d, check %0d", model.max_live, domains, model.max_live <= 512 - domains + 8 + 2);
+    // every entry but the reserved ones, one read waiting for an entry and eight that hold the credits
+    expect_that(model.max_live == 512 - domains + 1 + 8,
+                $sformatf("%0d reads held with every answer held, expected %0d", model.max_live,
+                          512 - domains + 1 + 8));
     for (int d = 0; d < 8; d++)
       u_link.release_answers(d);
     wait_quiet();
@@ -946,6 +1112,8 @@ module mha_tb;
     for (int d = 0; d < 8; d++)
       u_link.release_answers(d);
     wait_quiet();
+    write_buffer_capacity();
+    response_turns();
 
     // receive credits: a burst of header-only completions, two a flit, against one credit a cycle
     for (int d = 0; d < 4; d++)
@@ -1021,6 +1189,84 @@ module mha_tb;
   // --------------------------------------------------------------------------
   // errors: range misses, byte enables, length, opcode, device errors
 
+  // Four gapped writes of domain 1 that the link keeps retrying hold all four mask slots.
+  // A gapped write of domain 2 then waits for a slot and the requests behind it wait in
+  // the ingress. Once the link lets domain 1 go on, everything must complete. Round 1
+  // retries the second write again after the first is performed, so its resends meet the
+  // waiting write taking the freed slot. In round 2 the link never lets go, and each write
+  // ends with a Cancel once RETRY_LIMIT is reached.
+  task automatic mask_slots_held_by_retry();
+    bit [63:0] gaps[4] = '{~(64'hf << 8), ~(64'hff << 20), ~(64'h5 << 32), ~(64'h3 << 52)};
+
+    for (int round = 0; round < 3; round++) begin
+      mha_request held[$];
+      mha_request waiting[$];
+      bit [511:0] old_lines[$];
+      int masked_before = u_link.masked_messages;
+      int retries_before = model.retries_matched;
+      int offset = 16384 + 1024 * round;
+      int done = 0;
+
+      write_reg(REG_RETRY_LIMIT, 15);
+      u_link.hold_retry[1] = 1;
+      for (int i = 0; i < 4; i++)
+        held.push_back(gen.masked_write(i % 2, 1, offset + 64 * i, 16, gaps[i], 1));
+      // no early acknowledge, so that the wait for a slot is not taken for a late one
+      waiting.push_back(gen.masked_write(1, 2, offset, 16, gaps[round], 0));
+      for (int i = 0; i < 12; i++)
+        waiting.push_back((i % 2 == 0) ? gen.read_request(i % 4, offset + 512, 2) :
+                                         gen.write_request(1, 3, offset + 64 * i, 2, 0));
+      foreach (held[i])
+        old_lines.push_back(u_link.read_line(held[i].header[47:0]));
+      foreach (waiting[i])
+        old_lines.push_back(u_link.read_line(waiting[i].header[47:0]));
+
+      foreach (held[i])
+        send(held[i]);
+      wait_cycles(80);
+      foreach (waiting[i])
+        send(waiting[i]);
+      wait_cycles(150);
+      expect_that(model.retries_matched > retries_before, "domain 1 was not retried");
+      foreach (waiting[i])
+        expect_that(!waiting[i].mesh_done && waiting[i].sends == 0,
+                    $sformatf("%s went on while four gapped writes held every mask slot",
+                              waiting[i].describe()));
+      expect_that(u_mesh.pending.size() > 0, "the ingress kept taking requests with every mask slot held");
+
+      if (round == 1)
+        u_link.plan_actions(1, "PR");
+      if (round < 2)
+        u_link.hold_retry[1] = 0;
+      wait_quiet();
+      u_link.hold_retry[1] = 0;
+
+      foreach (held[i])
+        waiting.push_front(held[held.size() - 1 - i]);
+      foreach (waiting[i]) begin
+        bit [511:0] line = u_link.read_line(waiting[i].header[47:0]);
+        bit written = waiting[i].opcode != REQ_READ && waiting[i].final_status == RSP_OK;
+        if (waiting[i].mesh_done)
+          done++;
+        if (waiting[i].opcode == REQ_READ)
+          continue;
+        for (int b = 0; b < 64; b++)
+          if (!pass(line[8*b +: 8] == ((written && waiting[i].line_be[b]) ?
+                                        waiting[i].line_data[8*b +: 8] : old_lines[i][8*b +: 8]))) begin
+            fail($sformatf("%s: device byte %0d is %02h after the write (enabled %0d)",
+                           waiting[i].describe(), b, line[8*b +: 8], waiting[i].line_be[b]));
+            break;
+          end
+      end
+      $display("mask slots held by Retry, round %0d: %0d messages with a mask slot, %0d matched retries, %0d cancels",
+               round, u_link.masked_messages - masked_before, model.retries_matched - retries_before,
+               model.cancels);
+      expect_that(done == waiting.size(), $sformatf("round %0d: %0d of %0d requests completed", round,
+                                                    done, waiting.size()));
+    end
+    write_reg(REG_STATUS, 32'h3f);
+  endtask
+
   // A write alone on its line: the device must hold its enabled bytes and keep every other
   task automatic lone_write(mha_request r);
     bit [47:0] line_address = {r.header[47:6], 6'h0};
@@ -1079,6 +1325,7 @@ module mha_tb;
                 $sformatf("%0d messages with a mask slot, expected 5",
                           u_link.masked_messages - masked_before));
     check_reg(REG_STATUS);
+    mask_slots_held_by_retry();
 
     for (int i = 0; i < 200; i++) begin
       int d = rng.range(0, 3);
@@ -1254,6 +1501,7 @@ module mha_tb;
       '{low_wide, low_base - 36'h10, high_limit + 36'h10, 1, 1},
       '{low_wide, low_base - 36'h10, high_limit + 36'h10, 0, 0},
       '{high_empty, high_limit + 36'h1000, high_limit + 36'h10, 1, 0},
+      '{low_other, low_base + 36'h20, low_base + 36'h20, 1, 1},
       '{high_empty, high_base, high_limit, 1, 1},
       '{high_empty, 36'h3_0000_0000, 36'h3_0000_00ff, 1, 0},
       '{low_off, low_base, low_base, 0, 0},
@@ -1361,6 +1609,34 @@ module mha_tb;
   // --------------------------------------------------------------------------
   // registers: every register, reset values, RW1C, unmapped and read-only
 
+  // All ones into every field of every domain, then a value of its own into each, read back
+  // only once all are written, so that a write that reaches another domain shows
+  task automatic every_domain_field();
+    for (int round = 0; round < 2; round++) begin
+      for (int d = 0; d < domains; d++)
+        for (int k = 0; k < 6; k++)
+          write_reg(dom_reg(d, k), (round == 0) ? 32'hffff_ffff : 32'(rng.next()));
+      for (int d = 0; d < domains; d++)
+        for (int k = 0; k < 6; k++)
+          check_reg(dom_reg(d, k));
+    end
+  endtask
+
+  // Each domain in turn decodes the last request. Once it completes the domain must read
+  // idle, and a commit that disables it must be taken.
+  task automatic idle_after_last_request();
+    bit error;
+    for (int d = 0; d < domains; d++) begin
+      program_domain(d, gen.base_page(d), gen.limit_page(d), gen.target_of(d), 1);
+      send(gen.read_request(d, 64, 2));
+      wait_quiet();
+      check_reg(dom_reg(d, DOM_STATUS));
+      check_reg(REG_BUSY_LOW);
+      try_write(dom_reg(d, DOM_CONTROL), 0, error);
+      expect_that(!error, $sformatf("disabling domain %0d was refused after its last request completed", d));
+    end
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     bit error;
@@ -1397,6 +1673,7 @@ module mha_tb;
       end
       check_reg(dom_reg(sample[i], DOM_CONTROL));
     end
+    every_domain_field();
 
     // read-only and unmapped writes change nothing
     write_reg(REG_ID, 32'h0000_5555);
@@ -1477,6 +1754,7 @@ module mha_tb;
     check_reg(dom_reg(domains - 1, DOM_STATUS));
     write_reg(REG_STATUS, 32'h3f);
     check_reg(REG_STATUS);
+    idle_after_last_request();
     check_domains(2);
   endtask
 

@@ -225,6 +225,8 @@ package mha_tb_pkg;
     bit [255:0] beat_data[$];
     bit [31:0]  beat_be[$];
     bit         isolated = 0;
+    bit         ingress_empty = 0;
+    bit         commit_met = 0;
     longint     accept_cycle = 0;
 
     // fields
