@@ -262,6 +262,107 @@ also passed on the RTL and bench edits that were in progress when this review
 was written, with the same figures in the new phases; the draws were not
 repeated there.
 
+Default draw on the changed RTL
+-------------------------------
+
+The default draw (no ``--seed``) was run on the RTL of commit d2713c6 with
+the bench of commit c6a5c7b. It caught 26 of 30 over all modules with one
+equivalent, and 19 of 20 in control logic with one set aside, and left five
+survivors::
+
+  signoff run signoff/mha.toml --only mutants -j 3 --out DIR
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - number
+     - change
+     - answer
+   * - 6
+     - ``mha_reg_port.sv:72``, ``core_clearing & ~core_confirmed`` stuck at 1
+     - no port sees it, as given in the second pass (Mutants)
+   * - 11
+     - ``mha_find_first.sv:23`` in the read-buffer line allocator, node 10
+       found
+     - not reached, as given in the second pass (Mutants)
+   * - 14
+     - ``mha_sram_64x256.sv:14``, read-buffer macro 0 enabled in every cycle
+     - no port sees it, as given in the second pass (Mutants)
+   * - 25
+     - ``mha_order.sv:108``, the step match of slot 2 in order-memory bank 1
+       inverted
+     - killed by the odd-entry bursts of ``retry_limit``, see below
+   * - 104
+     - ``mha_read_buffer.sv:218``, ``head[29]`` stuck at 1 in the pair read
+       condition, so ``send_pair`` is a constant 0
+     - the pair read mutant of the earlier draws (Listed survivors of earlier
+       draws), now drawn by sign-off. It changes timing only, see below
+
+Mutant 104 turns off the pair read and nothing else, because the changed
+input feeds only ``send_pair``. The sequencer then reads the same beats one
+at a time, in the same order, into the same two places. We ran sign-off's
+mutant bench of this draw with ``+signoff_mutant=104`` and with no mutant
+(``+signoff_mutant=150``) on three runs and compared the logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles, no mutant
+     - cycles, mutant 104
+     - rate figures
+   * - ``workload``
+     - 12,188
+     - 12,196
+     - 1.0000, 32.000 and 32.000 in both
+   * - ``credits``
+     - 14,696
+     - 14,713
+     - none
+   * - ``early_ack``
+     - 35,521
+     - 35,521
+     - none
+
+Every other line of the three logs matched. No rate that the specification
+states depends on the pair read (Memories), so no bench check can kill this
+mutant without inventing one.
+
+Mutant 25 is reached only when bank 1 of the order memory steps a retry count
+while its write buffer holds a word in slot 2 that is not leaving in that
+cycle. With the mutant that word is taken for the stepped entry's own, so the
+other entry's count is overwritten and the stepped entry loses its step, or a
+second word of one entry is queued. The buffer drains a word a cycle except in
+a cycle with a Retry read of that bank, so this needs odd entries retried in
+three consecutive cycles, or in two beside allocations of odd entries. A
+throw-away probe (the RTL with a display of that condition and the mutant
+behind a plusarg, not in the bench) found the condition twice in the
+``random`` run with seed 1 and never in ``order_retry``, ``retry_limit``,
+``errors`` or ``credits`` of bench c6a5c7b, so the odd Retry bursts of ``order_retry`` are not
+dense enough. With the mutant, the ``random`` run stopped on the RTL assertion
+``one_word_per_entry`` about 850 cycles after the first one. Sign-off's mutant
+bench runs the netlist, which holds no assertions, and every run passed there,
+so the corrupted counts never reached the Cancel check of the reference model.
+
+The ``retry_limit`` run now ends with 32 rounds of one request in each of
+eight domains. The link model retries every odd entry up to its Cancel at a
+``RETRY_LIMIT`` of 3 and lets the held answers go every 30 cycles, so the
+matched Retries of all domains with an odd entry arrive in consecutive flits.
+The run gives 127 Cancels in these rounds. The probe saw the condition once in
+it (``same=0``), so the stepped entry loses its step and is sent a fifth
+time. We rebuilt sign-off's mutant bench of this draw (its own build
+command, with the new bench) and ran ``retry_limit`` on it::
+
+  obj/bench +verilator+seed+1 +verilator+rand+reset+1 +test=retry_limit +period_ns=1.176 +signoff_mutant=25
+  ERROR cycle 3791: request 22 (tag 17000 op 1 addr 010700000008 len 2) sent again where RETRY_LIMIT called for a cancel
+  checks 60177, errors 1
+  BENCH FAIL
+
+With ``+signoff_mutant=150`` the same bench passes with 60,170 checks and no
+error. The twelve runs of sign-off's bench check all pass with the phase
+(``retry_limit`` now takes 10,113 cycles, 4,586 before).
+
 Not checked
 -----------
 
@@ -269,4 +370,9 @@ The pair read and the order-memory mutants were judged with throw-away
 probes, which are not in the bench. The single-queue and write-buffer
 mutants were made by hand in copies and are not part of sign-off's draws.
 The interface's wording of the turn rule on ``mesh_rsp`` is still stronger
-than the design (see Turns on mesh_rsp).
+than the design (see Turns on mesh_rsp). Mutant 25 is killed by a single
+occurrence of its condition in ``retry_limit``, and the run's traffic does not
+change with ``+seed`` (in the probe, seeds 2 to 6 gave the same single
+occurrence and the same failing line), so a change in the agent's timing could move it out of
+reach again. The full mutants check was not rerun with the new bench, and
+mutant 104 was judged by comparing three runs only.

@@ -678,6 +678,37 @@ module mha_tb;
     wait_quiet();
     expect_that(model.cancels == cancels_before + 5, "missing cancel with RETRY_LIMIT 3");
 
+    // odd entries retried up to their Cancel in dense bursts
+    // Each domain holds one request and the link lets its answers go every 30 cycles, so
+    // the matched Retries of several domains arrive in consecutive flits and step odd
+    // entries back to back. Every retry count must still end in exactly one Cancel.
+    cancels_before = model.cancels;
+    u_link.retry_odd = 1;
+    for (int round = 0; round < 32; round++) begin
+      for (int d = 0; d < 8; d++) begin
+        u_link.hold_answers[d] = 1;
+        u_link.retry_entries[d] = 4;
+      end
+      for (int d = 0; d < 8; d++)
+        send((round % 2 == 0) ? gen.write_request(1, d, 64 * round + 8 * (d % 2), 2, 1)
+                              : gen.read_request(d, 64 * round, 2));
+      for (int burst = 0; burst < 5; burst++) begin
+        wait_cycles(30);
+        for (int d = 0; d < 8; d++) begin
+          u_link.release_answers(d);
+          u_link.hold_answers[d] = 1;
+        end
+      end
+      for (int d = 0; d < 8; d++)
+        u_link.release_answers(d);
+      wait_quiet();
+    end
+    u_link.retry_odd = 0;
+    for (int d = 0; d < 8; d++)
+      u_link.retry_entries[d] = 0;
+    $display("cancels in the odd-entry bursts: %0d", model.cancels - cancels_before);
+    expect_that(model.cancels - cancels_before >= 32, "too few cancels in the odd-entry bursts");
+
     // the link left its retry state: both domains of the target complete
     for (int i = 0; i < 40; i++) begin
       send(gen.random_request(3, 8));
