@@ -3,6 +3,8 @@
 
 SYNTH_CMD := gatesyn
 PNR_CMD := laypnr -no_init -no_splash -threads 8 -exit
+PNR_PROCS := tools/pnr_procs.tcl
+export PNR_PROCS
 SIM_CMD := poppy sim --threads 8 --build-threads 8
 EQUIV_CMD := eqcheck
 
