@@ -18,9 +18,13 @@ detailed_route -output_drc [file join $reports detail_route_drc_first.rpt] \
 # repair's extraction prices most nets quickly, about 2% off, and sign-off
 # read three pins up to 1.3% over the slew limit that the repair had left
 # at it, so the limit repair keeps 5% in hand and may take more rounds.
+# Aiming at 20 ps of setup, the three rounds of the default ended with two
+# pins still at the limit, which sign-off read up to 5% over it, so the
+# repair gets eight. Sign-off's timer also reads slews on long nets up to
+# 11% above the flow's (94.4 against 85.2 ps on one), so the limit repair
+# keeps 12% in hand.
 set rules $platform_dir/rcx_patterns.rules
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -more_rounds \
-  -design_args {-slew_margin 5} -extract_args [list -ext_model_file $rules]
+repair_on_extraction $routed_setup_margin $hold_margin 12 $rules 8
 
 # Checks on the final wires, which are saved as checked
 set drc_report [file join $reports detail_route_drc.rpt]
@@ -31,7 +35,7 @@ close $channel
 puts "router violations after detailed route: $markers"
 set antenna_violations [check_antennas -report_file [file join $reports detail_route_antennas.rpt]]
 puts "antenna violations after detailed route: $antenna_violations"
-check_wiring
+check_routed_wiring
 
 save_stage detail_route
 write_verilog [file join $pnr_dir detail_route.v]

@@ -52,6 +52,11 @@ set height [expr {$row_count * $row_height}]
 set site_count [expr {round($core_area / $height / $site_width)}]
 set width [expr {$site_count * $site_width}]
 
+# The outline was frozen with the RTL, so a later netlist keeps it. The
+# measured one is printed beside it.
+puts [format "measured outline %.3f x %.3f um, frozen outline %.3f x %.3f um" $width $height {*}$frozen_outline]
+lassign $frozen_outline width height
+
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 

@@ -28,9 +28,10 @@ proc route_misses {} {
 # Repair on the routes
 # Each round legalizes what it changed and routes every net again. The
 # router's incremental mode is not used: after a repair it reported no net
-# routed again, and setup then read 200 ps worse.
+# routed again, and setup then read 200 ps worse. Rounds go on until setup
+# has the route margin in hand and hold is met.
 lassign [route_misses] setup hold miss
-for {set round 1} {$round <= $route_repair_rounds && $miss < 0} {incr round} {
+for {set round 1} {$round <= $route_repair_rounds && ($setup < $route_setup_margin || $hold < 0)} {incr round} {
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
@@ -45,15 +46,55 @@ for {set round 1} {$round <= $route_repair_rounds && $miss < 0} {incr round} {
 
 # Limits on the final routes
 # The last reroute leaves some nets over the slew limit, which are buffered
-# and routed once more. A fifth of the limit is kept in hand for the
-# difference between global and detailed routes.
+# and routed once more.
+repair_design
+
 # Both modes hold scan_en and test_mode constant, so the timer gives their
 # buffer trees no slew, and every repair since placement has left them
-# alone. The case is lifted for this repair, as at placement, and set again
-# after it; the detailed-route repair cannot see these trees either.
+# alone. The case is lifted for a repair of these trees alone, as at
+# placement, and set again after it. The detailed-route repair cannot see
+# them, so a fifth of the limit is kept in hand here for the difference
+# between global and detailed routes. Every other net is held by dont_touch
+# meanwhile: with that margin on all nets, this repair chained small
+# buffers onto the long nets to the read-data SRAMs and took 24 ps of setup.
+proc test_tree_nets {} {
+  global test_ports
+  set nets {}
+  set front [get_nets -of_objects [get_ports $test_ports]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $nets [get_name $net]]} {
+        continue
+      }
+      dict set nets [get_name $net] 1
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+        if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+          lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+
+set tree_nets [test_tree_nets]
+set held {}
+foreach net [get_nets *] {
+  if {![dict exists $tree_nets [get_name $net]]} {
+    lappend held $net
+  }
+}
+puts "limit repair with margin on [dict size $tree_nets] test tree nets, [llength $held] nets held"
 unset_case_analysis [get_ports $test_ports]
+set_dont_touch $held
 repair_design -slew_margin 20
+unset_dont_touch $held
 set_case_analysis 0 [get_ports $test_ports]
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # Ports that meet logic
 # Every port that switches must meet a buffer or an inverter first. After

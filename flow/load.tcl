@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+source $::env(PNR_PROCS)
 
 set pnr_dir $::env(PNR_DIR)
 set platform_dir $::env(PLATFORM_DIR)
@@ -193,8 +194,8 @@ proc assign_clock_layers {} {
       lappend trunks [$net getName]
     }
   }
-  set_net_routing -layers [join $clock_trunk_layers -] $trunks
-  set_net_routing -layers [join $clock_leaf_layers -] $leaves
+  route_nets_on_layers [join $clock_trunk_layers -] $trunks
+  route_nets_on_layers [join $clock_leaf_layers -] $leaves
   puts "trunk layers [join $clock_trunk_layers -] on [llength $trunks] nets, leaf layers [join $clock_leaf_layers -] on [llength $leaves] nets"
 }
 

@@ -19,6 +19,7 @@ set supply_only_layers {M8 M9}
 # floorplan
 set utilization 0.56
 set aspect_ratio 1.3
+set frozen_outline {255.258 196.290}
 set pair_channel 10.0
 set read_pair_channel 16.0
 set macro_gap 4.0
@@ -96,12 +97,13 @@ set clock_tree_slew 50
 set clock_tree_skew 30
 set clock_leaf_span 15
 set sram_leaf_reach 20
-set cts_setup_margin 10
-set hold_margin 10
+set cts_setup_margin 30
+set hold_margin 12
 
 # routing repair
-set route_setup_margin 5
-set route_repair_rounds 2
+set route_setup_margin 20
+set route_repair_rounds 3
+set routed_setup_margin 20
 set port_buffer BUFx4_ASAP7_75t_R
 
 # fill

@@ -14,7 +14,7 @@ export PNR_DIR SYNTH_NETLIST FUNC_SDC SHIFT_SDC GRADE_DIR PLATFORM_DIR
 # The grade set-up's target runs ahead of setup.
 GRADE_TARGET ?= grade
 
-PNR_SHARED := flow/load.tcl flow/settings.tcl $(FUNC_SDC)
+PNR_SHARED := flow/load.tcl flow/settings.tcl $(PNR_PROCS) $(FUNC_SDC)
 PNR_STAGES := setup floorplan scan_swap taps power_grid global_place scan_stitch place_repair detail_place
 
 pnr_previous_floorplan := setup
