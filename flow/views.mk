@@ -4,7 +4,7 @@ VIEWS_DIR ?= $(PNR_DIR)/../views
 VIEW_CORNERS := SS_aged TT FF
 VIEWS_SHARED := mha.lef mha.v mha.spef mha.sdc mha.gds grade_setup.tcl
 VIEWS_INPUTS := $(PNR_DIR)/fill.odb $(PNR_DIR)/final.gds \
-  flow/views.tcl flow/load.tcl flow/settings.tcl flow/grade_setup.tcl $(FUNC_SDC)
+  flow/views.tcl flow/load.tcl flow/settings.tcl $(PNR_PROCS) flow/grade_setup.tcl $(FUNC_SDC)
 
 .PHONY: views views-check views-check-selftest
 views: $(VIEW_CORNERS:%=$(VIEWS_DIR)/mha_%.lib) $(VIEWS_SHARED:%=$(VIEWS_DIR)/%)
@@ -56,6 +56,8 @@ views-check-selftest:
 	@$(call views_check_expect,liberty_missing_arc,--liberty TT=$(VIEWS_SELFTEST_DIR)/missing_arc.lib,1,\(TT\): input mesh_req_valid has no setup arc to clk)
 	@sed -f tests/cases/views_liberty_bus_range.sed $(VIEWS_DIR)/mha_FF.lib > $(VIEWS_SELFTEST_DIR)/bus_range.lib
 	@$(call views_check_expect,liberty_bus_range,--liberty FF=$(VIEWS_SELFTEST_DIR)/bus_range.lib,1,bus reg_addr type is \[10:0\] width 11)
+	@sed -f tests/cases/views_liberty_cell_area.sed $(VIEWS_DIR)/mha_SS_aged.lib > $(VIEWS_SELFTEST_DIR)/cell_area.lib
+	@$(call views_check_expect,liberty_cell_area,--liberty SS_aged=$(VIEWS_SELFTEST_DIR)/cell_area.lib,1,area 30983.651 is not the LEF outline)
 	@cat $(VIEWS_DIR)/mha.sdc tests/cases/views_sdc_unknown_port.sdc > $(VIEWS_SELFTEST_DIR)/unknown_port.sdc
 	@$(call views_check_expect,sdc_unknown_port,--sdc $(VIEWS_SELFTEST_DIR)/unknown_port.sdc,1,read_sdc: Warning .*port .mesh_req_spare. not found)
 	@$(call views_check_expect,gds_missing,--gds $(VIEWS_SELFTEST_DIR)/missing.gds,2,UNDECIDED .*missing.gds: no such file)

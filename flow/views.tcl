@@ -76,7 +76,23 @@ apply_timing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-write_timing_model -library_name mha_$corner -cell_name mha [file join $views_dir mha_$corner.lib]
+set model [file join $views_dir mha_$corner.lib]
+write_timing_model -library_name mha_$corner -cell_name mha $model
+
+# The model's area is the sum of the cell areas. The top places the block
+# by its outline, so the model states the outline's area instead.
+set die [[ord::get_db_block] getDieArea]
+set outline_area [format %.3f [expr {[microns [$die dx]] * [microns [$die dy]]}]]
+set channel [open $model]
+set text [read $channel]
+close $channel
+if {[regexp -all -line {^\s*area : [0-9.]+;} $text] != 1} {
+  error "expected one area statement in $model"
+}
+regsub -line {^(\s*area : )[0-9.]+;} $text "\\1$outline_area;" text
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
 
 # Views common to the corners, written in the slow corner's session
 if {$corner eq $slow_corner} {

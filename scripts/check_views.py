@@ -325,7 +325,18 @@ def pin_arcs(pin):
 
 def check_liberty(path, corner, block, ports, bits, lef, clocks, port_clocks):
     where = f"{path} ({corner})"
-    pins, buses, supplies = liberty_pins(parse_liberty(path), block, path)
+    library = parse_liberty(path)
+    pins, buses, supplies = liberty_pins(library, block, path)
+
+    # Area of the outline
+    cell = [cell for cell in children(library, "cell") if cell["arguments"] == [block]][0]
+    outline = lef["size"][0] * lef["size"][1]
+    try:
+        area = float(cell["attributes"].get("area", ""))
+    except ValueError:
+        raise Undecided(f"{path}: cell {block} has no area")
+    if abs(area - outline) > 0.01:
+        fail(where, f"area {area} is not the LEF outline's {outline:.3f}")
 
     # Ports, directions and buses
     for name, direction in bits.items():
