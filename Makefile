@@ -58,9 +58,13 @@ ci:
 
 # Whole sign-off of the routed block, then the project's own checks on it:
 # clock trunk layers, scan shift through every chain, the four-state run,
-# the SLVT share of the routed cells and the floorplan check.
+# the floorplan check, the SLVT share of the routed cells, the clock tree
+# report and the hand-off views with their check. SIGNOFF_FLAGS adds options
+# to the sign-off run, such as --release.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds
-	signoff run signoff/mha.toml -j 4
+	signoff run signoff/mha.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) check-clock-layers scan-shift xcheck check-floorplan
 	$(MAKE) slvt-share SLVT_SHARE_INPUT=$(PNR_DIR)/fill.def
+	$(MAKE) clock-tree-report views
