@@ -472,12 +472,51 @@ Clocks
 front end, which runs on ``reg_clk`` (100 MHz, asynchronous to ``clk``). In the
 ``shift`` mode both clocks run at 100 MHz.
 
-``clk`` enters at the south pin gap. The plan is an H-tree on M6 and M7 that
-feeds four quadrant taps in the middle of the die. The layout so far uses the
-tree builder's own topology, with its trunk nets held to M6 and M7, so the
-hand-placed H-tree is still open. Trunks are the clock
+``clk`` enters at the south pin gap. The plan was an H-tree on M6 and M7
+feeding four quadrant taps in the middle of the die. The layout uses the tree
+builder's own topology instead, with its trunk nets held to M6 and M7 by a
+layer range on each net. Held that way, the builder's tree keeps over 99% of
+the trunk wire on those layers, brings the port registers within 12.1 ps of
+their mean arrival at SS_aged (sign-off allows 58.8 ps), and passes every
+item of sign-off's clocks check, so nothing that the H-tree was planned for
+is missing, and it was not built. Trunks are the clock
 nets that drive buffers or clock gates, and their wire stays on M6 and M7,
 apart from vias and pin access, with a double-width, double-spacing rule.
+
+The trees as built, from the project's clock tree report (``make
+clock-tree-report``) on the layout of the flow of commit ea9685e. The
+functional and shift modes give the same arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - buffers
+     - levels
+     - insertion delay at flops, SS_aged (least, mean, greatest)
+     - at flops, FF
+     - at SRAM clock pins, SS_aged and FF (mean)
+     - port register skew, SS_aged and FF
+     - trunk wire on M6 and M7
+   * - ``clk``
+     - 16,470 flops, 18 SRAM clock pins
+     - 1,025, of them 18 beside the SRAMs, and 44 clock gates
+     - 7
+     - 310.4, 319.9, 332.0 ps
+     - 180.2, 186.8, 195.8 ps
+     - 329.8 and 191.4 ps
+     - 21.6 and 15.6 ps
+     - 9,783.1 of 9,844.3 um
+   * - ``reg_clk``
+     - 88 flops
+     - 5
+     - 2
+     - 88.0, 88.6, 89.0 ps
+     - 46.0, 46.6, 47.1 ps
+     - none
+     - 0.9 and 1.1 ps
+     - 46.4 of 46.7 um
 Leaves are the nets that drive only flops and SRAM clock pins, and they use M2
 to M5. The clock transition limit is 60 ps at every corner. Wide data registers
 sit behind ``mha_clock_gate`` (the kit cell ``ICGx1_ASAP7_75t_R``, with
@@ -809,8 +848,11 @@ One change followed the freeze. The ``early_ack`` run found early
 acknowledges up to 43 cycles late while a tracker bank drained its
 allocation buffer with the ingress queue empty, against the five-cycle bound
 of the mesh, so the issue read now stays out of a bank whose buffer is full
-(Memories). Synthesis of the changed RTL gives 72,686 cells at 16 domains,
-468 more, and the outline has not been measured again.
+(Memories, commit d2713c6). Synthesis of the changed RTL gives 72,686 cells at 16 domains,
+468 more. Measured at 56% utilization it would be one site wider (255.312
+um). The floorplan keeps the frozen outline instead, and the netlist, taps
+and macros fill 56.07% of it (floorplan check on the flow of commit
+ea9685e).
 
 The last changes before the freeze came from the bench and from a second
 reading of the plan: the order memory's write buffer under a burst of
