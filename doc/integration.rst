@@ -6,16 +6,21 @@ top places four times. Each copy is one flat level with its own clock trees,
 power grid and scan chains. The top sees it through the views below and
 drives it through the ports of the Ulithi-MHA interface, section Ports.
 
-The views in this release were written from the layout of the flow run of
-commit 6192dd1, at ``DOMAINS`` 16, whose RTL is the frozen RTL of commit
-5985480. The README says which sign-off checks that layout still fails.
+The views of release 1.0 are written from the layout of the flow of commit
+ea9685e, at ``DOMAINS`` 16, on the RTL of commit d2713c6. That layout passes
+the whole sign-off run, and ``doc/handoff.rst`` gives its figures on one
+page.
 
 Views
 -----
 
 ``make views`` writes the views of the filled layout into ``build/views``
 (``VIEWS_DIR`` moves them). Each corner's timing model comes from its own
-session, with that corner's libraries alone loaded.
+session, with that corner's libraries alone loaded. The target ends with
+the views check (``scripts/check_views.py``), which fails unless the LEF's
+outline and pins agree with the GDS and the netlist's ports, every port of
+each model has its arcs and the outline's area, and the SDC reads against
+the netlist with every object found.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +37,7 @@ session, with that corner's libraries alone loaded.
        uses is blocked over the whole outline
    * - ``mha_SS_aged.lib``, ``mha_TT.lib``, ``mha_FF.lib``
      - timing models of the functional mode, one a corner, with the clock
-       tree delays inside the block
+       tree delays inside the block; the area is the outline's
    * - ``mha.v``
      - routed netlist, fill and tap cells included
    * - ``mha.spef``
