@@ -104,7 +104,12 @@ Survivors and their answers
        an answer, or a completion and a retirement. A throw-away probe of
        1,200 requests to two domains with 40% retries and link round trips
        of 0, 2 and 6 cycles gave the same retries and Cancels with and
-       without this mutant and mutant 1, 92
+       without this mutant and mutant 1, 92. The probe of the default draw
+       below later found a step of a word still in the buffer (twice in
+       ``random`` seed 1, once in the new phase of ``retry_limit``), so this
+       reason is incomplete. Draw 1 on the bench of commit f287bb0 still
+       leaves this mutant, and why the lost step is not seen at the ports
+       at those points was not traced; it stays open
    * - 1, 92
      - ``mha_order.sv:107``, an allocation word replaces a word that is
        leaving the buffer in that cycle
@@ -362,6 +367,22 @@ command, with the new bench) and ran ``retry_limit`` on it::
 With ``+signoff_mutant=150`` the same bench passes with 60,170 checks and no
 error. The twelve runs of sign-off's bench check all pass with the phase
 (``retry_limit`` now takes 10,113 cycles, 4,586 before).
+
+Draws 1 and 2 on the release bench
+----------------------------------
+
+Both draws were run again on commit f287bb0, with the RTL of commit d2713c6
+and every bench change above::
+
+  signoff run signoff/mha.toml --only mutants --seed 1 -j 2 --out build/mutants1-release
+  signoff run signoff/mha.toml --only mutants --seed 2 -j 2 --out build/mutants2-release
+
+Draw 1 caught 28 of 30 and 19 of 20 in control logic, with survivors 4, 11
+and 92 as above. Draw 2 caught 29 of 30 and 15 of 20, with survivors 18
+(``test_mode`` at one clock gate), 93 (``reg_rdata`` loaded in every
+cycle), 100, 101, 103 (the completion queue's live flag) and 106
+(``scan_en`` at one SRAM), each the same change as a survivor answered
+above under the line numbers of the earlier RTL.
 
 Not checked
 -----------

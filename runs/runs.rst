@@ -110,6 +110,42 @@ this file give the reports and the reasoning.
      - 0
      - 0
      - 31,643 (63%)
+   * - flow 6192dd1 changes A1 (``third_pass.rst``), routed
+     - filled GDS
+     - 16 domains, RTL 5985480
+     - +23.6 (sign-off +25.2)
+     - 0
+     - +16.3 (sign-off +14.3, 4 slew pins over)
+     - 0
+     - 0
+     - not kept
+   * - A2, routed
+     - filled GDS
+     - RTL d2713c6
+     - +28.4 (sign-off +38.1)
+     - 0
+     - +11.0 (sign-off +9.98, 3 slew pins over)
+     - 0
+     - 0
+     - not kept
+   * - A3, routed
+     - filled GDS
+     - RTL d2713c6
+     - +23.9 (sign-off +33.1)
+     - 0
+     - +14.4 (sign-off +13.4, 1 slew pin over)
+     - 0
+     - 0
+     - not kept
+   * - flow ea9685e (A5), routed, release 1.0
+     - filled GDS
+     - RTL d2713c6
+     - +29.8 (sign-off +37.0)
+     - 0
+     - +14.4 (sign-off +14.0 in both modes)
+     - 0
+     - 0
+     - 31,551 (63%)
 
 Records:
 
@@ -121,3 +157,12 @@ Records:
 * ``second_pass.rst``: the RTL fixes and freeze, the narrow M8 straps, the
   shift-mode repair, slew margin and port buffers, and the second whole
   sign-off run on the flow of commit 47d4608.
+* ``worst_paths.rst``, ``clock_tree.rst``, ``cell_growth.rst``: the worst
+  paths, clock trees and added cells of the layout of the flow of commit
+  6192dd1.
+* ``mutant_review.rst``: mutant draws 1 and 2 and the default draw on the
+  RTL of commit d2713c6, with each survivor's test or reason.
+* ``third_pass.rst``: the setup loss and its fixes (A1 to A5), the early
+  acknowledge fix, the DRC draws, cell growth before and after, and the
+  whole sign-off run of release 1.0.
+* ``release.rst``: the release run from a fresh clone.

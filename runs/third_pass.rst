@@ -148,9 +148,13 @@ cell that holds its clip and counts the distinct ones.
      - default, 1, 2, 3, 4
      - 279 of 520
      - 0
+   * - release (flow ea9685e)
+     - default (release run), 1, 2, 3, 4, 5
+     - 288 of 520
+     - 0
 
 Every draw found only markers in the 13 or 14 rules that stock blocks break
-too (63,188 to 66,494 a draw), which sign-off does not judge. No other class
+too (62,447 to 66,494 a draw), which sign-off does not judge. No other class
 was found, so nothing needed a fix.
 
 Mutants and weaknesses

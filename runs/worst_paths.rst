@@ -195,3 +195,55 @@ constraints and was not timed at the nominal corner. The slack of the ten
 endpoints was not read at sign-off, whose +6.5 ps comes from its own
 extraction. Why the repair made two drivers smaller on a setup-critical
 path was not traced.
+
+Release layout
+--------------
+
+The same script on the layout of the flow of commit ea9685e (RTL of commit
+d2713c6), with that build's detail_route.spef. The columns are those of the
+tables above, plus the routed length, the longest hop and the west-east
+distance of each path in um. Setup at SS_aged in func, then hold at FF in
+func and in shift::
+
+  # detail_route, setup, func, SS_aged (ps, um)
+  #   from             to               launch   stages bufs    data wire%  launch capture  crpr   skew  length longest      dx   slack  startpoint -> endpoint
+  1   u_link_rx        u_read_buffer    register     24   16  1038.9   5.1   350.1   313.0  14.8   22.3   380.3  106.9  -142.6    29.8  u_link_rx.port_valid$_DFF_P_/QN -> u_read_buffer.g_macro[0].u_macro.u_macro/wd_in[88]
+  2   u_link_rx        u_read_buffer    register     23   15  1028.7   3.8   350.1   313.0  14.8   22.3   378.0   83.2  -142.6    40.0  u_link_rx.port_valid$_DFF_P_/QN -> u_read_buffer.g_macro[0].u_macro.u_macro/wd_in[115]
+  3   u_link_rx        u_read_buffer    register     23   19  1028.0   4.1   345.2   313.0  14.8   17.4   341.9   77.9  -124.4    45.6  u_link_rx.last_chunk[0]$_DFFE_PP_/QN -> u_read_buffer.g_macro[0].u_macro.u_macro/wd_in[169]
+  4   u_config         u_config         register     25    5  1044.3   1.4   342.9   302.3  25.6   15.0   150.5   21.2    25.6    50.1  u_config.group_select[1]$_DFF_P_/QN -> u_config.overlap[12]$_DFFE_PP_/D
+  5   u_config         u_config         register     25    5  1043.7   1.4   342.9   302.3  25.6   14.9   149.9   21.2    25.9    51.1  u_config.group_select[1]$_DFF_P_/QN -> u_config.overlap[4]$_DFFE_PP_/D
+  6   u_config         u_config         register     25    5  1036.2   1.2   342.9   295.3  25.6   22.0   122.5   22.3    26.9    51.8  u_config.group_select[1]$_DFF_P_/QN -> u_config.overlap[2]$_DFFE_PP_/D
+  7   u_read_buffer    u_read_buffer    register     27   10  1065.9   1.5   343.6   294.6  40.8    8.2    99.0   15.6     4.7    53.2  u_read_buffer.u_descriptors.read_pointer[2]$_DFFE_PP_/QN -> u_read_buffer.u_descriptors.count[3]$_DFF_P_/D
+  8   u_read_buffer    u_read_buffer    register     26    9  1050.5   1.5   343.6   294.7  40.8    8.1    96.2   15.6     3.7    56.7  u_read_buffer.u_descriptors.read_pointer[2]$_DFFE_PP_/QN -> u_read_buffer.u_plain.count[3]$_DFF_P_/D
+  9   u_config         u_config         register     25    5  1036.2   1.2   342.9   302.4  25.6   14.8   122.7   22.6    26.9    58.7  u_config.group_select[1]$_DFF_P_/QN -> u_config.overlap[10]$_DFFE_PP_/D
+  10  u_tracker        u_tracker        register     25   10  1023.8   2.0   343.6   308.8  26.9    7.9   138.8   39.0     4.8    59.3  u_tracker.stream_domain[2]$_DFFE_PP_/QN -> u_tracker.g_bank[1].u_low.u_macro/addr_in[3]
+
+  # detail_route, hold, func, FF (ps, um)
+  #   from             to               launch   stages bufs    data wire%  launch capture  crpr   skew  length longest      dx   slack  startpoint -> endpoint
+  1   top              u_link_rx        port          3    3    52.3   2.1     0.0   199.2   0.0 -199.2    27.1   24.7    -2.7    14.4  link_rx_flit[239] -> u_link_rx.port_flit[239]$_DFF_P_/D
+  2   top              u_link_rx        port          3    3    52.7   2.2     0.0   199.8   0.0 -199.8    29.1   27.0    -7.3    14.7  link_rx_flit[91] -> u_link_rx.port_flit[91]$_DFF_P_/D
+  3   top              u_reg_port       port          2    1    29.6   4.4     0.0    50.2   0.0  -50.2    30.3   14.7    -4.4    14.9  reg_wdata[23] -> u_reg_port.hold_wdata[23]$_DFFE_PP_/D
+  4   top              u_reg_port       port          2    1    31.9   8.2     0.0    50.2   0.0  -50.2    34.5   31.2     0.9    14.9  reg_addr[9] -> u_reg_port.hold_addr[9]$_DFFE_PP_/D
+  5   top              u_link_rx        port          3    3    53.6   2.2     0.0   199.5   0.0 -199.5    24.2   15.1    -2.0    15.0  link_rx_flit[112] -> u_link_rx.port_flit[112]$_DFF_P_/D
+  6   top              u_reg_port       port          2    1    32.0   6.0     0.0    49.8   0.0  -49.8    31.2   29.7    -4.7    15.1  reg_wdata[29] -> u_reg_port.hold_wdata[29]$_DFFE_PP_/D
+  7   top              u_reg_port       port          2    1    29.6   3.6     0.0    50.1   0.0  -50.1    30.3   14.9    -4.8    15.2  reg_wdata[20] -> u_reg_port.hold_wdata[20]$_DFFE_PP_/D
+  8   top              u_reg_port       port          2    1    32.1   7.7     0.0    49.6   0.0  -49.6    32.6   31.0    -4.2    15.5  reg_wdata[30] -> u_reg_port.hold_wdata[30]$_DFFE_PP_/D
+  9   top              u_reg_port       port          2    1    30.3   4.7     0.0    49.8   0.0  -49.8    31.8   15.6    -2.6    16.1  reg_wdata[13] -> u_reg_port.hold_wdata[13]$_DFFE_PP_/D
+  10  top              u_reg_port       port          2    1    31.3   5.0     0.0    50.1   0.0  -50.1    31.1   15.4    -4.3    16.4  reg_wdata[16] -> u_reg_port.hold_wdata[16]$_DFFE_PP_/D
+
+  # detail_route, hold, shift, FF (ps, um)
+  #   from             to               launch   stages bufs    data wire%  launch capture  crpr   skew  length longest      dx   slack  startpoint -> endpoint
+  1   top              u_link_rx        port          3    3    52.3   2.1     0.0   199.2   0.0 -199.2    27.1   24.7    -2.7    14.4  link_rx_flit[239] -> u_link_rx.port_flit[239]$_DFF_P_/D
+  2   top              u_link_rx        port          3    3    52.7   2.2     0.0   199.8   0.0 -199.8    29.1   27.0    -7.3    14.7  link_rx_flit[91] -> u_link_rx.port_flit[91]$_DFF_P_/D
+  3   top              u_reg_port       port          2    1    29.6   4.4     0.0    50.2   0.0  -50.2    30.3   14.7    -4.4    14.9  reg_wdata[23] -> u_reg_port.hold_wdata[23]$_DFFE_PP_/D
+  4   top              u_reg_port       port          2    1    31.9   8.2     0.0    50.2   0.0  -50.2    34.5   31.2     0.9    14.9  reg_addr[9] -> u_reg_port.hold_addr[9]$_DFFE_PP_/D
+  5   top              u_link_rx        port          3    3    53.6   2.2     0.0   199.5   0.0 -199.5    24.2   15.1    -2.0    15.0  link_rx_flit[112] -> u_link_rx.port_flit[112]$_DFF_P_/D
+  6   top              u_reg_port       port          2    1    32.0   6.0     0.0    49.8   0.0  -49.8    31.2   29.7    -4.7    15.1  reg_wdata[29] -> u_reg_port.hold_wdata[29]$_DFFE_PP_/D
+  7   top              u_reg_port       port          2    1    29.6   3.6     0.0    50.1   0.0  -50.1    30.3   14.9    -4.8    15.2  reg_wdata[20] -> u_reg_port.hold_wdata[20]$_DFFE_PP_/D
+  8   top              u_reg_port       port          2    2    34.0   4.6     0.0    49.9   0.0  -49.9    33.1   16.5    -7.0    15.2  scan_in[32] -> u_reg_port.hold_wdata[8]$_DFFE_PP_/SI
+  9   top              u_reg_port       port          2    1    32.1   7.7     0.0    49.6   0.0  -49.6    32.6   31.0    -4.2    15.5  reg_wdata[30] -> u_reg_port.hold_wdata[30]$_DFFE_PP_/D
+  10  top              u_reg_port       port          2    1    30.3   4.7     0.0    49.8   0.0  -49.8    31.8   15.6    -2.6    16.1  reg_wdata[13] -> u_reg_port.hold_wdata[13]$_DFFE_PP_/D
+
+The setup paths into the read-buffer SRAM write data gained 27 to 38 ps
+against the old layout and stay first, now followed by the range decoder's
+cone. Clock skew on them is 17 to 22 ps after CRPR, as before.

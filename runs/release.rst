@@ -1,0 +1,130 @@
+Release 1.0 run
+===============
+
+Release 1.0 is commit 67bf6df (tag ``v1.0``). Its layout is the flow of
+commit ea9685e on the RTL of commit d2713c6. The release run was made from a
+fresh clone of that commit, with ``build`` a link to an empty folder::
+
+  git clone ... && git checkout v1.0
+  make signoff SIGNOFF_FLAGS=--release
+
+The run rebuilt every stage from the committed files, ran the whole sign-off
+with the release bars (nothing may be open, and ``signoff/pending`` is
+empty), then the project's own checks, the clock tree report and the views
+with their check. ``make`` ended with status 0.
+
+Stages
+------
+
+Times are from the run's logs, on a machine shared with another sign-off
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - took
+   * - grade set-up
+     - 15:39:32
+     - 17 s
+   * - synthesis (72,686 cells)
+     - 15:39:50
+     - 18 s
+   * - set-up to detailed placement
+     - 15:40:45
+     - 55 s
+   * - clock tree
+     - 15:43:16
+     - 2 min 31 s
+   * - global route
+     - 15:48:05
+     - 4 min 49 s
+   * - detailed route and repair
+     - 15:55:18
+     - 7 min 13 s
+   * - fill, GDS merge
+     - 15:58:10
+     - 2 min 52 s
+   * - sign-off, ``-j 4 --release``
+     - 17:26:09
+     - 88 min
+   * - own checks, clock tree report, views and views check
+     - 17:28:55
+     - 2 min 46 s
+
+The routed DEF (``fill.def``) and the synthesized netlist of the release run
+are byte-identical to those of the worktree build on which the third pass
+judged the layout.
+
+Verdict
+-------
+
+::
+
+  PASS  electrical   13 of 13 items passed, 1287 s
+  PASS  slack        36 of 36 items passed, 1296 s
+  PASS  ir           2 of 2 items passed, 2147 s
+  PASS  routing      6 of 6 items passed, 3074 s
+  PASS  gatesim      24 of 24 items passed, 3092 s
+  PASS  drc          3 of 3 items passed, 4198 s
+  PASS  mutants      2 of 2 items passed, 4452 s
+  PASS  clocks       16 of 16 items passed, 5274 s
+  PASS  sdc          23 of 23 items passed, 5275 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: bench_request_rate=1 bench_link_tx_bytes_per_cycle=32 bench_link_rx_bytes_per_cycle=32
+           bench_cycles=12188 synth_cells=72668 die_area_um2=50105 core_area_um2=50105 cell_area_um2=15191
+           wire_length_um=8.9375e+05 power_mw=96.39 period_ns=1.176 setup_slack_ns=0.036977
+           hold_slack_ns=0.014021 timed_endpoints=55523 exceptions=17 excepted_endpoints=336 max_delays_ns=1.176
+  SIGNOFF PASS mha: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not applicable, as the run says: nothing is frozen, the kit has no antenna
+rules, no view is listed to be rebuilt, no macro is a hardened block, and no
+fault is listed. The record check compared the figures with
+``runs/signoff.csv`` of the release commit, which a run of the size,
+placement, power, IR, slack and electrical checks with ``--record`` had
+written on the same layout. Its wire length was still that of the old layout
+(910,895 um); the release run's 893,750 um lies 1.9% below it, within the 2%
+of the check. The whole run with ``--record`` (``runs/third_pass.rst``)
+renews every figure.
+
+The project's own checks::
+
+  clock trunk layers: PASS
+  SCAN SHIFT PASS: 48 chains
+  XCHECK PASS: no control output unknown in 529 core and 60 register-port cycles after reset
+  34 of 34 checks pass, 0 skipped, on build/pnr/detail_place.def
+  SLVT SHARE PASS: 3.34% of 112239 cells, limit 28%
+  CLOCK TREE REPORT DONE
+  views-check: PASS
+
+Figures against the README
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - README
+     - release run
+   * - setup at SS_aged
+     - +37.0 ps
+     - +36.977 ps
+   * - hold at FF
+     - +14.0 ps
+     - +14.021 ps
+   * - static drop, VDD and VSS
+     - 0.75%, 1.01%
+     - 0.751%, 1.008%
+   * - cell area
+     - 15,190.6 um2
+     - 15,191 um2
+   * - SLVT share
+     - 3.34%
+     - 3.34% of 112,239 cells
+   * - trunk wire on M6 and M7
+     - 99.38%
+     - 99.38%
+   * - power at TT
+     - 96.39 mW
+     - 96.39 mW
