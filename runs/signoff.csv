@@ -15,4 +15,4 @@ mha,power_mw,96.3901
 mha,setup_slack_ns,0.036977
 mha,synth_cells,72668
 mha,timed_endpoints,55523
-mha,wire_length_um,910895
+mha,wire_length_um,893752

@@ -135,7 +135,9 @@ DRC draws
 
 The deck judges 104 of the die's 520 windows in a run, and ``--seed`` draws
 others. ``scripts/drc_windows.py`` tells the windows of each run by the grid
-cell that holds its clip and counts the distinct ones.
+cell that holds its clip and counts the distinct ones. It ends with status 2
+on a run folder that it cannot read, as a try on a folder without a report
+showed.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +224,27 @@ Ordering the chains by leaf after the tree would remove most of them, but the
 scan-shift check simulates the netlist of the stitch stage with zero delays,
 where a clock tree in front of the flops makes the shift race, so that change
 was not made.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/mha.toml -j 3 --record`` on the release layout, in a
+worktree of commit f287bb0, took 155 minutes beside the release run, most of
+it in the timing audits of the shift mode::
+
+  PASS  slack        36 of 36 items passed, 2125 s
+  PASS  ir           2 of 2 items passed, 2360 s
+  PASS  gatesim      24 of 24 items passed, 3165 s
+  PASS  routing      6 of 6 items passed, 3279 s
+  PASS  drc          3 of 3 items passed, 4812 s
+  PASS  mutants      2 of 2 items passed, 5037 s
+  PASS  clocks       16 of 16 items passed, 9301 s
+  PASS  sdc          23 of 23 items passed, 9302 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS mha: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the release run (``runs/release.rst``), and
+``runs/signoff.csv`` now holds all of them, the wire length (893,752 um)
+among them. ``runs/layout.png`` is the routed layout, drawn by
+``scripts/layout_picture.tcl`` from ``fill.def`` and scaled to 600 pixels
+wide.
