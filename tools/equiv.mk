@@ -95,3 +95,10 @@ equiv-selftest: $(PNR_DIR)/scan_stitch.odb $(SYNTH_DIR)/mha.v
 	@$(call equiv_prove,$(EQUIV_DIR)/selftest/swapped.v,$(EQUIV_DIR)/selftest/run); \
 	if [ $$status -eq 1 ]; then echo "equiv-selftest: the swapped outputs fail, as they must"; \
 	else echo "equiv-selftest: expected status 1, got $$status"; exit 1; fi
+
+# Release 1.1: the ECO's routed netlist against the patched copy of the RTL,
+# with the patched copy's synthesis stages as hints
+.PHONY: eco-equiv
+eco-equiv: $(ECO_DIR)/fill.odb
+	@$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
+	  EQUIV_NETLIST=$(ECO_DIR)/route.v EQUIV_DIR=$(ECO_DIR)/equiv
