@@ -45,6 +45,7 @@ include tools/tools.mk
 -include flow/stages.mk
 -include model/model.mk
 -include flow/views.mk
+-include flow/eco.mk
 include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk

@@ -1,0 +1,1 @@
+u_link_packer.claim

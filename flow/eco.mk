@@ -1,0 +1,67 @@
+# Release 1.1: the patched copy of the RTL and the bench, and the ECO stage on
+# the routed database of release 1.0
+
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_COPIED := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv))
+
+.PHONY: eco-src
+
+# The frozen sources are copied and patched; the copy is rebuilt when a
+# source or a patch changes in content.
+eco-src: $(ECO_SRC)/patched.sha256
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call write_stamp,sha256sum $(ECO_COPIED) $(ECO_PATCHES))
+
+$(ECO_SRC)/patched.sha256: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	cd $(ECO_SRC) && sha256sum rtl/*.sv tb/*.sv > patched.sha256
+
+# Synthesis of the patched copy, with the release's own script and settings
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+
+.PHONY: eco-synth
+eco-synth: eco-src
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/synth/mha.v
+
+# Cones of the changed registers, from the patched copy's netlist
+ECO_CONE := $(ECO_DIR)/cone.tcl
+
+$(ECO_CONE): eco-synth eco/registers.txt scripts/eco_cone.py
+	$(PYTHON) scripts/eco_cone.py --netlist $(ECO_DIR)/synth/mha.v \
+	  --liberty $(sort $(wildcard $(GRADE_DIR)/*$(SLOW_CORNER)*.lib)) --registers eco/registers.txt --output $@
+
+# ECO stage on the routed database of 1.0, rerun when the content of an
+# input changes
+ECO_INPUTS = flow/eco.tcl $(PNR_SHARED) $(GRADE_DIR)/clock_layers.tcl $(SHIFT_SDC) $(ECO_CONE) $(PNR_DIR)/fill.odb
+
+.PHONY: eco eco-gds
+eco: $(ECO_DIR)/fill.odb
+
+$(ECO_DIR)/eco.sig: $(ECO_INPUTS) pnr-force
+	@mkdir -p $(ECO_DIR)/logs
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(ECO_DIR)/fill.odb: $(ECO_DIR)/eco.sig
+	$(if $(PNR_CMD),,$(error PNR_CMD is not set, tools/tools.mk defines it))
+	@echo "layout stage eco"
+	@ECO_DIR=$(ECO_DIR) ECO_CONE=$(ECO_CONE) $(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/logs/eco.log 2>&1 || \
+	  { tail -n 30 $(ECO_DIR)/logs/eco.log; echo "stage eco failed, log in $(ECO_DIR)/logs/eco.log"; exit 1; }
+	@grep -h "^eco:" $(ECO_DIR)/logs/eco.log
+	@touch $@
+
+eco-gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/fill.odb flow/gds.py
+	@echo "layout stage eco gds"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/fill.def -rd out_file=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd lefs="$(PNR_LEFS)" -rd empty="$(GDS_EMPTY_CELLS)" \
+	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_DIR)/logs/gds.log

@@ -1,0 +1,370 @@
+# Functional ECO of release 1.1 on the routed and filled database of 1.0
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+set eco_dir $::env(ECO_DIR)
+set reports [file join $eco_dir reports]
+file mkdir $reports
+
+open_stage fill both
+source [file join $::env(GRADE_DIR) clock_layers.tcl]
+add_shift_mode
+set block [ord::get_db_block]
+
+# Cells and nets of 1.0, to count what the ECO changes
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Cones of the changed registers
+# The cone file lists the cells of the new netlist that feed the changed
+# registers, the nets at the cone's edge (register, macro and port outputs)
+# and the register pins that the cones drive.
+source $::env(ECO_CONE)
+
+proc edge_net {inst_name pin_name} {
+  set block [ord::get_db_block]
+  if {$inst_name eq ""} {
+    set bterm [$block findBTerm $pin_name]
+    if {$bterm eq "NULL"} {
+      error "no port $pin_name in the database"
+    }
+    return [$bterm getNet]
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name in the database"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "no net on $inst_name/$pin_name in the database"
+  }
+  return [$iterm getNet]
+}
+
+set cone_nets {}
+foreach entry $eco_cone_inputs {
+  lassign $entry net_name inst_name pin_name
+  dict set cone_nets $net_name [edge_net $inst_name $pin_name]
+}
+
+# New cells and their nets. Names are prefixed, since the new netlist's
+# generated names can collide with the database's.
+set db [ord::get_db]
+set new_insts {}
+set new_nets {}
+set count 0
+foreach entry $eco_cone_cells {
+  lassign $entry cell_name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master eco_[incr count]]
+  lappend new_insts $inst
+  foreach {pin_name net_name} $pins {
+    if {![dict exists $cone_nets $net_name]} {
+      set net [odb::dbNet_create $block eco_net_[dict size $cone_nets]]
+      dict set cone_nets $net_name $net
+      lappend new_nets $net
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "no pin $pin_name on $master_name"
+    }
+    $iterm connect [dict get $cone_nets $net_name]
+  }
+}
+
+# Register pins move to the new cones; what drove them before is swept
+# below once nothing reads it.
+set dead_candidates {}
+foreach entry $eco_cone_roots {
+  lassign $entry inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no register $inst_name in the database"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [dict get $cone_nets $net_name]
+  if {$old_net ne "NULL"} {
+    lappend dead_candidates [$old_net getName]
+  }
+}
+
+# Dead gates
+# A net that no pin or port reads loses its driver, if that is a logic
+# cell; the driver's inputs are then looked at in turn.
+proc net_is_read {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed {}
+set touched {}
+while {[llength $dead_candidates] > 0} {
+  set net [$block findNet [lindex $dead_candidates 0]]
+  set dead_candidates [lrange $dead_candidates 1 end]
+  if {$net eq "NULL" || [net_is_read $net] || [$net isSpecial]} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend dead_candidates [[$iterm getNet] getName]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: [llength $new_insts] cells added, [llength $removed] removed"
+
+# Supply pins of the new cells
+global_connect
+
+# Places beside the logic
+# Each new cell starts at the centre of the placed cells that it connects
+# to, then legalization moves only the new cells: every other cell is held
+# in place while it runs.
+proc connected_centre {inst placed} {
+  set sum_x 0
+  set sum_y 0
+  set n 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} {
+        continue
+      }
+      lassign [$neighbour getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr n
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr n
+      }
+    }
+  }
+  if {$n == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    dict set placed [$inst getName] 1
+  }
+}
+set waiting $new_insts
+while {[llength $waiting] > 0} {
+  set still {}
+  foreach inst $waiting {
+    set centre [connected_centre $inst $placed]
+    if {$centre eq {}} {
+      lappend still $inst
+      continue
+    }
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+  if {[llength $still] == [llength $waiting]} {
+    error "[llength $still] new cells connect to nothing placed"
+  }
+  set waiting $still
+}
+
+set new_names {}
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]]} {
+    continue
+  }
+  set status [$inst getPlacementStatus]
+  if {$status eq "PLACED" || $status eq "FIRM"} {
+    dict set held [$inst getName] $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {name status} $held {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+
+# Nets whose pins changed lose their wires and are routed again: those of
+# the new cells, the register pins that moved and the inputs of removed cells
+foreach entry $eco_cone_roots {
+  dict set new_names [lindex $entry 0] 1
+}
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set changed [dict exists $touched [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_names [[$iterm getInst] getName]]} {
+      set changed 1
+      break
+    }
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted [$net getName]
+  }
+}
+puts "eco: [llength $rerouted] nets to route again"
+assign_clock_layers
+global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
+
+# Route and repair on extracted parasitics, as in the detailed-route stage.
+# The repair may change only the new cells and the nets routed again: every
+# other cell and net is held by dont_touch meanwhile, so that the rest of
+# the layout stays as signed off. Without that, the repair also padded 1,278
+# endpoints of 1.0 that meet hold narrowly.
+detailed_route -output_drc [file join $reports eco_drc_first.rpt] \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+
+set open_nets {}
+foreach name $rerouted {
+  dict set open_nets $name 1
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set rules $platform_dir/rcx_patterns.rules
+repair_on_extraction $routed_setup_margin $hold_margin 12 $rules 8
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+set drc_report [file join $reports eco_drc.rpt]
+drt::check_drc -output_file $drc_report
+set channel [open $drc_report]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "router violations after the ECO: $markers"
+set antenna_violations [check_antennas -report_file [file join $reports eco_antennas.rpt]]
+puts "antenna violations after the ECO: $antenna_violations"
+check_routed_wiring
+
+write_verilog [file join $eco_dir route.v]
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Size of the ECO against 1.0
+set added 0
+set resized 0
+set end_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master]} {
+    continue
+  }
+  dict set end_cells $name 1
+  if {![dict exists $start_cells $name]} {
+    incr added
+  } elseif {[dict get $start_cells $name] ne $master} {
+    incr resized
+  }
+}
+set gone 0
+foreach {name master} $start_cells {
+  if {![string match FILLER* $master] && ![dict exists $end_cells $name]} {
+    incr gone
+  }
+}
+set size [open [file join $reports eco_size.rpt] w]
+puts $size "cells added $added"
+puts $size "cells removed $gone"
+puts $size "cells resized $resized"
+puts $size "nets routed again by the ECO edit [llength $rerouted]"
+close $size
+puts "eco: cells added $added, removed $gone, resized $resized"
+
+write_db [file join $eco_dir fill.odb]
+write_def [file join $eco_dir fill.def]
+write_verilog [file join $eco_dir fill.v]
+
+# Extracted timing
+extract_parasitics -ext_model_file $rules -allow_connection_faults
+set spef [file join $eco_dir fill.spef]
+write_spef $spef
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $spef
+}
+set pnr_dir $eco_dir
+file mkdir [file join $eco_dir reports]
+report_stage_timing eco
+foreach entry $eco_cone_roots {
+  set pin [lindex $entry 0]/[lindex $entry 1]
+  report_checks -path_delay max -scenes $slow_corner -to $pin -fields {slew cap fanout} -digits 1 >> [file join $reports eco_paths.rpt]
+  report_checks -path_delay min -scenes $fast_corner -to $pin -fields {slew cap fanout} -digits 1 >> [file join $reports eco_paths.rpt]
+}
