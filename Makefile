@@ -41,6 +41,9 @@ FORCE:
 # Synthesis
 synth: $(SYNTH_DIR)/mha.v
 
+# Release 1.1 hands off the ECO layout (flow/eco.mk)
+VIEWS_LAYOUT := $(BUILD)/eco
+
 include tools/tools.mk
 -include flow/stages.mk
 -include model/model.mk
@@ -57,15 +60,21 @@ include scripts/checks.mk
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of the routed block, then the project's own checks on it:
-# clock trunk layers, scan shift through every chain, the four-state run,
-# the floorplan check, the SLVT share of the routed cells, the clock tree
-# report and the hand-off views with their check. SIGNOFF_FLAGS adds options
-# to the sign-off run, such as --release.
+# Whole sign-off of release 1.0's layout, then the project's own checks on
+# it: clock trunk layers, scan shift through every chain, the four-state run,
+# the floorplan check, the SLVT share of the routed cells and the clock tree
+# report. Then release 1.1, the ECO on that layout: its own sign-off and the
+# same checks on the ECO layout, and the hand-off views of the ECO layout
+# with their check. SIGNOFF_FLAGS adds options to both sign-off runs, such
+# as --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds
+signoff: gds eco-gds
 	signoff run signoff/mha.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) check-clock-layers scan-shift xcheck check-floorplan
 	$(MAKE) slvt-share SLVT_SHARE_INPUT=$(PNR_DIR)/fill.def
-	$(MAKE) clock-tree-report views
+	$(MAKE) clock-tree-report
+	$(MAKE) eco-equiv
+	signoff run signoff/mha_eco.toml -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) eco-checks
+	$(MAKE) views

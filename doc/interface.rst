@@ -152,7 +152,9 @@ sends a beat only while the count is above zero. The mesh stop holds
 ``mesh_rsp_ready`` low while it is in its own reset. After the core reset
 ends, the agent waits until it has seen ``mesh_rsp_ready`` high, then hands
 out eight credits, one a cycle on ``mesh_req_credit``, and then one for each
-beat that leaves its ingress queue. The mesh stop may therefore leave its
+beat that leaves its check stage. A beat that leaves the check stage at the
+edge that ends cycle *t* has its credit on ``mesh_req_credit`` in cycle *t* + 2,
+or later while earlier credits are still being returned, one a cycle. The mesh stop may therefore leave its
 reset before or after the agent and still receive every credit. A beat sent without a credit is a protocol
 error of the mesh stop, and its outcome is undefined.
 
@@ -325,10 +327,17 @@ later completes with an error, status bit ``POSTED_ERROR`` is set.
 Timing: a posted write whose last beat is taken in cycle 0, with the agent's
 ingress queue empty, has its early acknowledge on ``mesh_ack_valid`` in cycle
 3, unless its allocation waits: one cycle when it meets the decision cycle of
-a ``CONTROL`` commit, or, for a two-beat write, while the write-buffer pair of
-its last beat is being read. The mesh allows at most five cycles without
-contention, and the cases that count as contention are listed in the
-Ulithi-MHA specification, section Early acknowledge. Early acknowledges have
+a ``CONTROL`` commit, or, for a two-beat write, one cycle when the
+write-buffer pair of its last beat is being read, and one cycle when the
+write ahead of it waited so. Outside contention the acknowledge therefore
+comes at most 4 cycles after the last beat (since release 1.1; the mesh
+allows five). A beat of a posted write waits for the agent's reading of the
+write buffer at most one cycle, and the first beat of a write, and every
+beat of the write right behind a beat that waited, do not wait for it
+outside contention. The cases that count as
+contention are listed in the Ulithi-MHA specification, section Early
+acknowledge. In release 1.0 the wait of the last beat had no bound: it lasted
+while the link held ``link_tx_ready`` low. Early acknowledges have
 ``mesh_ack`` to themselves and never wait for it.
 
 A posted write that is not acknowledged early completes on ``mesh_rsp`` as a

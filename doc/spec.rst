@@ -293,7 +293,19 @@ cycles in one random run) would otherwise overflow it.
 
 The write buffer allocator picks a line whose first beat avoids the pair that
 the packer reads in that cycle, and from then on the write and read streams
-alternate between the pairs in opposite phase. The read buffer allocator works
+alternate between the pairs in opposite phase. The packer names the pair it
+may read (its claim) a cycle ahead, from registers, and an ingress beat whose
+pair is claimed waits. Since release 1.1 the packer leaves both pairs
+unclaimed for a cycle in two cases. The first is a cycle in which a first
+beat may enter the allocation stage while the parity that would keep it out
+of the wanted pair may have no free line (the write buffer reports a parity
+as safe when it has a free line in both halves of its lines, or one free line
+that the current allocation does not take). The second is a cycle in which
+the ingress writes a beat that the claim held in the cycle before, or the
+second beat of the write right behind such a beat, which has already lost
+that cycle in the check stage (the ingress keeps one flag for it). A first
+beat therefore never waits for the claim outside contention, any beat waits
+for it at most one cycle, and the write behind it not at all. The read buffer allocator works
 the same way against the macro that the mesh response reads. A read line is
 taken when the data arrives, and the completion queue entry carries its
 number. A read is sent to the link only while a line is left for it, counting
@@ -428,26 +440,51 @@ completes on ``mesh_rsp`` with one response without data, like a non-posted
 write. If an early-acknowledged write later completes with an error or is
 cancelled, the sticky ``POSTED_ERROR`` status bit is set.
 
-Contention covers the cases in which the five-cycle bound need not hold:
+Contention covers the cases in which the bound need not hold:
 
 * The ingress queue holds beats of earlier requests when the write arrives,
   because the mesh sends faster than the agent accepts, or because a later
   stage is held for one of the cases below.
 * The write meets the decision cycle of a ``CONTROL`` commit, which holds the
   range decoder for one cycle and moves the acknowledge to cycle 4.
-* Allocation needs something that is used up: a tracker entry (512 −
-  ``DOMAINS`` requests held), a write-buffer line or, for a write with gaps in
-  its middle words, a byte-mask slot.
+* Allocation of the write, or of a request ahead of it in the check or
+  allocation stage, needs something that is used up: a tracker entry (512 −
+  ``DOMAINS`` requests held), a write-buffer line, for a write with gaps in
+  its middle words a byte-mask slot, or, for a request that fails its
+  checks, a place in the four-entry queue of refused requests, which fills
+  while the mesh holds ``mesh_rsp_ready`` low.
 * The domain has reached its ``EACK_LIMIT``. The write is then acknowledged
   late on ``mesh_rsp``, by rule.
 
 Nothing else inside the agent counts as contention. A tracker bank draining
 its allocation buffer is not contention, and it never delays an allocation
-(Memories, above). The last beat of a two-beat write can still wait a cycle
-or two while the packer claims the write-buffer pair of its line. In the
-bench's random runs of seeds 1 to 30 this gave the latest acknowledge with
-an empty ingress queue, 5 cycles (seed 26), but no bound on that wait is
-proven.
+(Memories, above). Link back-pressure is not contention either.
+
+The bound outside contention is 4 cycles, by construction since release 1.1.
+The last beat of a write is taken in cycle 0, checked in cycle 1 and
+allocated in cycle 2, and the acknowledge register drives ``mesh_ack`` in
+cycle 3. The only other wait is the packer's claim on the write-buffer pair.
+A first beat never meets it outside contention, and the last beat of a
+two-beat write meets it for at most one cycle (Memories, above), which moves
+its allocation to cycle 3 and its acknowledge to cycle 4. The write right
+behind that beat waits the same cycle in the check stage, and the packer
+then leaves its last beat alone, so its acknowledge also comes in cycle 4. A beat that waited
+for a used-up resource can find its pair claimed in the cycle the resource
+comes free, and then waits one more cycle. That write met contention, so the
+bound does not apply to it.
+
+In release 1.0 the packer kept its claim for as long as it waited for room
+in its slot queue, so the last beat of a two-beat write waited as long.
+With ``link_tx_ready`` held low, the directed case of the ``early_ack`` run
+gives that write its acknowledge after many cycles with the ingress queue
+empty (``runs/eco_1_1.rst`` has the figure). A stricter rule, in which the
+packer gives way to every last beat in the cycle it arrives, would give 3
+cycles for every write. In simulation it cost the link 11% to 45% of its
+rate in the workload's phase of 64-byte writes, where the link carries a
+flit every cycle and each cycle the packer loses is a flit lost. Meeting
+both needs a one-beat holding register in the write buffer (about 270 flops
+and a select on the macros' write data), which is larger than an ECO and is
+left for a new layout.
 
 Responses with data and responses without data wait in two queues of eight
 in the read buffer and take turns on ``mesh_rsp``, a whole response at a
@@ -983,8 +1020,10 @@ seconds together.
 
 An assertion in the testbench checks in all runs that no tracker entry or
 buffer line is both free and held by a request. The reference model checks in
-all runs that an early acknowledge of a write that met an empty ingress
-queue, outside a commit, comes at most five cycles after acceptance.
+all runs that an early acknowledge of a write that met no contention (the
+list in Early acknowledge, above) comes at most 4 cycles after its last beat
+was taken, and each run prints its worst such latency on a ``FIGURE
+eack_latency_max`` line.
 
 The ordering and replay protocol and the tracker pipeline are model-checked in
 Murphi before the tracker RTL is written. The message model

@@ -46,7 +46,7 @@ diff -ru a/rtl/mha.sv b/rtl/mha.sv
      .mask_enables             (mask_read_enables),
 diff -ru a/rtl/mha_ingress.sv b/rtl/mha_ingress.sv
 --- a/rtl/mha_ingress.sv	2026-12-20 21:21:30.080639265 +0000
-+++ b/rtl/mha_ingress.sv	2026-12-20 21:35:47.954401591 +0000
++++ b/rtl/mha_ingress.sv	2026-12-20 22:12:25.500729058 +0000
 @@ -40,6 +40,10 @@
    output logic         beat_half,
    output logic [255:0] beat_data,
@@ -58,24 +58,41 @@ diff -ru a/rtl/mha_ingress.sv b/rtl/mha_ingress.sv
    output logic         line_free,
    output logic [7:0]   line_free_number,
  
-@@ -392,6 +396,23 @@
+@@ -392,6 +396,40 @@
  
    assign need_beat_write = s2_is_write & ~s2_error & (s2_first ? s2_need_line : ((s2_index == 2'd1) & request_has_line));
  
 +  // Beat that the write buffer may take next cycle, for the packer's claim.
 +  // A first beat that enters the stage has no pair yet, since its line is
 +  // chosen against next cycle's claim. A beat held by the claim now is not
-+  // held again.
++  // held again. The write behind a held beat has lost a cycle already, so
++  // its second beat is not held at all.
 +  logic s2_held;
++  logic held_before;
++  logic enter_second;
++  logic next_line_parity;
++
++  always_ff @(posedge clk) begin
++    if (!core_rst_n) begin
++      held_before <= 1'b0;
++    end else if (s2_held) begin
++      held_before <= 1'b1;
++    end else if (s1_advance & s1_last) begin
++      held_before <= 1'b0;
++    end
++  end
 +
 +  assign s2_held = s2_valid & need_beat_write & ~beat_ready;
++  assign enter_second = s1_advance & s1_is_write & (s1_index == 2'd1) & held_before;
++  assign next_line_parity = (s2_valid & s2_first) ? line_number[0] : request_line[0];
++
 +  assign next_first = (s1_advance & s1_is_write & s1_first) | (s2_held & s2_first);
 +  assign next_first_half = s2_held ? s2_half : s1_half;
-+  assign next_second = s2_held & ~s2_first;
-+  assign next_second_pair = s2_half ^ request_line[0];
++  assign next_second = enter_second | (s2_held & ~s2_first);
++  assign next_second_pair = s2_held ? (s2_half ^ request_line[0]) : ~next_line_parity;
 +
 +  beat_never_held_on_entry : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
-+    $past(s1_advance) & s2_valid & s2_first & need_beat_write |-> beat_ready);
++    $past(s1_advance & (s1_first | held_before)) & s2_valid & need_beat_write |-> beat_ready);
 +  beat_held_at_most_once : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
 +    $past(s2_held) & s2_valid & need_beat_write |-> beat_ready);
 +

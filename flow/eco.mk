@@ -65,3 +65,25 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/fill.odb flow/gds.py
 	  -rd platform_dir=$(PLATFORM_DIR) -rd lefs="$(PNR_LEFS)" -rd empty="$(GDS_EMPTY_CELLS)" \
 	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO_DIR)/logs/gds.log
+
+# The project's own checks on the ECO layout: clock trunk layers, scan shift
+# through every chain of the ECO netlist (the ECO stage writes the chains with
+# its new register), the four-state run of the patched RTL, the floorplan
+# check on the routed cells before fill, the SLVT share and the clock tree
+# report
+.PHONY: eco-checks
+eco-checks: $(ECO_DIR)/fill.odb | $(GRADE_TARGET)
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@$(call clock_check,$(ECO_DIR)/fill.def,$(CLOCK_PORTS),$(ECO_DIR)/reports/clock_trunk_layers.rpt) \
+	  > $(ECO_DIR)/logs/clock_trunk_layers.log 2>&1 || { cat $(ECO_DIR)/reports/clock_trunk_layers.rpt 2>/dev/null || \
+	  tail -n 20 $(ECO_DIR)/logs/clock_trunk_layers.log; exit 1; }
+	@cat $(ECO_DIR)/reports/clock_trunk_layers.rpt
+	@$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(ECO_DIR)/route.v \
+	  SCAN_SHIFT_CHAINS=$(ECO_DIR)/scan_chains.rpt SCAN_SHIFT_DIR=$(ECO_DIR)/scan-shift
+	@$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" XCHECK_DIR=$(ECO_DIR)/xcheck
+	$(PYTHON) scripts/check_floorplan.py $(ECO_DIR)/route.def --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
+	tclsh scripts/slvt_share.tcl $(ECO_DIR)/fill.def
+	@$(call clock_tree_report,$(ECO_DIR)/fill.odb,$(ECO_DIR)/detail_route.spef,$(ECO_DIR)/reports/clock_tree.rpt) \
+	  > $(ECO_DIR)/logs/clock_tree.log 2>&1 || { cat $(ECO_DIR)/reports/clock_tree.rpt 2>/dev/null || \
+	  tail -n 20 $(ECO_DIR)/logs/clock_tree.log; exit 1; }
+	@cat $(ECO_DIR)/reports/clock_tree.rpt

@@ -79,11 +79,39 @@ foreach entry $eco_cone_cells {
   }
 }
 
+# New registers take the scan twin of their cell and keep their names. The
+# clock and scan pins are joined once the register has a place.
+set new_registers {}
+foreach entry $eco_new_registers {
+  lassign $entry register_name master_name pins
+  set master [scan_twin [$db findMaster $master_name]]
+  if {$master eq ""} {
+    error "no scan twin of $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $register_name]
+  lappend new_insts $inst
+  lappend new_registers $inst
+  foreach {pin_name net_name} $pins {
+    if {$pin_name ni {D QN}} {
+      continue
+    }
+    if {![dict exists $cone_nets $net_name]} {
+      set net [odb::dbNet_create $block eco_net_[dict size $cone_nets]]
+      dict set cone_nets $net_name $net
+      lappend new_nets $net
+    }
+    [$inst findITerm $pin_name] connect [dict get $cone_nets $net_name]
+  }
+}
+
 # Register pins move to the new cones; what drove them before is swept
 # below once nothing reads it.
 set dead_candidates {}
 foreach entry $eco_cone_roots {
   lassign $entry inst_name pin_name net_name
+  if {[lsearch -exact [lmap inst $new_registers {$inst getName}] $inst_name] >= 0} {
+    continue
+  }
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     error "no register $inst_name in the database"
@@ -155,8 +183,8 @@ global_connect
 
 # Places beside the logic
 # Each new cell starts at the centre of the placed cells that it connects
-# to, then legalization moves only the new cells: every other cell is held
-# in place while it runs.
+# to, then legalization moves only the new cells: every other cell is locked
+# in place until the repair below has ended, since the repair legalizes too.
 proc connected_centre {inst placed} {
   set sum_x 0
   set sum_y 0
@@ -216,6 +244,115 @@ while {[llength $waiting] > 0} {
   set waiting $still
 }
 
+# Clock, scan enable and chain of each new register come from the nearest
+# register of the chains on clk. The new register goes into that chain right
+# after it: it takes the net that fed the next register's scan input, and its
+# own output feeds that input instead.
+set chain_lines {}
+set chain_clock {}
+set position {}
+set chain ""
+set channel [open [file join $pnr_dir scan_chains.rpt]]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^chain\s+(\d+)\s+(\S+)\s+\d+} $line -> chain clock]} {
+    dict set chain_clock $chain $clock
+    dict set chain_lines $chain {}
+  } elseif {[regexp {^\s+(\S+)\s*$} $line -> flop] && $chain ne ""} {
+    dict set position $flop [list $chain [llength [dict get $chain_lines $chain]]]
+    dict lappend chain_lines $chain $flop
+  }
+}
+close $channel
+
+# A register behind a clock gate must not lend its clock: the clock net is
+# followed back through the tree's buffers to the clk port or to a gate.
+proc clock_from_port {net port} {
+  global clock_origin
+  set name [$net getName]
+  if {[dict exists $clock_origin $name]} {
+    return [dict get $clock_origin $name]
+  }
+  set free 0
+  if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+    set free 1
+  } else {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set inputs {}
+      foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend inputs $pin
+        }
+      }
+      if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
+        set free [clock_from_port [[lindex $inputs 0] getNet] $port]
+      }
+    }
+  }
+  dict set clock_origin $name $free
+  return $free
+}
+set clock_origin {}
+
+foreach register $new_registers {
+  lassign [$register getLocation] x y
+  set nearest ""
+  set best 0
+  foreach {flop place} $position {
+    if {[dict get $chain_clock [lindex $place 0]] ne "clk"} {
+      continue
+    }
+    set inst [$block findInst $flop]
+    if {$inst eq "NULL"} {
+      error "chain register $flop is not in the database"
+    }
+    if {![clock_from_port [[$inst findITerm CLK] getNet] clk]} {
+      continue
+    }
+    lassign [$inst getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $flop
+      set best $distance
+    }
+  }
+  lassign [dict get $position $nearest] chain index
+  set flops [dict get $chain_lines $chain]
+  set neighbour [$block findInst $nearest]
+  [$register findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+  [$register findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  if {$index + 1 < [llength $flops]} {
+    set next_input [[$block findInst [lindex $flops [expr {$index + 1}]]] findITerm SI]
+  } else {
+    set next_input ""
+  }
+  if {$next_input eq ""} {
+    error "$nearest ends chain $chain, and a new register there is not handled"
+  }
+  set hop [$next_input getNet]
+  $next_input disconnect
+  [$register findITerm SI] connect $hop
+  $next_input connect [[$register findITerm QN] getNet]
+  dict set chain_lines $chain [linsert $flops [expr {$index + 1}] [$register getName]]
+  puts "eco: [$register getName] on chain $chain after $nearest"
+}
+
+# Chains of the ECO layout, for the scan shift check
+set channel [open [file join $eco_dir scan_chains.rpt] w]
+puts $channel "# chain index, clock, length, then its flops from scan_in to scan_out"
+puts $channel "# QN of each flop feeds SI of the next, so every stage inverts."
+foreach chain [lsort -integer [dict keys $chain_lines]] {
+  set flops [dict get $chain_lines $chain]
+  puts $channel "chain $chain [dict get $chain_clock $chain] [llength $flops]"
+  foreach flop $flops {
+    puts $channel "  $flop"
+  }
+}
+close $channel
+
 set new_names {}
 foreach inst $new_insts {
   dict set new_names [$inst getName] 1
@@ -232,9 +369,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach {name status} $held {
-  [$block findInst $name] setPlacementStatus $status
-}
 check_placement -verbose
 
 # Nets whose pins changed lose their wires and are routed again: those of
@@ -297,6 +431,18 @@ repair_on_extraction $routed_setup_margin $hold_margin 12 $rules 8
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
+foreach {name status} $held {
+  [$block findInst $name] setPlacementStatus $status
+}
+
+# Cells that the repair added take the ECO's prefix too, so that one pattern
+# names every added cell. New registers keep their names.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] && ![string match eco_* $name] && ![[$inst getMaster] isSequential]} {
+    $inst rename eco_$name
+  }
+}
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
@@ -312,6 +458,7 @@ puts "antenna violations after the ECO: $antenna_violations"
 check_routed_wiring
 
 write_verilog [file join $eco_dir route.v]
+write_def [file join $eco_dir route.def]
 
 # Fill
 filler_placement $fill_cells
@@ -355,7 +502,8 @@ write_verilog [file join $eco_dir fill.v]
 
 # Extracted timing
 extract_parasitics -ext_model_file $rules -allow_connection_faults
-set spef [file join $eco_dir fill.spef]
+# The views read a layout's extraction under the detailed-route stage's name.
+set spef [file join $eco_dir detail_route.spef]
 write_spef $spef
 foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $spef

@@ -1,9 +1,11 @@
 # Hand-off views of the filled block, included by the top Makefile
 
+# VIEWS_LAYOUT is the folder of the released layout (see the Makefile).
+VIEWS_LAYOUT ?= $(PNR_DIR)
 VIEWS_DIR ?= $(PNR_DIR)/../views
 VIEW_CORNERS := SS_aged TT FF
 VIEWS_SHARED := mha.lef mha.v mha.spef mha.sdc mha.gds grade_setup.tcl
-VIEWS_INPUTS := $(PNR_DIR)/fill.odb $(PNR_DIR)/final.gds \
+VIEWS_INPUTS := $(VIEWS_LAYOUT)/fill.odb $(VIEWS_LAYOUT)/final.gds \
   flow/views.tcl flow/load.tcl flow/settings.tcl $(PNR_PROCS) flow/grade_setup.tcl $(FUNC_SDC)
 
 .PHONY: views views-check views-check-selftest
@@ -16,7 +18,7 @@ $(VIEWS_DIR)/mha_%.lib: $(VIEWS_INPUTS) | $(GRADE_TARGET)
 	$(if $(PNR_CMD),,$(error PNR_CMD is not set, tools/tools.mk defines it))
 	@mkdir -p $(VIEWS_DIR)/logs
 	@echo "views at $*"
-	@VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/logs/views_$*.log 2>&1 || \
+	@PNR_DIR=$(VIEWS_LAYOUT) VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/logs/views_$*.log 2>&1 || \
 	  { tail -n 30 $(VIEWS_DIR)/logs/views_$*.log; echo "views at $* failed, log in $(VIEWS_DIR)/logs/views_$*.log"; exit 1; }
 
 $(VIEWS_SHARED:%=$(VIEWS_DIR)/%) &: $(VIEWS_DIR)/mha_$(SLOW_CORNER).lib

@@ -2,9 +2,10 @@
 """Fan-in cones of changed registers, taken from a new synthesized netlist.
 
 Writes a Tcl file for the ECO stage: the cone's cells with their connections,
-the cone's inputs (register, macro and port nets) and the register pins that
-the cones drive. Registers keep their names between netlists, so the inputs
-are found in the routed database by instance and pin name.
+the cone's inputs (register, macro and port nets), the registers that the
+patch adds and the register pins that the cones drive. Registers keep their
+names between netlists, so the inputs are found in the routed database by
+instance and pin name.
 """
 import argparse
 import gzip
@@ -103,10 +104,14 @@ def main():
                 drivers[net_key(net)] = (name, pin)
 
     roots = []
+    new_registers = []
     for line in open(args.registers):
         line = line.split('#')[0].strip()
         if not line:
             continue
+        is_new = line.startswith('new ')
+        if is_new:
+            line = line[4:].strip()
         matches = [name for name in cells if name == line or name.startswith(line + '$')]
         if len(matches) != 1:
             sys.exit('eco_cone: register %s matches %d instances' % (line, len(matches)))
@@ -114,11 +119,13 @@ def main():
         master, pins = cells[name]
         if master not in sequential:
             sys.exit('eco_cone: %s is a %s, not a register' % (name, master))
+        if is_new:
+            new_registers.append(name)
         for pin, net in pins.items():
             if pin not in outputs[master] and pin not in ('CLK', 'CK', 'SE', 'SI'):
                 roots.append((name, pin, net_key(net)))
 
-    cone = []
+    cone = set()
     seen = set()
     boundary = {}
     stack = [net for _, _, net in roots]
@@ -134,10 +141,14 @@ def main():
             sys.exit('eco_cone: net %s has no driver' % net)
         inst, pin = drivers[net]
         master, pins = cells[inst]
+        if inst in new_registers:
+            continue
         if master in sequential or master.startswith('fakeram'):
             boundary[net] = (inst, pin)
             continue
-        cone.append(inst)
+        if inst in cone:
+            continue
+        cone.add(inst)
         for in_pin, in_net in pins.items():
             if in_pin not in outputs[master]:
                 stack.append(net_key(in_net))
@@ -153,11 +164,17 @@ def main():
         for net in sorted(boundary):
             inst, pin = boundary[net]
             handle.write('  {{%s} {%s} {%s}}\n' % (net, inst, pin))
+        handle.write('}\nset eco_new_registers {\n')
+        for inst in new_registers:
+            master, pins = cells[inst]
+            flat = ' '.join('%s {%s}' % (pin, net_key(net)) for pin, net in sorted(pins.items()))
+            handle.write('  {{%s} %s {%s}}\n' % (inst, master, flat))
         handle.write('}\nset eco_cone_roots {\n')
         for inst, pin, net in roots:
             handle.write('  {{%s} %s {%s}}\n' % (inst, pin, net))
         handle.write('}\n')
-    print('eco_cone: %d registers, %d cells in their cones, %d cone inputs' % (len(roots), len(cone), len(boundary)))
+    print('eco_cone: %d registers (%d new), %d cells in their cones, %d cone inputs'
+          % (len(roots), len(new_registers), len(cone), len(boundary)))
 
 
 if __name__ == '__main__':
