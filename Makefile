@@ -49,6 +49,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/views.mk
 -include flow/eco.mk
+-include tb/formal/formal.mk
 include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk

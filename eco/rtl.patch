@@ -46,7 +46,7 @@ diff -ru a/rtl/mha.sv b/rtl/mha.sv
      .mask_enables             (mask_read_enables),
 diff -ru a/rtl/mha_ingress.sv b/rtl/mha_ingress.sv
 --- a/rtl/mha_ingress.sv	2026-12-20 21:21:30.080639265 +0000
-+++ b/rtl/mha_ingress.sv	2026-12-20 22:12:25.500729058 +0000
++++ b/rtl/mha_ingress.sv	2026-12-20 22:39:30.353190519 +0000
 @@ -40,6 +40,10 @@
    output logic         beat_half,
    output logic [255:0] beat_data,
@@ -58,15 +58,16 @@ diff -ru a/rtl/mha_ingress.sv b/rtl/mha_ingress.sv
    output logic         line_free,
    output logic [7:0]   line_free_number,
  
-@@ -392,6 +396,40 @@
+@@ -392,6 +396,41 @@
  
    assign need_beat_write = s2_is_write & ~s2_error & (s2_first ? s2_need_line : ((s2_index == 2'd1) & request_has_line));
  
 +  // Beat that the write buffer may take next cycle, for the packer's claim.
 +  // A first beat that enters the stage has no pair yet, since its line is
 +  // chosen against next cycle's claim. A beat held by the claim now is not
-+  // held again. The write behind a held beat has lost a cycle already, so
-+  // its second beat is not held at all.
++  // held again in the next cycle, and a first beat without a line is waiting
++  // for one, not for the claim. The write behind a held beat has lost a
++  // cycle already, so its second beat is not held at all.
 +  logic s2_held;
 +  logic held_before;
 +  logic enter_second;
@@ -82,7 +83,7 @@ diff -ru a/rtl/mha_ingress.sv b/rtl/mha_ingress.sv
 +    end
 +  end
 +
-+  assign s2_held = s2_valid & need_beat_write & ~beat_ready;
++  assign s2_held = s2_valid & need_beat_write & ~beat_ready & (~s2_need_line | line_ready);
 +  assign enter_second = s1_advance & s1_is_write & (s1_index == 2'd1) & held_before;
 +  assign next_line_parity = (s2_valid & s2_first) ? line_number[0] : request_line[0];
 +
@@ -92,9 +93,9 @@ diff -ru a/rtl/mha_ingress.sv b/rtl/mha_ingress.sv
 +  assign next_second_pair = s2_held ? (s2_half ^ request_line[0]) : ~next_line_parity;
 +
 +  beat_never_held_on_entry : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
-+    $past(s1_advance & (s1_first | held_before)) & s2_valid & need_beat_write |-> beat_ready);
++    !($past(s1_advance & (s1_first | held_before)) && s2_valid && need_beat_write) || beat_ready);
 +  beat_held_at_most_once : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
-+    $past(s2_held) & s2_valid & need_beat_write |-> beat_ready);
++    !($past(s2_held) && s2_valid && need_beat_write) || beat_ready);
 +
    // Stage release
    assign s2_go = s2_valid
@@ -143,8 +144,8 @@ diff -ru a/rtl/mha_link_packer.sv b/rtl/mha_link_packer.sv
  
 diff -ru a/rtl/mha_write_buffer.sv b/rtl/mha_write_buffer.sv
 --- a/rtl/mha_write_buffer.sv	2026-12-20 21:21:30.081533362 +0000
-+++ b/rtl/mha_write_buffer.sv	2026-12-20 21:35:50.942953174 +0000
-@@ -2,8 +2,9 @@
++++ b/rtl/mha_write_buffer.sv	2026-12-20 22:39:30.353747444 +0000
+@@ -2,8 +2,10 @@
  // one 256-bit beat wide. Beat b of line l sits in pair b xor l[0], so the
  // two beats of a line alternate pairs. The packer claims one pair a cycle
  // from a register and reads only inside it; the allocator picks a line whose
@@ -152,11 +153,12 @@ diff -ru a/rtl/mha_write_buffer.sv b/rtl/mha_write_buffer.sv
 -// write falls in the claimed one.
 +// first beat lands in the other pair. The packer leaves a pair unclaimed
 +// when a first beat could only land in it, and after its claim has held a
-+// beat for one cycle, so a beat waits for the claim at most one cycle.
++// beat for one cycle, so a beat waits for the claim at most one cycle at a
++// time.
  module mha_write_buffer (
    input  logic         clk,
    input  logic         rst_n,
-@@ -15,6 +16,7 @@
+@@ -15,6 +17,7 @@
    input  logic         alloc_half,
    output logic         alloc_ready,
    output logic [7:0]   alloc_line,
@@ -164,7 +166,7 @@ diff -ru a/rtl/mha_write_buffer.sv b/rtl/mha_write_buffer.sv
  
    // beat write from the ingress
    input  logic         write_valid,
-@@ -74,6 +76,17 @@
+@@ -74,6 +77,17 @@
    assign take_odd = want_odd ? odd_found : ~even_found;
  
    assign alloc_ready = even_found | odd_found;

@@ -87,3 +87,13 @@ eco-checks: $(ECO_DIR)/fill.odb | $(GRADE_TARGET)
 	  > $(ECO_DIR)/logs/clock_tree.log 2>&1 || { cat $(ECO_DIR)/reports/clock_tree.rpt 2>/dev/null || \
 	  tail -n 20 $(ECO_DIR)/logs/clock_tree.log; exit 1; }
 	@cat $(ECO_DIR)/reports/clock_tree.rpt
+
+# Signal wire that the ECO moved, by layer, against the layout of 1.0
+.PHONY: eco-wire
+eco-wire: $(ECO_DIR)/fill.odb
+	@mkdir -p $(ECO_DIR)/reports
+	$(PYTHON) scripts/eco_wire_moved.py $(PNR_DIR)/fill.def $(ECO_DIR)/fill.def \
+	  --layers M2 M3 M4 M5 M6 M7 M8 M9 | tee $(ECO_DIR)/reports/eco_wire.rpt
+
+# The formal check of the claim rule (tb/formal/formal.mk) reads the patched copy
+eco-formal eco-formal-selftest: eco-src

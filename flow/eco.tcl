@@ -488,6 +488,18 @@ foreach {name master} $start_cells {
     incr gone
   }
 }
+set changes [open [file join $reports eco_changes.rpt] w]
+foreach {name master} $start_cells {
+  if {![string match FILLER* $master] && ![dict exists $end_cells $name]} {
+    puts $changes "removed $name"
+  }
+}
+foreach name [dict keys $end_cells] {
+  if {![dict exists $start_cells $name]} {
+    puts $changes "added $name"
+  }
+}
+close $changes
 set size [open [file join $reports eco_size.rpt] w]
 puts $size "cells added $added"
 puts $size "cells removed $gone"
