@@ -298,14 +298,19 @@ may read (its claim) a cycle ahead, from registers, and an ingress beat whose
 pair is claimed waits. Since release 1.1 the packer leaves both pairs
 unclaimed for a cycle in two cases. The first is a cycle in which a first
 beat may enter the allocation stage while the parity that would keep it out
-of the wanted pair may have no free line (the write buffer reports a parity
-as safe when it has a free line in both halves of its lines, or one free line
-that the current allocation does not take). The second is a cycle in which
-the ingress writes a beat that the claim held in the cycle before, or the
-second beat of the write right behind such a beat, which has already lost
-that cycle in the check stage (the ingress keeps one flag for it). A first
-beat therefore never waits for the claim outside contention, any beat waits
-for it at most one cycle, and the write behind it not at all. The read buffer allocator works
+of the wanted pair may have no free line and the other parity has one. The
+write buffer reports a parity as sure of a line when the current allocation
+does not take from it, or when it sees a second free line, which it does
+when the parity has free lines at both even and odd places of its list.
+That errs on the safe side, and since the allocator takes the lowest line
+first, the free lines gather at the top of the list, mixed in place. The second is a cycle in which the ingress writes, into the
+pair that the packer wants, a beat that the claim held in the cycle before,
+or the second beat of the write right behind such a beat, which has already
+lost that cycle in the check stage (the ingress keeps one flag for it). A
+first beat therefore meets the claim only when no parity is sure of a line,
+for example when every line is held or the last free one is being taken, any
+beat waits for the claim at most one cycle at a time, and the write behind
+it not at all. The read buffer allocator works
 the same way against the macro that the mesh response reads. A read line is
 taken when the data arrives, and the completion queue entry carries its
 number. A read is sent to the link only while a line is left for it, counting
@@ -442,14 +447,18 @@ cancelled, the sticky ``POSTED_ERROR`` status bit is set.
 
 Contention covers the cases in which the bound need not hold:
 
-* The ingress queue holds beats of earlier requests when the write arrives,
-  because the mesh sends faster than the agent accepts, or because a later
-  stage is held for one of the cases below.
+* When the write's first beat is taken, a beat of an earlier request is
+  still in the ingress queue or waits in the check stage (it does not leave
+  the check stage at that edge), because the mesh sends faster than the
+  agent accepts, or because a later stage is held for one of the cases
+  below.
 * The write meets the decision cycle of a ``CONTROL`` commit, which holds the
   range decoder for one cycle and moves the acknowledge to cycle 4.
 * Allocation of the write, or of a request ahead of it in the check or
   allocation stage, needs something that is used up: a tracker entry (512 −
-  ``DOMAINS`` requests held), a write-buffer line, for a write with gaps in
+  ``DOMAINS`` requests held), a write-buffer line (every line held, or the
+  last free one being taken, in the cycle before the write's first beat
+  reaches the allocation stage), for a write with gaps in
   its middle words a byte-mask slot, or, for a request that fails its
   checks, a place in the four-entry queue of refused requests, which fills
   while the mesh holds ``mesh_rsp_ready`` low.

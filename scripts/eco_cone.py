@@ -112,18 +112,19 @@ def main():
         is_new = line.startswith('new ')
         if is_new:
             line = line[4:].strip()
-        matches = [name for name in cells if name == line or name.startswith(line + '$')]
-        if len(matches) != 1:
-            sys.exit('eco_cone: register %s matches %d instances' % (line, len(matches)))
-        name = matches[0]
-        master, pins = cells[name]
-        if master not in sequential:
-            sys.exit('eco_cone: %s is a %s, not a register' % (name, master))
-        if is_new:
-            new_registers.append(name)
-        for pin, net in pins.items():
-            if pin not in outputs[master] and pin not in ('CLK', 'CK', 'SE', 'SI'):
-                roots.append((name, pin, net_key(net)))
+        matches = [name for name in cells
+                   if name == line or name.startswith(line + '$') or name.startswith(line + '[')]
+        if not matches:
+            sys.exit('eco_cone: register %s matches no instance' % line)
+        for name in sorted(matches):
+            master, pins = cells[name]
+            if master not in sequential:
+                sys.exit('eco_cone: %s is a %s, not a register' % (name, master))
+            if is_new:
+                new_registers.append(name)
+            for pin, net in pins.items():
+                if pin not in outputs[master] and pin not in ('CLK', 'CK', 'SE', 'SI'):
+                    roots.append((name, pin, net_key(net)))
 
     cone = set()
     seen = set()
