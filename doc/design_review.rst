@@ -12,6 +12,11 @@ failed bench cases on the design of that time and were then fixed. DR17
 failed only in a simulation probe with core resets of 25 ns, shorter than
 the specification's minimum of four ``reg_clk`` cycles, at which the old
 design held by about two core cycles. DR13 is a rule of the link protocol.
+DR18 to DR21 come from the review of release 1.1's change to the
+write-buffer claim (Ulithi-MHA specification, Early acknowledge), made by
+working cases through the patch cycle by cycle and by simulation probes of
+the patched RTL against release 1.0; each failed on a version of the patch
+before the one released.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +224,51 @@ design held by about two core cycles. DR13 is a rule of the link protocol.
      - ``resets`` (shortest core reset at five ``reg_clk`` phases, a write
        pending through the reset taking effect once, and a register-port
        reset alone)
+   * - DR18
+     - 64-byte posted writes with 10% ``link_tx_ready`` stalls for 3,000
+       cycles, then none: the link stays at 22 bytes a cycle (1.0: 32), and
+       8-byte writes at a 140-cycle link round trip at 0.36 requests a cycle.
+       The packer dropped its claim for a first beat whenever a parity read
+       as unsafe, and the test for a second free line (one in each half of a
+       parity) failed with many lines free, since the allocator empties the
+       low half first. With the buffer full, every entering first beat and
+       every first beat waiting for a line cost a claim too.
+     - high
+     - A parity is sure of a line when the allocation does not take from it,
+       or it has free lines at both even and odd places of its list. The
+       claim is withheld for an entering first beat only if its parity is not
+       sure and the other is, and a first beat without a line is not counted
+       as held.
+     - the stress runs of the review repeated on the released patch
+       (``runs/eco_1_1.rst``), ``workload``
+   * - DR19
+     - A two-beat posted write right behind one whose last beat the claim
+       held: its first beat waits a cycle in the check stage, then its last
+       beat is held too, and its acknowledge comes after 5 cycles with the
+       ingress queue empty, over the bound of 4.
+     - high
+     - The ingress keeps a flag from a held beat until the next last beat
+       moves on, and the packer leaves every beat of that write unheld.
+     - ``early_ack`` (directed write behind a claim held by link
+       back-pressure, and the write right behind it, both within 4 cycles),
+       the formal check of the claim rule (``make eco-formal``)
+   * - DR20
+     - ``mesh_rsp_ready`` held low and 16 refused requests sent, then a
+       posted write with the ingress queue empty: a refused request waits in
+       the allocation stage for a place in the four-entry queue toward
+       ``mesh_rsp``, and the write's acknowledge comes after 107 cycles. The
+       same holds for release 1.0.
+     - medium
+     - None in the design: a refused request needs a place toward the mesh.
+       The case is listed as contention (Ulithi-MHA specification, Early
+       acknowledge).
+     - ``credits`` (the case, exempted and counted, with the run passing)
+   * - DR21
+     - A first beat waiting for a free line maps, through the allocator's
+       unused choice, into the claimed pair, is counted as held, and the
+       packer drops its next claim: with the write buffer full, claims and
+       reads alternate.
+     - medium
+     - A first beat is counted as held only while a line is free for it.
+     - the formal check of the claim rule (its cover of a held beat), DR18's
+       stress runs

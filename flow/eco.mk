@@ -97,3 +97,9 @@ eco-wire: $(ECO_DIR)/fill.odb
 
 # The formal check of the claim rule (tb/formal/formal.mk) reads the patched copy
 eco-formal eco-formal-selftest: eco-src
+
+# Routed picture of the ECO layout with the added cells marked
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.gds scripts/eco_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/eco_picture.py -rd gds=$(ECO_DIR)/final.gds \
+	  -rd cells=$(ECO_DIR)/reports/eco_cells.txt -rd png=$(ECO_DIR)/layout.png -rd width=600

@@ -500,6 +500,18 @@ foreach name [dict keys $end_cells] {
   }
 }
 close $changes
+
+# Outlines of the added cells in um, for the layout picture
+set outlines [open [file join $reports eco_cells.txt] w]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] || [string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $outlines [format "%s %.3f %.3f %.3f %.3f" [$inst getName] [microns [$box xMin]] [microns [$box yMin]] \
+    [microns [$box xMax]] [microns [$box yMax]]]
+}
+close $outlines
 set size [open [file join $reports eco_size.rpt] w]
 puts $size "cells added $added"
 puts $size "cells removed $gone"
