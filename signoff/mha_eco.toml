@@ -75,12 +75,14 @@ reason = "mesh_req_hdr bits 1:0 (byte offset in a word) and 127:94 (reserved) ar
 # Release 1.1 is an ECO on the routed and filled layout of release 1.0. The
 # ECO adds the cells named eco_* and the register held_before, and removes the
 # 25 cells that fed only the packer's old claim logic; it resizes none. The
-# list is the ECO stage's own (build/eco/reports/eco_changes.rpt).
+# list is the ECO stage's own (build/eco/reports/eco_changes.rpt). Only what
+# changes a kept kind is listed: the new register joins the clock tree, the
+# removed cells leave the placement; added cells change neither.
 [frozen]
 start = "build/pnr/fill.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V8"]
-except = ["eco_*", "u_ingress.held_before$_DFFE_PP_",
+except = ["u_ingress.held_before$_DFFE_PP_",
   "_079987_", "_098597_", "_098598_", "_110673_", "_116562_", "_116563_", "_116564_", "_116565_", "_116566_",
   "_116569_", "_116570_", "_116813_", "rebuffer21139", "rebuffer21146", "rebuffer21147", "rebuffer21188",
   "rebuffer27523", "rebuffer35155", "rebuffer36439", "rebuffer46916", "rebuffer47785", "remap30929",
