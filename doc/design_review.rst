@@ -234,13 +234,16 @@ before the one released.
        low half first. With the buffer full, every entering first beat and
        every first beat waiting for a line cost a claim too.
      - high
-     - A parity is sure of a line when the allocation does not take from it,
-       or it has free lines at both even and odd places of its list. The
-       claim is withheld for an entering first beat only if its parity is not
-       sure and the other is, and a first beat without a line is not counted
-       as held.
-     - the stress runs of the review repeated on the released patch
-       (``runs/eco_1_1.rst``), ``workload``
+     - The packer no longer gives way to first beats. A first beat waits for
+       the claim only while the lines that keep it out of the claimed pair
+       have run out, which the specification counts as contention, and a
+       first beat without a line is not counted as held. A later version
+       that still gave way to first beats under a sure-line test was left at
+       25.8 bytes a cycle after the link was held low.
+     - ``workload`` (64-byte writes after ``link_tx_ready`` was low for
+       1,200 cycles, 8-byte writes after 3,000 cycles of 10% stalls, each
+       at full rate in a window after), the stress runs of the review
+       repeated on the released patch (``runs/eco_1_1.rst``)
    * - DR19
      - A two-beat posted write right behind one whose last beat the claim
        held: its first beat waits a cycle in the check stage, then its last

@@ -327,12 +327,12 @@ later completes with an error, status bit ``POSTED_ERROR`` is set.
 Timing: a posted write whose last beat is taken in cycle 0, with the agent's
 ingress queue empty, has its early acknowledge on ``mesh_ack_valid`` in cycle
 3, unless its allocation waits: one cycle when it meets the decision cycle of
-a ``CONTROL`` commit, or one cycle when the write-buffer pair of one of its
-beats is claimed for the agent's own read of the buffer, or when the write
-ahead of it waited so. Outside contention the acknowledge therefore
+a ``CONTROL`` commit, or one cycle when the write-buffer pair of its last beat
+is claimed for the agent's own read of the buffer, or when the write ahead of
+it waited so. Outside contention the acknowledge therefore
 comes at most 4 cycles after the last beat (since release 1.1; the mesh
 allows five). A beat of a posted write waits for the agent's reading of the
-write buffer at most one cycle, and the first beat of a write, and every
+write buffer at most one cycle, and the first beat of a write, and the last
 beat of the write right behind a beat that waited, do not wait for it
 outside contention. The cases that count as
 contention are listed in the Ulithi-MHA specification, section Early
@@ -678,9 +678,10 @@ Where requests meet
        most 512 - ``DOMAINS`` requests are held at once
    * - a beat of a posted write and the agent's read of the same
        write-buffer pair, in one cycle
-     - the beat waits one cycle at most, and only if its first beat or
-       the write ahead of it did not already wait so; data is never lost
-       or read early (Mesh acknowledge gives the timing)
+     - the last beat of a write waits one cycle at most, and not at all if
+       the write ahead of it waited so; a first beat waits only while the
+       lines that keep it out of the pair being read have run out; data is
+       never lost or read early (Mesh acknowledge gives the timing)
    * - read-return buffer full
      - reads wait before they are sent to the link
    * - one tracker entry or buffer line

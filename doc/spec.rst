@@ -295,22 +295,16 @@ The write buffer allocator picks a line whose first beat avoids the pair that
 the packer reads in that cycle, and from then on the write and read streams
 alternate between the pairs in opposite phase. The packer names the pair it
 may read (its claim) a cycle ahead, from registers, and an ingress beat whose
-pair is claimed waits. Since release 1.1 the packer leaves both pairs
-unclaimed for a cycle in two cases. The first is a cycle in which a first
-beat may enter the allocation stage while the parity that would keep it out
-of the wanted pair may have no free line and the other parity has one. The
-write buffer reports a parity as sure of a line when the current allocation
-does not take from it, or when it sees a second free line, which it does
-when the parity has free lines at both even and odd places of its list.
-That errs on the safe side, and since the allocator takes the lowest line
-first, the free lines gather at the top of the list, mixed in place. The second is a cycle in which the ingress writes, into the
-pair that the packer wants, a beat that the claim held in the cycle before,
-or the second beat of the write right behind such a beat, which has already
-lost that cycle in the check stage (the ingress keeps one flag for it). A
-first beat therefore meets the claim only when no parity is sure of a line,
-for example when every line is held or the last free one is being taken, any
-beat waits for the claim at most one cycle at a time, and the write behind
-it not at all. The read buffer allocator works
+pair is claimed waits. A first beat meets the claim only when the lines whose
+first beat avoids the claimed pair have run out (the lines of one parity can
+run out while the other parity still has some), since the allocator
+otherwise gives it one of them. Since release 1.1 the packer leaves the
+claim off for a cycle in which the ingress writes, into the pair that the
+packer wants, a second beat that the claim held in the cycle before, or the
+second beat of the write right behind a held beat, which has already lost
+that cycle in the check stage (the ingress keeps one flag for it). A second
+beat therefore waits for the claim at most one cycle, and the second beat of
+the write behind it not at all. The read buffer allocator works
 the same way against the macro that the mesh response reads. A read line is
 taken when the data arrives, and the completion queue entry carries its
 number. A read is sent to the link only while a line is left for it, counting
@@ -456,9 +450,9 @@ Contention covers the cases in which the bound need not hold:
   range decoder for one cycle and moves the acknowledge to cycle 4.
 * Allocation of the write, or of a request ahead of it in the check or
   allocation stage, needs something that is used up: a tracker entry (512 −
-  ``DOMAINS`` requests held), a write-buffer line (every line held, or the
-  last free one being taken, in the cycle before the write's first beat
-  reaches the allocation stage), for a write with gaps in
+  ``DOMAINS`` requests held), a write-buffer line whose first beat avoids
+  the pair that the packer claims (all held, though lines of the other
+  parity may be free), for a write with gaps in
   its middle words a byte-mask slot, or, for a request that fails its
   checks, a place in the four-entry queue of refused requests, which fills
   while the mesh holds ``mesh_rsp_ready`` low.
@@ -473,9 +467,10 @@ The bound outside contention is 4 cycles, by construction since release 1.1.
 The last beat of a write is taken in cycle 0, checked in cycle 1 and
 allocated in cycle 2, and the acknowledge register drives ``mesh_ack`` in
 cycle 3. The only other wait is the packer's claim on the write-buffer pair.
-A first beat never meets it outside contention, and the last beat of a
-two-beat write meets it for at most one cycle (Memories, above), which moves
-its allocation to cycle 3 and its acknowledge to cycle 4. The write right
+A first beat never meets it outside contention, since a line that keeps
+it out of the claimed pair is free, and the last beat of a two-beat write
+meets it for at most one cycle (Memories, above), which moves its allocation
+to cycle 3 and its acknowledge to cycle 4. The write right
 behind that beat waits the same cycle in the check stage, and the packer
 then leaves its last beat alone, so its acknowledge also comes in cycle 4. A beat that waited
 for a used-up resource can find its pair claimed in the cycle the resource
@@ -490,7 +485,10 @@ empty (``runs/eco_1_1.rst`` has the figure). A stricter rule, in which the
 packer gives way to every last beat in the cycle it arrives, would give 3
 cycles for every write. In simulation it cost the link 11% to 45% of its
 rate in the workload's phase of 64-byte writes, where the link carries a
-flit every cycle and each cycle the packer loses is a flit lost. Meeting
+flit every cycle and each cycle the packer loses is a flit lost. A rule that
+also kept first beats from the claim while one parity of lines had run out
+left the link at 25.8 bytes a cycle after the link had been held low long
+enough to fill the write buffer. Meeting
 both needs a one-beat holding register in the write buffer (about 270 flops
 and a select on the macros' write data), which is larger than an ECO and is
 left for a new layout.

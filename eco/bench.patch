@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-20 22:16:52.935998179 +0000
-+++ b/tb/README.rst	2026-12-20 22:47:16.451492848 +0000
+--- a/tb/README.rst	2026-12-20 23:53:13.363604841 +0000
++++ b/tb/README.rst	2026-12-20 23:53:13.367033593 +0000
 @@ -84,13 +84,52 @@
  one-beat posted write sent while the mesh stop holds all eight credits meets an
  empty ingress queue, and its early acknowledge must come exactly three cycles
@@ -61,7 +61,25 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Register reads are compared with the register model. Registers that move with
  traffic (``LINK_TX_CREDIT``, ``STATUS``, the busy bits and ``DOMAIN_STATUS``)
-@@ -139,25 +178,37 @@
+@@ -110,11 +149,13 @@
+      - what it checks
+      - review finding
+    * - ``workload``
+-     - four phases with a link round trip of 24 cycles: 8-byte reads at one a
++     - six phases with a link round trip of 24 cycles: 8-byte reads at one a
+        cycle to one domain with a Retry in the middle of the window, 64-byte
+-       posted writes, 64-byte reads, and 8-byte posted writes at one a cycle;
+-       prints the three throughput figures and fails below 1.0 request, 32 bytes
+-       and 32 bytes a cycle, or below one posted write a cycle
++       posted writes, 64-byte reads, 8-byte posted writes at one a cycle, and
++       64-byte and 8-byte posted writes after link back-pressure; prints the
++       three throughput figures and fails below 1.0 request, 32 bytes and 32
++       bytes a cycle, below one posted write a cycle, or below 32 link bytes
++       (and one 8-byte write) a cycle once the back-pressure has ended
+      - DR1, DR3, DR7, DR8
+    * - ``order_retry``
+      - the oldest of four in flight retried in each of four domains, the two
+@@ -139,25 +180,37 @@
         to the same domain and to another with the same target
       - DR4
     * - ``early_ack``
@@ -112,18 +130,51 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         responses of both kinds held behind ``mesh_rsp_ready`` low (six
         without data, four with data, then twenty alternating) and taking turns
         once it rises, class 0 receive credits run out (class 1 waits are
-@@ -267,7 +318,9 @@
+@@ -242,8 +295,8 @@
+ offers traffic as fast as the mesh credits allow, lets 300 cycles pass, and then
+ counts over a window of 2,000 cycles. The link controller answers 24 cycles
+ after it takes the flit of a request, returns a transmit credit 4 cycles after
+-a message arrives, and never stalls ``link_tx_ready``. The agent is given 240
+-class 0 and 128 class 1 transmit credits.
++a message arrives, and stalls ``link_tx_ready`` only in the last two phases.
++The agent is given 240 class 0 and 128 class 1 transmit credits.
  
- A fourth phase sends 8-byte posted writes to one domain for 1,000 cycles and
+ .. list-table::
+    :header-rows: 1
+@@ -269,6 +322,32 @@
  fails the run below one write taken a cycle. It prints its rate without a
--``FIGURE`` tag.
-+``FIGURE`` tag. Like every run, ``workload`` also prints ``FIGURE
-+eack_latency_max`` (How the checks work), and sign-off takes that figure from
-+this run.
+ ``FIGURE`` tag.
  
++The last two phases check that the link gets back to its full rate once
++back-pressure ends while the mesh keeps offering writes, which leaves the write
++buffer full or nearly so. Each sends posted writes with early acknowledge over
++domains 1 to 4 as fast as the mesh credits allow, and prints its rates without
++a ``FIGURE`` tag.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 18 42 40
++
++   * - writes
++     - back-pressure
++     - window and pass mark
++   * - 64 bytes
++     - ``link_tx_ready`` low for the first 1,200 cycles
++     - 1,000 cycles from 300 cycles after ``link_tx_ready`` rises; at least 32
++       link bytes a cycle
++   * - 8 bytes
++     - ``link_tx_ready`` low in a random 10% of the first 3,000 cycles
++     - 1,000 cycles from 1,000 cycles after the stalls end; at least 32 link
++       bytes and one write taken a cycle
++
++Link bytes count 32 for every flit that the link controller takes. Like every
++run, ``workload`` also prints ``FIGURE eack_latency_max`` (How the checks
++work), and sign-off takes that figure from this run.
++
  Running
  -------
-@@ -311,10 +364,22 @@
+ 
+@@ -311,10 +390,22 @@
    domain.
  * The three-cycle acknowledge is required of a one-beat posted write that meets
    an empty ingress queue, which the mesh stop sees as holding all eight
@@ -150,7 +201,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  * With every answer held, the agent may hold 512 - ``DOMAINS`` requests in the
    tracker, eight beats in the ingress queue and one request in each of the two
    stages before allocation. The ``credits`` run requires the exact numbers of
-@@ -360,14 +425,32 @@
+@@ -360,14 +451,36 @@
  
  The bench does not recommit identical values to a domain that overlaps a busy
  one, does not write ``LINK_TX_CREDIT`` past 255, and does not test scan. Early
@@ -188,6 +239,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +acknowledges, because their traffic seldom leaves the ingress queue empty
 +(seed 1 bounds three).
 +
++The rate in the first 300 cycles after ``link_tx_ready`` rises and in the
++first 1,000 cycles after the stalls end is not checked, and neither is the
++rate after back-pressure with reads or with mixed traffic.
++
 +Resets shorter than four ``reg_clk`` periods are not applied. The commit sweep
 +moves a domain away from its own pages only, and does not commit a domain over
 +the pages of another that holds a request just decoded. The round robin on
@@ -195,8 +250,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +otherwise only through the latency bound above. Nothing raises ``test_mode`` or
 +``scan_en``, so changes that show only in test mode are not seen.
 diff -ruN a/tb/mha_mesh_stop.sv b/tb/mha_mesh_stop.sv
---- a/tb/mha_mesh_stop.sv	2026-12-20 22:16:52.936138451 +0000
-+++ b/tb/mha_mesh_stop.sv	2026-12-20 22:47:22.278408053 +0000
+--- a/tb/mha_mesh_stop.sv	2026-12-20 23:53:13.363700681 +0000
++++ b/tb/mha_mesh_stop.sv	2026-12-20 23:53:13.366536030 +0000
 @@ -45,7 +45,12 @@
    int         credit_waits = 0;
    int         max_credits = 0;
@@ -268,8 +323,8 @@ diff -ruN a/tb/mha_mesh_stop.sv b/tb/mha_mesh_stop.sv
          mesh_req_hdr <= sending.header;
          mesh_req_data <= sending.beat_data[beat_index];
 diff -ruN a/tb/mha_ref.sv b/tb/mha_ref.sv
---- a/tb/mha_ref.sv	2026-12-20 22:16:52.936209244 +0000
-+++ b/tb/mha_ref.sv	2026-12-20 22:21:34.772385455 +0000
+--- a/tb/mha_ref.sv	2026-12-20 23:53:13.363741037 +0000
++++ b/tb/mha_ref.sv	2026-12-20 23:53:13.366685420 +0000
 @@ -4,6 +4,15 @@
    import mha_tb_pkg::*;
    import mha_ref_regs_pkg::*;
@@ -561,8 +616,8 @@ diff -ruN a/tb/mha_ref.sv b/tb/mha_ref.sv
    endclass
  
 diff -ruN a/tb/mha_tb.sv b/tb/mha_tb.sv
---- a/tb/mha_tb.sv	2026-12-20 22:16:52.936439847 +0000
-+++ b/tb/mha_tb.sv	2026-12-20 22:41:56.015786826 +0000
+--- a/tb/mha_tb.sv	2026-12-20 23:53:13.363868616 +0000
++++ b/tb/mha_tb.sv	2026-12-20 23:53:13.366750192 +0000
 @@ -250,25 +250,30 @@
      $finish;
    end
@@ -602,7 +657,101 @@ diff -ruN a/tb/mha_tb.sv b/tb/mha_tb.sv
      read_data = u_reg.result_data;
      error = u_reg.result_error;
      model.register_result(write, address, data, read_data, error, u_reg.result_cut,
-@@ -832,6 +837,46 @@
+@@ -409,7 +414,8 @@
+   endtask
+ 
+   // --------------------------------------------------------------------------
+-  // workload: reads of 8 bytes to one domain, 64-byte posted writes, 64-byte reads
++  // workload: reads of 8 bytes to one domain, 64-byte posted writes, 64-byte reads, and
++  // posted writes after link back-pressure
+ 
+   task automatic test_workload();
+     int accepted_start;
+@@ -421,8 +427,13 @@
+     real tx_bytes;
+     real rx_bytes;
+     real posted_rate;
++    real unblocked_tx_bytes;
++    real unstalled_tx_bytes;
++    real unstalled_rate;
+     localparam int WARM = 300;
+     localparam int WINDOW = 2000;
++    localparam int BLOCKED = 1200;
++    localparam int STALLED = 3000;
+ 
+     start_up();
+     for (int d = 0; d < 6; d++)
+@@ -505,6 +516,50 @@
+     u_mesh.pending.delete();
+     wait_quiet();
+ 
++    // phase 5: 64-byte posted writes after link_tx_ready held low
++    offset = 0;
++    u_link.block_tx = 1;
++    for (int c = 0; c < BLOCKED + WARM + 1000 + 1; c++) begin
++      @(negedge clk);
++      while (u_mesh.pending.size() < 8) begin
++        send(gen.write_request(1, 1 + offset % 4, (offset / 4 % 64) * 64, 16, 1));
++        offset++;
++      end
++      if (c == BLOCKED)
++        u_link.block_tx = 0;
++      if (c == BLOCKED + WARM) begin
++        flits_start = u_link.flits_taken;
++        window_start = cycle;
++      end
++    end
++    unblocked_tx_bytes = 32.0 * real'(u_link.flits_taken - flits_start) / real'(cycle - window_start);
++    u_mesh.pending.delete();
++    wait_quiet();
++
++    // phase 6: 8-byte posted writes after link_tx_ready stalls
++    offset = 0;
++    u_link.ready_stall_percent = 10;
++    for (int c = 0; c < STALLED + 1000 + 1000 + 1; c++) begin
++      @(negedge clk);
++      while (u_mesh.pending.size() < 8) begin
++        send(gen.write_request(1, 1 + offset % 4, (offset / 4 % 64) * 64, 2, 1));
++        offset++;
++      end
++      // The stalls leave a backlog that takes a few hundred cycles to clear, so the
++      // window opens 1,000 cycles after they end.
++      if (c == STALLED)
++        u_link.ready_stall_percent = 0;
++      if (c == STALLED + 1000) begin
++        flits_start = u_link.flits_taken;
++        accepted_start = u_mesh.accepted_requests;
++        window_start = cycle;
++      end
++    end
++    unstalled_tx_bytes = 32.0 * real'(u_link.flits_taken - flits_start) / real'(cycle - window_start);
++    unstalled_rate = real'(u_mesh.accepted_requests - accepted_start) / real'(cycle - window_start);
++    u_mesh.pending.delete();
++    wait_quiet();
++
+     $display("FIGURE request_rate %0.4f", request_rate);
+     $display("FIGURE link_tx_bytes_per_cycle %0.3f", tx_bytes);
+     $display("FIGURE link_rx_bytes_per_cycle %0.3f", rx_bytes);
+@@ -514,6 +569,18 @@
+     expect_that(rx_bytes >= 32.0, $sformatf("link_rx_bytes_per_cycle %0.3f below 32", rx_bytes));
+     expect_that(posted_rate >= 1.0,
+                 $sformatf("8-byte posted writes accepted at %0.4f a cycle, below 1.0", posted_rate));
++    $display("64-byte posted writes after link_tx_ready was low: %0.3f link bytes a cycle", unblocked_tx_bytes);
++    $display("8-byte posted writes after link_tx_ready stalls: %0.4f taken and %0.3f link bytes a cycle",
++             unstalled_rate, unstalled_tx_bytes);
++    expect_that(unblocked_tx_bytes >= 32.0,
++                $sformatf("64-byte posted writes after link_tx_ready was low move %0.3f link bytes a cycle, below 32",
++                          unblocked_tx_bytes));
++    expect_that(unstalled_tx_bytes >= 32.0,
++                $sformatf("8-byte posted writes after link_tx_ready stalls move %0.3f link bytes a cycle, below 32",
++                          unstalled_tx_bytes));
++    expect_that(unstalled_rate >= 1.0,
++                $sformatf("8-byte posted writes after link_tx_ready stalls accepted at %0.4f a cycle, below 1.0",
++                          unstalled_rate));
+     check_reg(REG_STATUS);
+     check_domains(6);
+   endtask
+@@ -832,6 +899,46 @@
        write_reg(dom_reg(d, DOM_EACK_LIMIT), 8);
    endtask
  
@@ -649,7 +798,7 @@ diff -ruN a/tb/mha_tb.sv b/tb/mha_tb.sv
    task automatic test_early_ack();
      int early_before;
      int late_before;
-@@ -842,6 +887,9 @@
+@@ -842,6 +949,9 @@
      model.ack_latency_check = 1;
      u_link.round_trip = 24;
  
@@ -659,7 +808,7 @@ diff -ruN a/tb/mha_tb.sv b/tb/mha_tb.sv
      // latency with an idle ingress, every memory type
      for (int i = 0; i < 12; i++) begin
        send(gen.write_request(1, 0, 64 * i, 2, i % 4));
-@@ -1079,6 +1127,75 @@
+@@ -1079,6 +1189,75 @@
      expect_that(order.len() == 30, "response order not complete");
    endtask
  
@@ -735,7 +884,7 @@ diff -ruN a/tb/mha_tb.sv b/tb/mha_tb.sv
    task automatic test_credits();
      bit [31:0] value;
      int accepted;
-@@ -1144,6 +1261,9 @@
+@@ -1144,6 +1323,9 @@
        u_link.release_answers(d);
      wait_quiet();
      write_buffer_capacity();
@@ -746,8 +895,8 @@ diff -ruN a/tb/mha_tb.sv b/tb/mha_tb.sv
  
      // receive credits: a burst of header-only completions, two a flit, against one credit a cycle
 diff -ruN a/tb/mha_tb_pkg.sv b/tb/mha_tb_pkg.sv
---- a/tb/mha_tb_pkg.sv	2026-12-20 22:16:52.936542529 +0000
-+++ b/tb/mha_tb_pkg.sv	2026-12-20 22:21:21.087890434 +0000
+--- a/tb/mha_tb_pkg.sv	2026-12-20 23:53:13.363939409 +0000
++++ b/tb/mha_tb_pkg.sv	2026-12-20 23:53:13.366932964 +0000
 @@ -226,8 +226,12 @@
      bit [31:0]  beat_be[$];
      bit         isolated = 0;

@@ -28,7 +28,7 @@ eco-formal:
 	fi
 
 # The held-beat yield is dropped from the packer, and the proof must then fail
-# from reset with a counterexample to beat_held_at_most_once.
+# from reset with a counterexample to second_beat_held_at_most_once.
 eco-formal-selftest:
 	@test -f $(ECO_SRC)/rtl/mha_ingress.sv || { echo "eco-formal-selftest: FAIL (no patched RTL in $(ECO_SRC)/rtl)"; exit 1; }
 	@$(call formal_copy,$(FORMAL_DIR)/selftest)
@@ -36,9 +36,9 @@ eco-formal-selftest:
 	patch -p1 -s --forward --batch -d $(FORMAL_DIR)/selftest < $(FORMAL_CASE) > $$log 2>&1 || { echo "eco-formal-selftest: FAIL ($(FORMAL_CASE) does not apply)"; exit 1; }; \
 	MHA_FORMAL_RTL=$(abspath $(FORMAL_DIR)/selftest/rtl) sby -f -d $(FORMAL_DIR)/selftest/run $(FORMAL_SBY) prove >> $$log 2>&1 || true; \
 	prove=$$(cut -d' ' -f1 $(FORMAL_DIR)/selftest/run/status 2>/dev/null || true); \
-	failed=$$(grep -o 'failed assertion [^ ]*beat_held_at_most_once .* step [0-9]*' $$log | sed 's/.* step /step /' | head -1 || true); \
+	failed=$$(grep -o 'failed assertion [^ ]*second_beat_held_at_most_once .* step [0-9]*' $$log | sed 's/.* step /step /' | head -1 || true); \
 	if [ "$$prove" = FAIL ] && [ -n "$$failed" ] && grep -q 'counterexample trace \[basecase\]' $$log; then \
-	  echo "eco-formal-selftest: PASS (proof FAIL, beat_held_at_most_once fails at $$failed)"; \
+	  echo "eco-formal-selftest: PASS (proof FAIL, second_beat_held_at_most_once fails at $$failed)"; \
 	else \
-	  echo "eco-formal-selftest: FAIL (proof $${prove:-none}, no counterexample to beat_held_at_most_once, see $$log)"; exit 1; \
+	  echo "eco-formal-selftest: FAIL (proof $${prove:-none}, no counterexample to second_beat_held_at_most_once, see $$log)"; exit 1; \
 	fi

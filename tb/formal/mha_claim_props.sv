@@ -61,11 +61,8 @@ module mha_claim_props #(
   logic         beat_half;
   logic [255:0] beat_data;
   logic         beat_ready;
-  logic         next_first;
-  logic         next_first_half;
   logic         next_second;
   logic         next_second_pair;
-  logic [1:0]   line_sure;
   logic         ingress_line_free;
   logic [7:0]   ingress_line_number;
   logic         mask_store;
@@ -109,8 +106,6 @@ module mha_claim_props #(
     .beat_half            (beat_half),
     .beat_data            (beat_data),
     .beat_ready           (beat_ready),
-    .next_first           (next_first),
-    .next_first_half      (next_first_half),
     .next_second          (next_second),
     .next_second_pair     (next_second_pair),
     .line_free            (ingress_line_free),
@@ -152,7 +147,6 @@ module mha_claim_props #(
     .alloc_half         (line_half),
     .alloc_ready        (line_ready),
     .alloc_line         (line_number),
-    .alloc_sure         (line_sure),
     .write_valid        (beat_write),
     .write_line         (beat_line),
     .write_half         (beat_half),
@@ -194,11 +188,8 @@ module mha_claim_props #(
     .data_line                (data_line),
     .data_half                (data_half),
     .data_beat                (data_beat),
-    .ingress_first            (next_first),
-    .ingress_first_half       (next_first_half),
     .ingress_second           (next_second),
     .ingress_second_pair      (next_second_pair),
-    .line_sure                (line_sure),
     .mask_read                (mask_read),
     .mask_slot                (mask_read_slot),
     .mask_enables             (mask_read_enables),
@@ -243,7 +234,14 @@ module mha_claim_props #(
 
   assign active = rst_n & core_rst_n;
   assign posted_last = u_ingress.s2_valid & u_ingress.s2_last & (u_ingress.s2_opcode == 2'd1) & u_ingress.s2_ok;
-  assign no_contention = (~u_ingress.s2_need_line | line_ready) & (~u_ingress.s2_need_mask | mask_ready) & alloc_ready;
+  // A first beat also needs a free line that keeps it out of the claimed
+  // pair; when the lines of that parity have run out, that is contention.
+  logic right_line;
+
+  assign right_line = ~u_write_buffer.claim_valid
+                    | (u_write_buffer.want_odd ? u_write_buffer.odd_found : u_write_buffer.even_found);
+  assign no_contention = (~u_ingress.s2_need_line | (line_ready & right_line))
+                       & (~u_ingress.s2_need_mask | mask_ready) & alloc_ready;
 
   always_ff @(posedge clk) begin
     entered <= u_ingress.s1_advance;
