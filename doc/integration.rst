@@ -6,15 +6,23 @@ top places four times. Each copy is one flat level with its own clock trees,
 power grid and scan chains. The top sees it through the views below and
 drives it through the ports of the Ulithi-MHA interface, section Ports.
 
-The views of release 1.0 are written from the layout of the flow of commit
-ea9685e, at ``DOMAINS`` 16, on the RTL of commit d2713c6. That layout passes
-the whole sign-off run, and ``doc/handoff.rst`` gives its figures on one
-page.
+The views of release 1.1 are written from the layout of its ECO
+(``flow/eco.tcl``, ``runs/eco_1_1.rst``) on the routed layout of release 1.0,
+the flow of commit ea9685e at ``DOMAINS`` 16 on the RTL of commit d2713c6.
+Release 1.1 changes how long a posted write's beat can wait inside the
+agent, and with it the early acknowledge bound (Ulithi-MHA interface, Mesh
+acknowledge); no port, pin, pin place or view format changes, and the
+outline and supply straps are those of 1.0, as the ECO's own sign-off
+configuration (``signoff/mha_eco.toml``, its frozen table) checks. The port
+timing of the models is written again from the ECO layout, whose repair
+touched only the ECO's own cells and nets. ``doc/handoff.rst`` gives the
+figures on one page.
 
 Views
 -----
 
-``make views`` writes the views of the filled layout into ``build/views``
+``make views`` writes the views of the filled ECO layout (``VIEWS_LAYOUT``,
+``build/eco``) into ``build/views``
 (``VIEWS_DIR`` moves them). Each corner's timing model comes from its own
 session, with that corner's libraries alone loaded. The target ends with
 the views check (``scripts/check_views.py``), which fails unless the LEF's

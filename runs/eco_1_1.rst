@@ -1,0 +1,180 @@
+Release 1.1: functional ECO of the write-buffer claim
+=====================================================
+
+Release 1.1 bounds the wait of a posted write's beat for the packer's claim
+on the write buffer, by a patch to the RTL and a functional ECO on the routed
+and filled layout of release 1.0. The RTL, bench, constraints and flow
+scripts of 1.0 are untouched; ``eco/rtl.patch`` and ``eco/bench.patch`` are
+applied to a copy (``make eco-src``), and ``flow/eco.tcl`` works on
+``build/pnr/fill.odb`` as ``make`` rebuilds it for 1.0.
+
+The worst case before
+---------------------
+
+In release 1.0 the packer claimed the pair of the beat it wanted to read for
+as long as it waited for room in its slot queue, and the allocator gave a
+write's first beat a line whose first beat lay in the other pair, so the
+write's last beat fell into the claimed pair. The directed case of the
+``early_ack`` run (bench patch) holds ``link_tx_ready`` low until the slot
+queue is full behind 64-byte writes, then sends a two-beat posted write with
+the ingress queue empty and keeps the link stalled 40 more cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - directed write
+     - write right behind it
+   * - release 1.0
+     - 43 cycles (fails the bound)
+     - 43 cycles
+   * - release 1.1
+     - 4 cycles
+     - 4 cycles
+
+Those are the bench's lines "directed two-beat write behind a held claim:
+acknowledge after N cycles" of the bench patch's first and second passes.
+The 1.0 bench, whose random seeds 1 to 30 gave at most 5 cycles, never held
+the link long enough to show it.
+
+Choosing the rule
+-----------------
+
+The first rule tried was the strictest: the packer gives way to every beat
+of the ingress in the cycle it arrives. It costs the link rate wherever the
+link runs full, because each cycle the packer loses is a flit lost. Each
+candidate was a copy of the patched RTL run through the bench's
+``workload`` run (link transmit bytes a cycle in its 64-byte write phase,
+against 32):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - packer rule
+     - link transmit, bytes a cycle
+   * - gives way to every entering beat
+     - 17.9
+   * - gives way to every entering last beat
+     - 28.3
+   * - the same, and claims the other pair when surely short of room
+     - 21.3
+   * - gives way to last beats that came straight from the pin
+     - 21.3 (23.2 with released lines counted)
+   * - gives way to last beats that waited in the queue
+     - 17.6
+   * - gives way to a beat that its claim held in the cycle before, and to
+       the beats of the write right behind it
+     - 32.0
+   * - the same for second beats only (released)
+     - 32.0
+
+The two rules of the last rows keep the rate in the workload as it was. The
+review of the change then ran stress cases (DR18 in
+``doc/design_review.rst``): after the link had been held low long enough to
+fill the write buffer, the rule that also gave way to first beats, when one
+parity of lines had run out, left the link at 25.8 bytes a cycle for good
+(8-byte writes at 0.6 requests a cycle), since each freed line let in a
+first beat that cost the packer a cycle. The released rule gives way only to
+second beats. Those cases are now two more phases of the ``workload`` run,
+and 1.1 meets 32 bytes a cycle and one request a cycle in both.
+
+The released rule lets a second beat wait one cycle at a time, and the
+second beat of the write behind it not at all; a first beat waits only
+while the lines that keep it out of the claimed pair have run out, which
+the specification counts as contention. That gives a bound of 4 cycles
+outside contention (the mesh allows 5). The strict rule, 3 cycles with the
+rate kept, would need a one-beat holding register in the write buffer,
+about 270 flops and a select on the macros' write data, which is more than
+an ECO; it is left for a new layout.
+
+The patch
+---------
+
+``eco/rtl.patch`` touches the ingress, the packer and their wiring in
+``mha``:
+
+* The ingress names to the packer the second beat it may write next cycle,
+  with its pair: one that the claim holds now, and the second beat of the
+  write right behind a held beat. One new register, ``held_before``, marks
+  that write from the hold until the next last beat moves on.
+* The packer withholds its claim for a cycle when such a beat falls in the
+  pair that it wants.
+* A first beat waiting for a free line is not counted as held.
+* Two RTL assertions: the second beat of the write behind a held beat is
+  never held on entry; a second beat held in one cycle is not held in the
+  next.
+
+The review of the change (``doc/design_review.rst``, DR18 to DR21) found
+three faults in earlier versions of the patch, all fixed in the released
+one, and one case that 1.0 shares (a refused request waiting for
+``mesh_rsp``), now listed as contention.
+
+Proof and bench
+---------------
+
+* The formal check (``make eco-formal``, ``tb/formal/``) composes the
+  ingress, write buffer and packer as wired in ``mha`` with every other
+  input free and proves by induction that a second beat is never held two
+  cycles running, that the second beat of the write behind a held beat is
+  never held on entry, and that the last beat of a posted write leaves the
+  allocation stage within a cycle of entering it outside contention (a
+  first beat's contention includes a missing line of the parity that avoids
+  the claimed pair). Its self-test drops the packer's yield, and the proof
+  fails at step 7.
+* The bench patch checks the bound in every run with exactly the
+  specification's contention cases exempted and prints ``FIGURE
+  eack_latency_max``; a copy whose acknowledge is a cycle late fails it, and
+  release 1.0 fails it in four runs.
+* The equivalence checker proves the ECO's routed netlist equal to the
+  patched RTL (``make eco-equiv``).
+
+The ECO
+-------
+
+``make eco`` synthesizes the patched copy with the release's own script,
+takes the fan-in cones of the changed registers from that netlist
+(``scripts/eco_cone.py``; the packer's ``claim`` changed, the ingress's
+``held_before`` is new), copies them into the routed database, sweeps the
+gates that fed only the old claim logic, places the new cells at the centre
+of what they connect to and legalizes them with every other cell locked,
+puts the new register on a clock leaf of ``clk`` without a gate and into the
+nearest scan chain (chain 2), routes again only the nets whose pins
+changed, repairs setup, hold and slews on extracted parasitics with every
+other cell and net held, fills and writes GDS. The whole stage takes about
+three minutes, the detailed route of the changed nets under four seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO size (ECO stage report, ``make eco-wire``)
+     - value
+   * - cells in the carried cones (of 73,130 in the patched netlist)
+     - 479, and 1 new register
+   * - cells added by the repair
+     - 102
+   * - cells added, removed, resized
+     - 582, 25, 0
+   * - nets routed again by the edit
+     - 945
+   * - signal wire moved on M6 (added, removed)
+     - 3,864.4 um and 553.0 um on 290 nets
+   * - signal wire moved on M7
+     - 1,192.1 um and 49.6 um on 179 nets
+   * - wire on M8 and M9
+     - none moved (supply straps only; the frozen table keeps them)
+
+The claim register's cone in 1.0's netlist has 258 cells, and most of them
+are carried again, because cones are cut at registers and the two
+syntheses name their gates differently; the rest of the 479 is the new
+logic and the new register's cone.
+
+Before and after
+----------------
+
+FIGURES_TABLE
+
+What failed or went unchecked
+-----------------------------
+
+UNCHECKED_LIST
