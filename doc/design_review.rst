@@ -242,8 +242,9 @@ before the one released.
        25.8 bytes a cycle after the link was held low.
      - ``workload`` (64-byte writes after ``link_tx_ready`` was low for
        1,200 cycles, 8-byte writes after 3,000 cycles of 10% stalls, each
-       at full rate in a window after), the stress runs of the review
-       repeated on the released patch (``runs/eco_1_1.rst``)
+       at full rate in a window after); the review's other stress runs
+       (longer link round trips) were repeated on the version before the
+       released one, where they met the full rate (``runs/eco_1_1.rst``)
    * - DR19
      - A two-beat posted write right behind one whose last beat the claim
        held: its first beat waits a cycle in the check stage, then its last
@@ -273,5 +274,5 @@ before the one released.
        reads alternate.
      - medium
      - A first beat is counted as held only while a line is free for it.
-     - the formal check of the claim rule (its cover of a held beat), DR18's
-       stress runs
+     - the formal check of the claim rule (its cover of a held beat),
+       ``workload`` (DR18's phases)

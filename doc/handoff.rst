@@ -3,9 +3,16 @@ Ulithi-MHA hand-off to the chiplet top
 
 ``mha`` is a hard macro of 255.258 x 196.290 um (50,104.6 um2), placed four
 times by the top. Its views are written by ``make views`` from the layout of
-the flow of commit ea9685e (RTL of commit d2713c6), release 1.0 (commit
-67bf6df, tag ``v1.0``). Each view,
-its contents and its use are described in ``doc/integration.rst``.
+release 1.1 (commit @REL@, tag ``v1.1``), a functional ECO on the layout of
+release 1.0 (commit 67bf6df, tag ``v1.0``; flow of commit ea9685e, RTL of
+commit d2713c6). Each view, its contents and its use are described in
+``doc/integration.rst``.
+
+Release 1.1 bounds the early acknowledge of a posted write at 4 cycles after
+its last beat outside contention (Ulithi-MHA interface, Mesh acknowledge).
+Nothing changes at the ports but timing: the pins, their places, the
+outline and the supply straps are those of 1.0, and the models are written
+again from the ECO layout.
 
 Pins and views
 --------------
@@ -35,7 +42,7 @@ compares the LEF, GDS, netlist, the three models and the SDC.
 Figures
 -------
 
-From the release run's sign-off (``runs/release.rst``). Every timing
+From the release 1.1 sign-off run of the ECO layout (``runs/release.rst``). Every timing
 figure rests partly on the SRAMs' typical-only views, derated 10% early and
 late, so it is an estimate wherever an SRAM or its clock lies on the path.
 
