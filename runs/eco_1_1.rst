@@ -172,9 +172,101 @@ logic and the new register's cone.
 Before and after
 ----------------
 
-FIGURES_TABLE
+Release 1.0's figures are those of its whole sign-off run with
+``--record`` (``runs/signoff.csv``, rows ``mha``); release 1.1's are those of
+the mha-eco run with ``--record`` of the size, placement, frozen, bench,
+slack, power, routing, exceptions, constrained and goals checks on the ECO
+layout (rows ``mha-eco``), and of the project's own checks (``make
+eco-checks``). DRC and IR come from the release-bar run in
+``runs/release.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup at SS_aged, func and shift
+     - +37.0 ps, +860.2 ps
+     - +36.9 ps, +860.2 ps
+   * - hold at FF, both modes (SS_aged, TT)
+     - +14.0 ps (+44.3, +22.6)
+     - +12.9 ps (+44.3, +22.6)
+   * - cells placed (sign-off), synthesized
+     - 112,239; 72,668
+     - 112,796; 73,112 (patched copy)
+   * - cell area, utilization of the core
+     - 15,190.6 um2, 62.97%
+     - 15,241.9 um2, 63.07%
+   * - power at TT, same workload phases
+     - 96.39 mW
+     - 96.60 mW
+   * - wire length (M6, M7)
+     - 893,752 um (166,904, 49,778)
+     - 901,774 um (170,216, 50,921)
+   * - router DRC, antenna, global-route overflow
+     - 0, 0, 0
+     - 0, 0; the edit's incremental global route left 8 overflow on the
+       changed nets before it rerouted them with their neighbours, and the
+       detailed route ended with none
+   * - kit DRC
+     - 0 judged markers in six draws
+     - see ``runs/release.rst`` (default draw only)
+   * - SLVT share
+     - 3.34% of 112,239 cells
+     - 3.35% of 112,796 cells
+   * - clock trunk wire on M6 and M7
+     - 99.38%
+     - 99.38% (9,832.5 of 9,894.0 um)
+   * - early acknowledge outside contention, worst in the bench
+     - 43 cycles (directed case; 5 in random seed 26)
+     - 4 cycles (``bench_eack_latency_max``)
+   * - frozen: cells added, removed, resized, moved; nets rerouted
+     - n/a
+     - 582, 25, 0, 0; 1,270
+
+The hold loss of 1.1 ps at FF is on the ECO's own paths; the repair aims at
+12 ps of hold in hand, and the specification's margin for a later ECO is
++10 ps.
+
+A fresh clone of commit 7d27c6e rebuilt release 1.0's layout and the ECO
+with ``make eco-gds`` in 16 min 36 s: both filled DEFs are byte-identical to
+those of the working build. The GDS files differ in 1,674 bytes, the first
+at byte 18, in the library header's date; the rest was not traced.
+
 
 What failed or went unchecked
 -----------------------------
 
-UNCHECKED_LIST
+* The strict rule of the issue, that no beat of a posted write ever waits
+  for the packer's claim, is not met: a second beat can wait one cycle, and
+  a first beat waits while the lines of the parity that avoids the claimed
+  pair have run out (counted as contention). Meeting it with the rate kept
+  needs a holding register in the write buffer, beyond an ECO.
+* The bench cannot see which parity a line has, so it exempts nothing for a
+  first beat waiting on the claim with one parity of lines used up; it is
+  stricter there than the specification. No run reached the case, and the
+  formal check reaches it only in its induction step, not from reset.
+* The bench's exemptions stay wider than the specification where a port
+  does not show the state: the release of an early-acknowledged write's
+  entry and line (taken as 400 cycles after the link completes it), the
+  whole ``CONTROL`` access for the decision cycle, and five or more refused
+  requests waiting for the refused-request queue (``tb/README.rst``).
+* Sign-off takes ``bench_eack_latency_max`` from the ``workload`` run only;
+  the other runs print their own figure and each fails on a late
+  acknowledge, but the goal does not see their values.
+* The review's stress runs at longer link round trips were repeated on the
+  version of the patch before the released one, not on the released one;
+  the released one passes the two stress phases that the ``workload`` run
+  now holds.
+* One bench run of a discarded version of the patch (the packer giving way
+  to every beat behind a held one) failed ``resets`` with ``reg_ack`` high
+  during a register-port reset. The released patch and release 1.0 pass
+  that run; the cause was not traced.
+* DRC: only the release run's default draw judged the ECO layout; no other
+  seeds were drawn.
+* Mutants: the release run's default draw only.
+* ``make signoff`` from one fresh clone, rebuilding 1.0 and the ECO and
+  running both configurations with the release bars, was not run: it takes
+  about four hours. What was run instead is in ``runs/release.rst``
+  (release 1.1).

@@ -146,6 +146,15 @@ this file give the reports and the reasoning.
      - 0
      - 0
      - 31,551 (63%)
+   * - ECO of release 1.1 on that layout
+     - filled GDS
+     - RTL d2713c6 with ``eco/rtl.patch``
+     - +21.7 (sign-off +36.9)
+     - 0
+     - +14.3 (sign-off +12.9 in both modes)
+     - 8 on the changed nets, rerouted
+     - 0
+     - 31,378 (63%)
 
 Records:
 
@@ -165,4 +174,7 @@ Records:
 * ``third_pass.rst``: the setup loss and its fixes (A1 to A5), the early
   acknowledge fix, the DRC draws, cell growth before and after, and the
   whole sign-off run of release 1.0.
-* ``release.rst``: the release run from a fresh clone.
+* ``release.rst``: release 1.0's run from a fresh clone, and release
+  1.1's runs.
+* ``eco_1_1.rst``: release 1.1, the worst case before, the rules tried, the
+  patch, the ECO and its size, and the figures before and after.
