@@ -3,7 +3,7 @@ Ulithi-MHA hand-off to the chiplet top
 
 ``mha`` is a hard macro of 255.258 x 196.290 um (50,104.6 um2), placed four
 times by the top. Its views are written by ``make views`` from the layout of
-release 1.1 (commit @REL@, tag ``v1.1``), a functional ECO on the layout of
+release 1.1 (tag ``v1.1``), a functional ECO on the layout of
 release 1.0 (commit 67bf6df, tag ``v1.0``; flow of commit ea9685e, RTL of
 commit d2713c6). Each view, its contents and its use are described in
 ``doc/integration.rst``.
@@ -53,18 +53,18 @@ late, so it is an estimate wherever an SRAM or its clock lies on the path.
    * - figure
      - value
    * - setup at SS_aged, func and shift
-     - +37.0 ps (estimate, SRAM write data) and +860.2 ps
+     - +36.9 ps (estimate, SRAM write data) and +860.2 ps
    * - hold at FF, func and shift
-     - +14.0 ps and +14.0 ps
+     - +12.9 ps and +12.9 ps
    * - SLVT share
-     - 3.34% of 112,239 cells
+     - 3.35% of 112,796 cells
    * - static drop, VDD and VSS
      - 0.75% (5.3 mV) and 1.01% (7.1 mV) of the supply at the workload's
        power, against the block's share of 2.0% (2.5% from the bumps in
        all); an estimate, since the SRAMs' power is only what their views
        state
    * - clock trunk wire on M6 and M7
-     - 99.38% (9,829.4 of 9,890.9 um), the rest pin access
+     - 99.38% (9,832.5 of 9,894.0 um), the rest pin access
    * - scan chains
      - 48, each with its own ``scan_in`` and ``scan_out`` bit; 47 shift on
        ``clk`` and chain 32 on ``reg_clk``

@@ -209,9 +209,12 @@ eco-checks``). DRC and IR come from the release-bar run in
      - 0, 0; the edit's incremental global route left 8 overflow on the
        changed nets before it rerouted them with their neighbours, and the
        detailed route ended with none
-   * - kit DRC
-     - 0 judged markers in six draws
-     - see ``runs/release.rst`` (default draw only)
+   * - kit DRC (markers of the stock classes, default draw)
+     - 0 judged markers in six draws (64,884)
+     - 0 judged markers in the default draw (65,327)
+   * - static IR drop, VDD and VSS
+     - 0.75%, 1.01%
+     - 0.75%, 1.01%
    * - SLVT share
      - 3.34% of 112,239 cells
      - 3.35% of 112,796 cells

@@ -1,5 +1,8 @@
-Release 1.0 run
-===============
+Release runs
+============
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 67bf6df (tag ``v1.0``). Its layout is the flow of
 commit ea9685e on the RTL of commit d2713c6. The release run was made from a
@@ -14,7 +17,7 @@ empty), then the project's own checks, the clock tree report and the views
 with their check. ``make`` ended with status 0.
 
 Stages
-------
+~~~~~~
 
 Times are from the run's logs, on a machine shared with another sign-off
 run.
@@ -58,7 +61,7 @@ are byte-identical to those of the worktree build on which the third pass
 judged the layout.
 
 Verdict
--------
+~~~~~~~
 
 ::
 
@@ -99,7 +102,7 @@ The project's own checks::
   views-check: PASS
 
 Figures against the README
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +131,80 @@ Figures against the README
    * - power at TT
      - 96.39 mW
      - 96.39 mW
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``: the ECO of ``runs/eco_1_1.rst``
+on release 1.0's layout. Three runs stand for it:
+
+* A fresh clone of commit 7d27c6e, with ``build`` a link to an empty folder,
+  ran ``make eco-gds``: it rebuilt release 1.0's layout and then the ECO, in
+  16 min 36 s. Both filled DEFs are byte-identical to those of the working
+  build on which the sign-off runs below were made.
+* On the working build, a run of the mha-eco configuration with
+  ``--record`` of the checks that give the recorded figures (size,
+  placement, frozen, bench, slack, power, routing, exceptions, constrained,
+  goals) wrote the ``mha-eco`` rows of ``runs/signoff.csv`` (commit
+  7d27c6e); sign-off refuses ``--record`` together with ``--release``.
+* On the same build, the whole mha-eco run with the release bars,
+  ``signoff run signoff/mha_eco.toml -j 4 --release``, started while the
+  record run finished its last checks; its record check, at its end,
+  compared 20 figures with the rows that the record run had written.
+
+Not run: ``make signoff`` from one fresh clone, which rebuilds both releases
+and runs both configurations with the release bars (about four hours).
+Release 1.0's own release run from a fresh clone is the section above.
+
+Verdict
+~~~~~~~
+
+::
+
+  PASS  frozen       10 of 10 items passed, 442 s
+  PASS  lvs          7 of 7 items passed, 604 s
+  PASS  coverage     3 of 3 items passed, 972 s
+  PASS  bench        16 of 16 items passed, 1139 s
+  PASS  electrical   13 of 13 items passed, 1291 s
+  PASS  slack        36 of 36 items passed, 1296 s
+  PASS  ir           2 of 2 items passed, 2291 s
+  PASS  gatesim      24 of 24 items passed, 2811 s
+  PASS  routing      6 of 6 items passed, 3253 s
+  PASS  drc          3 of 3 items passed, 4109 s
+  PASS  mutants      2 of 2 items passed, 4310 s
+  PASS  sdc          23 of 23 items passed, 4472 s
+  PASS  goals        12 of 12 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  figures: bench_request_rate=1 bench_link_tx_bytes_per_cycle=32 bench_link_rx_bytes_per_cycle=32
+           bench_eack_latency_max=4 bench_cycles=20351 synth_cells=73112 die_area_um2=50105
+           core_area_um2=50105 cell_area_um2=15242 wire_length_um=9.0177e+05 power_mw=96.6
+           period_ns=1.176 setup_slack_ns=0.03688 hold_slack_ns=0.012941 timed_endpoints=55526
+           exceptions=17 excepted_endpoints=336 max_delays_ns=1.176
+  SIGNOFF PASS mha-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The run took 75 minutes with ``-j 4``. Not applicable, as the run says: the
+kit has no antenna rules, no view is listed to be rebuilt, no macro is a
+hardened block and no fault is listed. The record check compared 20
+figures with the ``mha-eco`` rows that the record run wrote. IR drop: 0.751%
+on VDD and 1.009% on VSS (estimate). DRC: 0 judged markers in the default
+draw, 65,327 markers of the classes that stock blocks break (release 1.0's
+release run: 64,884). Mutants: 27 of 30 and 19 of 20 caught; coverage 99.6%
+of lines and 98.7% of branches. The frozen check counts 582 cells added, 25
+removed, none resized or moved, and 1,270 nets routed again.
+
+The project's own checks on the ECO layout (``make eco-checks``), the
+views and their check (``make views``), the ECO's equivalence proof and
+the formal check::
+
+  trunk wire on M6 and M7: 9832.5 of 9894.0 um (99.38 %)
+  clock trunk layers: PASS
+  SCAN SHIFT PASS: 48 chains
+  scan-shift: 48 chains, 16559 scan flops in the netlist, 16559 on chains
+  XCHECK PASS: no control output unknown in 529 core and 60 register-port cycles after reset
+  34 of 34 checks pass, 0 skipped, on build/eco/route.def
+  SLVT SHARE PASS: 3.35% of 112796 cells, limit 28%
+  CLOCK TREE REPORT DONE
+  views-check: PASS
+  equiv: PASS (EQUIVALENT, 18 s)
+  eco-formal: PASS (proof PASS, covers PASS)
+  eco-formal-selftest: PASS (proof FAIL, second_beat_held_at_most_once fails at step 7)
