@@ -3,7 +3,7 @@ Ulithi-MHA hand-off to the chiplet top
 
 ``mha`` is a hard macro of 255.258 x 196.290 um (50,104.6 um2), placed four
 times by the top. Its views are written by ``make views`` from the layout of
-release 1.1 (tag ``v1.1``), a functional ECO on the layout of
+release 1.1 (commit 4458f28, tag ``v1.1``), a functional ECO on the layout of
 release 1.0 (commit 67bf6df, tag ``v1.0``; flow of commit ea9685e, RTL of
 commit d2713c6). Each view, its contents and its use are described in
 ``doc/integration.rst``.

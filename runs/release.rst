@@ -135,7 +135,7 @@ Figures against the README
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged ``v1.1``: the ECO of ``runs/eco_1_1.rst``
+Release 1.1 is commit 4458f28 (tag ``v1.1``): the ECO of ``runs/eco_1_1.rst``
 on release 1.0's layout. Three runs stand for it:
 
 * A fresh clone of commit 7d27c6e, with ``build`` a link to an empty folder,
