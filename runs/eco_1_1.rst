@@ -125,7 +125,9 @@ Proof and bench
 * The bench patch checks the bound in every run with exactly the
   specification's contention cases exempted and prints ``FIGURE
   eack_latency_max``; a copy whose acknowledge is a cycle late fails it, and
-  release 1.0 fails it in four runs.
+  release 1.0 fails it in five runs (the ``workload`` run's
+  back-pressure phase gives it a 1,193-cycle acknowledge). On the released
+  patch the late copy fails seven runs with the bound message.
 * The equivalence checker proves the ECO's routed netlist equal to the
   patched RTL (``make eco-equiv``).
 
