@@ -452,10 +452,10 @@ Contention covers the cases in which the bound need not hold:
   allocation stage, needs something that is used up: a tracker entry (512 −
   ``DOMAINS`` requests held), a write-buffer line whose first beat avoids
   the pair that the packer claims (all held, though lines of the other
-  parity may be free), for a write with gaps in
-  its middle words a byte-mask slot, or, for a request that fails its
-  checks, a place in the four-entry queue of refused requests, which fills
-  while the mesh holds ``mesh_rsp_ready`` low.
+  parity may be free), for a write with gaps in its middle words a
+  byte-mask slot, or, for a request that fails its checks, a place in the
+  four-entry queue of refused requests, which fills while the mesh holds
+  ``mesh_rsp_ready`` low.
 * The domain has reached its ``EACK_LIMIT``. The write is then acknowledged
   late on ``mesh_rsp``, by rule.
 
@@ -470,28 +470,27 @@ cycle 3. The only other wait is the packer's claim on the write-buffer pair.
 A first beat never meets it outside contention, since a line that keeps
 it out of the claimed pair is free, and the last beat of a two-beat write
 meets it for at most one cycle (Memories, above), which moves its allocation
-to cycle 3 and its acknowledge to cycle 4. The write right
-behind that beat waits the same cycle in the check stage, and the packer
-then leaves its last beat alone, so its acknowledge also comes in cycle 4. A beat that waited
-for a used-up resource can find its pair claimed in the cycle the resource
-comes free, and then waits one more cycle. That write met contention, so the
-bound does not apply to it.
+to cycle 3 and its acknowledge to cycle 4. The write right behind that beat
+waits the same cycle in the check stage, and the packer then leaves its last
+beat alone, so its acknowledge also comes in cycle 4. A beat that waited for
+a used-up resource can find its pair claimed in the cycle the resource comes
+free, and then waits one more cycle. That write met contention, so the bound
+does not apply to it.
 
 In release 1.0 the packer kept its claim for as long as it waited for room
 in its slot queue, so the last beat of a two-beat write waited as long.
 With ``link_tx_ready`` held low, the directed case of the ``early_ack`` run
-gives that write its acknowledge after many cycles with the ingress queue
-empty (``runs/eco_1_1.rst`` has the figure). A stricter rule, in which the
+gives that write its acknowledge after 43 cycles with the ingress queue
+empty, for 40 cycles of stall (``runs/eco_1_1.rst``). A stricter rule, in which the
 packer gives way to every last beat in the cycle it arrives, would give 3
 cycles for every write. In simulation it cost the link 11% to 45% of its
 rate in the workload's phase of 64-byte writes, where the link carries a
 flit every cycle and each cycle the packer loses is a flit lost. A rule that
 also kept first beats from the claim while one parity of lines had run out
 left the link at 25.8 bytes a cycle after the link had been held low long
-enough to fill the write buffer. Meeting
-both needs a one-beat holding register in the write buffer (about 270 flops
-and a select on the macros' write data), which is larger than an ECO and is
-left for a new layout.
+enough to fill the write buffer. Meeting both needs a one-beat holding
+register in the write buffer (about 270 flops and a select on the macros'
+write data), which is larger than an ECO and is left for a new layout.
 
 Responses with data and responses without data wait in two queues of eight
 in the read buffer and take turns on ``mesh_rsp``, a whole response at a
