@@ -64,18 +64,24 @@ ci:
 # Whole sign-off of release 1.0's layout, then the project's own checks on
 # it: clock trunk layers, scan shift through every chain, the four-state run,
 # the floorplan check, the SLVT share of the routed cells and the clock tree
-# report. Then release 1.1, the ECO on that layout: its own sign-off and the
-# same checks on the ECO layout, and the hand-off views of the ECO layout
-# with their check. SIGNOFF_FLAGS adds options to both sign-off runs, such
-# as --release.
+# report. Release 1.1, the ECO on that layout, gets the equivalence check, its
+# own sign-off and the same checks on the ECO layout. The two releases are
+# separate targets, so that 'make -j2 signoff' runs their sign-offs side by
+# side (each in its own folder under build/signoff); the checks inside each run
+# one at a time. The hand-off views of the ECO layout and their check come
+# last. SIGNOFF_FLAGS adds options to both sign-off runs, such as --release.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: gds eco-gds
+.PHONY: signoff signoff-1.0 signoff-1.1
+signoff: signoff-1.0 signoff-1.1
+	$(MAKE) -j1 views
+
+signoff-1.0: gds
 	signoff run signoff/mha.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) check-clock-layers scan-shift xcheck check-floorplan
-	$(MAKE) slvt-share SLVT_SHARE_INPUT=$(PNR_DIR)/fill.def
-	$(MAKE) clock-tree-report
-	$(MAKE) eco-equiv
+	$(MAKE) -j1 check-clock-layers scan-shift xcheck check-floorplan
+	$(MAKE) -j1 slvt-share SLVT_SHARE_INPUT=$(PNR_DIR)/fill.def
+	$(MAKE) -j1 clock-tree-report
+
+signoff-1.1: eco-gds
+	$(MAKE) -j1 eco-equiv
 	signoff run signoff/mha_eco.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks
-	$(MAKE) views
+	$(MAKE) -j1 eco-checks
