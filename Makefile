@@ -17,10 +17,11 @@ MACROS := fakeram7_128x64 fakeram_256x128 fakeram7_64x256 fakeram_256x64
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only
 # when that hash changes. A stage that depends on its stamp then reruns when the
 # content of its inputs changes, and not when only their dates do.
+# The new hash goes to a file of its own (the shell's number in its name), so
+# that two makes that test one stamp at once cannot meet.
 define write_stamp
-@mkdir -p $(@D)
-@{ $(1); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+@mkdir -p $(@D); new=$@.$$$$.new; { $(1); } | sha256sum > $$new; \
+if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # Grade set-up: SS_aged Liberty and clock layer rules, made from the kit
@@ -50,6 +51,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include flow/eco.mk
 -include tb/formal/formal.mk
+-include next/next.mk
 include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
@@ -67,21 +69,23 @@ ci:
 # report. Release 1.1, the ECO on that layout, gets the equivalence check, its
 # own sign-off and the same checks on the ECO layout. The two releases are
 # separate targets, so that 'make -j2 signoff' runs their sign-offs side by
-# side (each in its own folder under build/signoff); the checks inside each run
-# one at a time. The hand-off views of the ECO layout and their check come
+# side (each in its own folder under build/signoff). The makes that run the
+# checks take one lock, since they test the same stage signatures, so only
+# one of them runs at a time, each with one job. The hand-off views of the ECO layout and their check come
 # last. SIGNOFF_FLAGS adds options to both sign-off runs, such as --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.0 signoff-1.1
+SIGNOFF_LOCK = flock $(BUILD)/.checks.lock
 signoff: signoff-1.0 signoff-1.1
-	$(MAKE) -j1 views
+	$(SIGNOFF_LOCK) $(MAKE) -j1 views
 
 signoff-1.0: gds
 	signoff run signoff/mha.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) -j1 check-clock-layers scan-shift xcheck check-floorplan
-	$(MAKE) -j1 slvt-share SLVT_SHARE_INPUT=$(PNR_DIR)/fill.def
-	$(MAKE) -j1 clock-tree-report
+	$(SIGNOFF_LOCK) $(MAKE) -j1 check-clock-layers scan-shift xcheck check-floorplan
+	$(SIGNOFF_LOCK) $(MAKE) -j1 slvt-share SLVT_SHARE_INPUT=$(PNR_DIR)/fill.def
+	$(SIGNOFF_LOCK) $(MAKE) -j1 clock-tree-report
 
 signoff-1.1: eco-gds
-	$(MAKE) -j1 eco-equiv
+	$(SIGNOFF_LOCK) $(MAKE) -j1 eco-equiv
 	signoff run signoff/mha_eco.toml -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) -j1 eco-checks
+	$(SIGNOFF_LOCK) $(MAKE) -j1 eco-checks

@@ -26,7 +26,7 @@ $(ECO_SRC)/patched.sha256: $(ECO_SRC)/inputs.sha256
 ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 
 .PHONY: eco-synth
-eco-synth: eco-src
+eco-synth: eco-src $(GRADE_DIR)/clock_layers.tcl
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/synth/mha.v
 
 # Cones of the changed registers, from the patched copy's netlist
