@@ -489,8 +489,18 @@ flit every cycle and each cycle the packer loses is a flit lost. A rule that
 also kept first beats from the claim while one parity of lines had run out
 left the link at 25.8 bytes a cycle after the link had been held low long
 enough to fill the write buffer. Meeting both needs a one-beat holding
-register in the write buffer (about 270 flops and a select on the macros'
-write data), which is larger than an ECO and is left for a new layout.
+register in the write buffer, which is larger than an ECO and is planned for
+a new layout (``next/rtl.patch``, not in either release). A beat whose pair
+the packer reads, or that the holding register writes in that cycle, goes
+into the register and reaches its pair in the next cycle, in which the
+packer leaves that pair unclaimed. The allocator keeps a first beat out of
+the register's pair while it writes, and out of the claimed pair otherwise.
+No second beat then waits, and a first beat waits only while the lines of
+the parity it needs are all held, which stays contention because one pair
+cannot serve a read and a write in the same cycle. The bound outside
+contention becomes 3 cycles, and the rate stays as in 1.1
+(``runs/eco_1_1.rst``, A holding register for a new layout). The change
+adds 266 registers and about 1,500 cells to the synthesized netlist.
 
 Responses with data and responses without data wait in two queues of eight
 in the read buffer and take turns on ``mesh_rsp``, a whole response at a

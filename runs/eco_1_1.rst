@@ -240,14 +240,111 @@ those of the working build. The GDS files differ in 1,674 bytes, the first
 at byte 18, in the library header's date; the rest was not traced.
 
 
+A holding register for a new layout
+-----------------------------------
+
+The strict rule is written as a change for a new layout, not as an ECO:
+``next/rtl.patch`` on release 1.0's RTL, with ``next/bench.patch`` on top of
+the 1.1 bench (``make next-src`` patches a copy in ``build/next/src``). The
+write buffer gets a one-beat holding register. A beat whose pair the packer
+reads in that cycle, or that the holding register writes in that cycle, goes
+into the register and is written in the next cycle, and the packer leaves
+that pair unclaimed in that cycle (``hold_next``), so the register is free
+for every beat. The allocator keeps a first beat out of the register's pair
+while the register writes, and out of the claimed pair otherwise. No second
+beat waits, and a first beat waits only while the lines of the parity that
+it needs are all held, where one pair would have to serve a read and a
+write in every cycle. The bound outside contention becomes 3 cycles.
+
+Two earlier versions, run through the bench as uncommitted copies, sent
+every waiting beat into the register and made the packer give way to it. The
+first moved 29.3 bytes a cycle in the ``workload`` phase of 64-byte writes
+after link back-pressure, until the allocator kept first beats out of the
+register's pair. Both stayed at 0.708 requests and 24.1 bytes a cycle in
+the phase of 8-byte writes after link stalls: once the lines of one parity
+were held, a stream of first beats fell into the pair that the packer read,
+and their held beats took its cycles. Letting those first beats wait
+restored the rate.
+
+Figures of commit 3c07f8f (``make next-bench``, ``next-bench-late``,
+``next-formal``, ``next-formal-selftest``, ``next-size``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 1.1
+     - holding register
+   * - bound outside contention (cycles)
+     - 4
+     - 3
+   * - ``FIGURE eack_latency_max``, ``workload`` run
+     - 4
+     - 3
+   * - directed write behind a held claim, and the write behind it
+     - 4, 4
+     - 3, 3
+   * - ``workload``: requests a cycle, link bytes a cycle out and in
+     - 1.0, 32, 32
+     - 1.0, 32, 32
+   * - 64-byte writes after link_tx_ready low (bytes a cycle)
+     - 32
+     - 32
+   * - 8-byte writes after link stalls (requests, bytes a cycle)
+     - 1.0, 32
+     - 1.0, 32
+   * - bench runs passed (sign-off bench group)
+     - 16 of 16
+     - 16 of 16
+   * - copy with the acknowledge a cycle late
+     - fails 7 runs
+     - fails 11 runs
+   * - synthesis: cells, registers, area (um2)
+     - 73,130, 16,559, 26,260.9
+     - 74,222, 16,824, 26,466.6
+
+Against release 1.0's netlist (72,686 cells, 16,558 registers) the change
+adds 1,536 cells and 266 registers (256 data bits, the line, the beat and
+the valid flag) and 216.5 um2, and synthesis's estimate still meets the
+clock, by 1 ps against 2 ps for 1.0. That is about three times the 1.1
+ECO's cone, and the 512 selects sit on the write data of four macros whose
+pins are all on one edge, so it belongs in a new layout.
+
+The formal check (``tb/formal/mha_hold.sby``) wires the ingress, the write
+buffer and the packer as in ``mha`` with every other input free. It proves
+by k-induction that a second beat never waits, that a first beat waits only
+while its parity is used up, that the holding register never keeps a beat
+two cycles, that no pair is written and read in one cycle, and that the
+last beat of a posted write leaves the allocation stage in the cycle it
+enters it outside contention. Its covers reach a beat and a read meeting, a
+held beat meeting the next beat, held beats in consecutive cycles, the
+packer giving way and a first beat held beside a read. A first beat meeting
+the claim with one parity used up needs 128 allocations, deeper than the
+covers go, and only the bench reaches it (random seed 3). With the packer's
+yield removed (``tests/cases/packer_claims_held_pair.patch``) the proof
+fails at step 7. The macros' data is cut, so the proof says nothing about
+data; the bench's reference model checks every byte that the link carries.
+
+The bench of the change exempts, besides the 1.1 cases, any write whose
+last beat came while half the lines (128) may have been held, since the
+ports do not show a line's parity. That is wider than the specification.
+Without it, random seed 3 failed with three acknowledges after 4 cycles, all
+first beats waiting while the even lines were used up (a probe of the write
+buffer listed 3,278 cycles of waiting across the twelve runs, every one of
+them a first beat with its parity used up).
+
 What failed or went unchecked
 -----------------------------
 
-* The strict rule of the issue, that no beat of a posted write ever waits
-  for the packer's claim, is not met: a second beat can wait one cycle, and
+* Release 1.1 does not meet the strict rule that no beat of a posted write
+  ever waits for the packer's claim: a second beat can wait one cycle, and
   a first beat waits while the lines of the parity that avoids the claimed
-  pair have run out (counted as contention). Meeting it with the rate kept
-  needs a holding register in the write buffer, beyond an ECO.
+  pair have run out (counted as contention). The holding register above
+  meets it for second beats with the rate kept, in RTL for a new layout; it
+  has no layout, sign-off or equivalence run. A first beat still waits while
+  its parity is used up, since one pair cannot take a read and a write in
+  the same cycle.
 * The bench cannot see which parity a line has, so it exempts nothing for a
   first beat waiting on the claim with one parity of lines used up; it is
   stricter there than the specification. No run reached the case, and the
