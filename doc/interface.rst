@@ -337,7 +337,10 @@ beat of the write right behind a beat that waited, do not wait for it
 outside contention. The cases that count as
 contention are listed in the Ulithi-MHA specification, section Early
 acknowledge. In release 1.0 the wait of the last beat had no bound: it lasted
-while the link held ``link_tx_ready`` low. Early acknowledges have
+while the link held ``link_tx_ready`` low. A change planned for a new layout,
+in neither release, removes the wait of the last beat, so that the
+acknowledge comes at most 3 cycles after it outside contention (same
+section). Early acknowledges have
 ``mesh_ack`` to themselves and never wait for it.
 
 A posted write that is not acknowledged early completes on ``mesh_rsp`` as a
