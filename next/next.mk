@@ -61,18 +61,18 @@ next-formal: next-src
 	fi
 
 # The packer's claim ignores the holding register, and the proof must then
-# fail from reset with a counterexample to second_beat_never_waits.
+# fail from reset with a counterexample to held_beat_written_next_cycle.
 next-formal-selftest: next-src
 	@$(call next_formal_copy,$(NEXT_FORMAL_DIR)/selftest)
 	@log=$(NEXT_FORMAL_DIR)/selftest/sby.log; \
 	patch -p1 -s --forward --batch -d $(NEXT_FORMAL_DIR)/selftest < $(NEXT_FORMAL_CASE) > $$log 2>&1 || { echo "next-formal-selftest: FAIL ($(NEXT_FORMAL_CASE) does not apply)"; exit 1; }; \
 	MHA_FORMAL_RTL=$(abspath $(NEXT_FORMAL_DIR)/selftest/rtl) sby -f -d $(NEXT_FORMAL_DIR)/selftest/run $(NEXT_FORMAL_SBY) prove >> $$log 2>&1 || true; \
 	prove=$$(cut -d' ' -f1 $(NEXT_FORMAL_DIR)/selftest/run/status 2>/dev/null || true); \
-	failed=$$(grep -o 'failed assertion [^ ]*second_beat_never_waits .* step [0-9]*' $$log | sed 's/.* step /step /' | head -1 || true); \
+	failed=$$(grep -o 'failed assertion [^ ]*held_beat_written_next_cycle .* step [0-9]*' $$log | sed 's/.* step /step /' | head -1 || true); \
 	if [ "$$prove" = FAIL ] && [ -n "$$failed" ] && grep -q 'counterexample trace \[basecase\]' $$log; then \
-	  echo "next-formal-selftest: PASS (proof FAIL, second_beat_never_waits fails at $$failed)"; \
+	  echo "next-formal-selftest: PASS (proof FAIL, held_beat_written_next_cycle fails at $$failed)"; \
 	else \
-	  echo "next-formal-selftest: FAIL (proof $${prove:-none}, no counterexample to second_beat_never_waits, see $$log)"; exit 1; \
+	  echo "next-formal-selftest: FAIL (proof $${prove:-none}, no counterexample to held_beat_written_next_cycle, see $$log)"; exit 1; \
 	fi
 
 # The size report must refuse a cell table whose rows do not add up.

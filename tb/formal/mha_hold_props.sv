@@ -267,10 +267,10 @@ module mha_hold_props #(
     if (active) begin
       claim_meets_beat : cover (beat_write & data_claim & (u_write_buffer.write_pair == data_claim_pair));
       first_beat_held_beside_read : cover (beat_write & u_ingress.s2_first & u_write_buffer.hold_load & data_read);
-      held_beat_meets_beat : cover (beat_write & u_write_buffer.hold_drain & (u_write_buffer.write_pair == u_write_buffer.hold_pair));
+      held_beat_meets_beat : cover (beat_write & u_write_buffer.hold_valid & (u_write_buffer.write_pair == u_write_buffer.hold_pair));
       held_beats_in_a_row : cover (was_loaded & u_write_buffer.hold_load);
       claim_gives_way : cover (was_loaded_claimed & ~data_claim & u_link_packer.message_valid & u_link_packer.has_data);
-      read_beside_held_write : cover (data_read & u_write_buffer.hold_drain);
+      read_beside_held_write : cover (data_read & u_write_buffer.hold_valid);
       last_beat_of_posted_write : cover (posted_last & no_contention & u_ingress.s2_go & u_ingress.s2_index == 2'd1);
     end
   end
