@@ -16,7 +16,9 @@ DR18 to DR21 come from the review of release 1.1's change to the
 write-buffer claim (Ulithi-MHA specification, Early acknowledge), made by
 working cases through the patch cycle by cycle and by simulation probes of
 the patched RTL against release 1.0; each failed on a version of the patch
-before the one released.
+before the one released. DR22 to DR25 come from the review of the holding
+register planned for a new layout (``next/rtl.patch``), made the same way on
+the patched copy with a probe on the write buffer and random seeds 1 to 60.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +278,47 @@ before the one released.
      - A first beat is counted as held only while a line is free for it.
      - the formal check of the claim rule (its cover of a held beat),
        ``workload`` (DR18's phases)
+   * - DR22
+     - One parity of lines held, a beat in the holding register for pair H,
+       and a one-beat posted write whose only free lines put it in H: it
+       waits a cycle although a line that avoids the claimed pair is free,
+       and its acknowledge comes after 4 cycles (random seed 9). The
+       change's contention list still named the claimed pair.
+     - medium
+     - None in the logic: the beat may not use the register (a stream of
+       such beats would take the packer's cycles). The planned change's
+       contention case is the lines that keep a first beat out of the pair
+       that the register writes, or else the claimed pair (Ulithi-MHA
+       specification, Early acknowledge).
+     - the formal check of the holding register (a first beat waits only
+       with that parity used up, taken from the design's own flag); the
+       bench exempts it only within its wider 128-line case (DR23)
+   * - DR23
+     - The bench of the planned change exempts every write once half the
+       lines may be held (329 of 1,485 early acknowledges in ``workload``),
+       so it could not see DR22 or a second beat waiting in that regime.
+     - low
+     - None in the design. The ports do not show a line's parity; the case
+       is listed as wider than the specification.
+     - the formal check of the holding register (a second beat never waits)
+   * - DR24
+     - Three terms of the holding register's logic can never change a
+       result, because the packer never claims the register's pair in a
+       cycle in which it holds a beat.
+     - low
+     - Removed: the register writes whenever it holds a beat, and the
+       packer's read of its pair is an assertion.
+     - the formal check of the holding register
+       (``held_beat_written_next_cycle`` proven; its self-test fails at
+       step 7)
+   * - DR25
+     - Random seed 41 (not among the bench's seeds) fails on the planned
+       change: no early acknowledge with at most one write outstanding for
+       ``EACK_LIMIT`` 2. ``mesh_rsp_ready`` is low for about 1,000 cycles, the
+       agent's count falls 541 cycles after the link completed the write,
+       and the reference model forgets the write after 400. Release 1.0
+       passes the seed.
+     - low
+     - None in the design: the count falls as the specification says. The
+       model's 400-cycle window is a listed weakness of the bench.
+     - none; listed as a miss of the bench model

@@ -494,13 +494,16 @@ a new layout (``next/rtl.patch``, not in either release). A beat whose pair
 the packer reads, or that the holding register writes in that cycle, goes
 into the register and reaches its pair in the next cycle, in which the
 packer leaves that pair unclaimed. The allocator keeps a first beat out of
-the register's pair while it writes, and out of the claimed pair otherwise.
-No second beat then waits, and a first beat waits only while the lines of
-the parity it needs are all held, which stays contention because one pair
-cannot serve a read and a write in the same cycle. The bound outside
-contention becomes 3 cycles, and the rate stays as in 1.1
+the pair that the register writes, or, with the register empty, out of the
+claimed pair. No second beat then waits. A first beat waits only when the
+lines that keep it out of that pair are all held and its line falls in a
+pair that is read or written in that cycle. Such a beat does not use the
+register, because a stream of them in the pair that the packer reads would
+take the packer's cycles, and the change's contention list names this case
+in place of release 1.1's line that avoids the claimed pair. The bound
+outside contention becomes 3 cycles, and the rate stays as in 1.1
 (``runs/eco_1_1.rst``, A holding register for a new layout). The change
-adds 266 registers and about 1,500 cells to the synthesized netlist.
+adds 266 registers and about 1,200 cells to the synthesized netlist.
 
 Responses with data and responses without data wait in two queues of eight
 in the read buffer and take turns on ``mesh_rsp``, a whole response at a

@@ -250,11 +250,11 @@ write buffer gets a one-beat holding register. A beat whose pair the packer
 reads in that cycle, or that the holding register writes in that cycle, goes
 into the register and is written in the next cycle, and the packer leaves
 that pair unclaimed in that cycle (``hold_next``), so the register is free
-for every beat. The allocator keeps a first beat out of the register's pair
-while the register writes, and out of the claimed pair otherwise. No second
-beat waits, and a first beat waits only while the lines of the parity that
-it needs are all held, where one pair would have to serve a read and a
-write in every cycle. The bound outside contention becomes 3 cycles.
+for every beat. The allocator keeps a first beat out of the pair that the
+register writes, or else out of the claimed pair. No second beat waits. A
+first beat waits only when the lines that keep it out of that pair are all
+held and its line falls in a pair that is busy in that cycle; the bound
+outside contention becomes 3 cycles.
 
 Two earlier versions, run through the bench as uncommitted copies, sent
 every waiting beat into the register and made the packer give way to it. The
@@ -266,8 +266,15 @@ were held, a stream of first beats fell into the pair that the packer read,
 and their held beats took its cycles. Letting those first beats wait
 restored the rate.
 
-Figures of commit 3c07f8f (``make next-bench``, ``next-bench-late``,
-``next-formal``, ``next-formal-selftest``, ``next-size``):
+The review of the change (``doc/design_review.rst``, DR22 to DR25) found the
+contention case misstated against release 1.1's list (now stated for the
+change), the bench's parity exemption too wide to see it, three logic terms
+that never changed a result (removed), and a random seed outside the
+bench's set that fails on the reference model's 400-cycle window.
+
+Figures of the change at commit a485f13 (``make next-bench``,
+``next-bench-late``, ``next-formal``, ``next-formal-selftest``,
+``next-size``):
 
 .. list-table::
    :header-rows: 1
@@ -302,29 +309,36 @@ Figures of commit 3c07f8f (``make next-bench``, ``next-bench-late``,
      - fails 11 runs
    * - synthesis: cells, registers, area (um2)
      - 73,130, 16,559, 26,260.9
-     - 74,222, 16,824, 26,466.6
+     - 73,907, 16,824, 26,461.6
 
 Against release 1.0's netlist (72,686 cells, 16,558 registers) the change
-adds 1,536 cells and 266 registers (256 data bits, the line, the beat and
-the valid flag) and 216.5 um2, and synthesis's estimate still meets the
-clock, by 1 ps against 2 ps for 1.0. That is about three times the 1.1
-ECO's cone, and the 512 selects sit on the write data of four macros whose
-pins are all on one edge, so it belongs in a new layout.
+adds 1,221 cells, 266 registers (256 data bits, the line, the beat and the
+valid flag) and 211.5 um2. Synthesis's estimate still meets the clock, by
+1 ps against 2 ps for 1.0, and its latest path lies elsewhere (tracker to
+order memory); the path from the line search through the beat's acceptance
+into the packer's claim register was not timed on its own. The change is
+about two and a half times the 1.1 ECO's cone, and its 512 selects sit on
+the write data of four macros whose pins are all on one edge, so it belongs
+in a new layout.
 
 The formal check (``tb/formal/mha_hold.sby``) wires the ingress, the write
 buffer and the packer as in ``mha`` with every other input free. It proves
-by k-induction that a second beat never waits, that a first beat waits only
-while its parity is used up, that the holding register never keeps a beat
-two cycles, that no pair is written and read in one cycle, and that the
-last beat of a posted write leaves the allocation stage in the cycle it
-enters it outside contention. Its covers reach a beat and a read meeting, a
-held beat meeting the next beat, held beats in consecutive cycles, the
-packer giving way and a first beat held beside a read. A first beat meeting
-the claim with one parity used up needs 128 allocations, deeper than the
-covers go, and only the bench reaches it (random seed 3). With the packer's
-yield removed (``tests/cases/packer_claims_held_pair.patch``) the proof
-fails at step 7. The macros' data is cut, so the proof says nothing about
-data; the bench's reference model checks every byte that the link carries.
+by k-induction that the packer never reads the pair of a held beat (so the
+register never keeps a beat two cycles), that no pair is written and read in
+one cycle, that a second beat never waits, that a first beat waits only with
+its parity used up, and that the last beat of a posted write leaves the
+allocation stage in the cycle it enters it outside contention. The parity
+case is taken from the design's own flag, so the proof does not check the
+flag against the specification. Its covers reach a beat and a read meeting,
+a held beat meeting the next beat, held beats in consecutive cycles, the
+packer giving way and a first beat held beside a read. A first beat with
+its parity used up needs 128 allocations, deeper than the covers go; the
+bench reaches it (random seed 3). With the packer's yield removed
+(``tests/cases/packer_claims_held_pair.patch``) the proof fails at step 7.
+The macros' data is cut, so the proof says nothing about data, liveness or
+latency; the bench's reference model checks every byte that the link
+carries, and a probe of the review compared 220,681 packer reads with the
+beats written, with no mismatch.
 
 The bench of the change exempts, besides the 1.1 cases, any write whose
 last beat came while half the lines (128) may have been held, since the
@@ -342,9 +356,13 @@ What failed or went unchecked
   a first beat waits while the lines of the parity that avoids the claimed
   pair have run out (counted as contention). The holding register above
   meets it for second beats with the rate kept, in RTL for a new layout; it
-  has no layout, sign-off or equivalence run. A first beat still waits while
-  its parity is used up, since one pair cannot take a read and a write in
-  the same cycle.
+  has no layout, sign-off or equivalence run, and no run of the sign-off
+  groups beyond lock, design and bench. A first beat still waits while the
+  lines that keep it out of the busy pair are used up.
+* Random seed 41, outside the bench's seeds, fails on the holding register
+  (DR25): the reference model forgets an early-acknowledged write 400
+  cycles after the link completes it, and the agent's count fell 541 cycles
+  after, behind ``mesh_rsp_ready`` held low.
 * The bench cannot see which parity a line has, so it exempts nothing for a
   first beat waiting on the claim with one parity of lines used up; it is
   stricter there than the specification. No run reached the case, and the
