@@ -136,25 +136,100 @@ Release 1.1
 -----------
 
 Release 1.1 is commit 4458f28 (tag ``v1.1``): the ECO of ``runs/eco_1_1.rst``
-on release 1.0's layout. Three runs stand for it:
+on release 1.0's layout.
 
-* A fresh clone of commit 7d27c6e, with ``build`` a link to an empty folder,
-  ran ``make eco-gds``: it rebuilt release 1.0's layout and then the ECO, in
-  16 min 36 s. Both filled DEFs are byte-identical to those of the working
-  build on which the sign-off runs below were made.
-* On the working build, a run of the mha-eco configuration with
-  ``--record`` of the checks that give the recorded figures (size,
-  placement, frozen, bench, slack, power, routing, exceptions, constrained,
-  goals) wrote the ``mha-eco`` rows of ``runs/signoff.csv`` (commit
-  7d27c6e); sign-off refuses ``--record`` together with ``--release``.
-* On the same build, the whole mha-eco run with the release bars,
-  ``signoff run signoff/mha_eco.toml -j 4 --release``, started while the
-  record run finished its last checks; its record check, at its end,
-  compared 20 figures with the rows that the record run had written.
+Release run from a fresh clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not run: ``make signoff`` from one fresh clone, which rebuilds both releases
-and runs both configurations with the release bars (about four hours).
-Release 1.0's own release run from a fresh clone is the section above.
+A fresh clone of commit aa4487f, with ``build`` an empty folder, ran::
+
+  make -j2 signoff SIGNOFF_FLAGS=--release
+
+It rebuilt release 1.0's layout from the committed files, the patched copy,
+its synthesis and the ECO, then ran both sign-off configurations with the
+release bars side by side, the project's own checks on both layouts, the
+ECO's equivalence proof and the views with their check. ``make`` ended with
+status 0 after 99 min 32 s (started 02:52:06, ended 04:31:39; the largest
+process held 15.4 GB). Commit aa4487f differs from 4458f28 only in
+documents and in the Makefile's sign-off targets (the two releases as
+targets of their own, so that ``-j2`` runs them side by side), and the
+filled DEFs and synthesized netlists of both releases are byte-identical to
+those of the working build on which release 1.1 was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check or figure
+     - release 1.0 (``mha``)
+     - release 1.1 (``mha-eco``)
+   * - verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - not applicable
+     - lock, frozen, antenna, rebuilt, levels, faults
+     - lock, antenna, rebuilt, levels, faults
+   * - setup at SS_aged, hold at FF
+     - +37.0 ps, +14.0 ps
+     - +36.9 ps, +12.9 ps
+   * - cell area, power, wire
+     - 15,190.6 um2, 96.39 mW, 893,752 um
+     - 15,241.9 um2, 96.60 mW, 901,774 um
+   * - IR drop VDD, VSS
+     - 0.751%, 1.008%
+     - 0.751%, 1.009%
+   * - DRC judged markers (stock-class markers)
+     - 0 (64,884)
+     - 0 (65,327)
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.64%, 98.66%
+     - 99.64%, 98.67%
+   * - record, goals
+     - 19 of 19, 7 of 7
+     - 20 of 20, 12 of 12
+   * - clock trunk on M6 and M7
+     - 99.38%
+     - 99.38%
+   * - scan shift, four-state run
+     - 48 chains, 16,558 flops; pass
+     - 48 chains, 16,559 flops; pass
+   * - floorplan check, SLVT share
+     - 34 of 34; 3.34% of 112,239 cells
+     - 34 of 34; 3.35% of 112,796 cells
+   * - equivalence, views check
+     - (release 1.0's own run)
+     - EQUIVALENT in 19 s; views check PASS
+
+The last lines of the two runs::
+
+  figures: bench_request_rate=1 bench_link_tx_bytes_per_cycle=32 bench_link_rx_bytes_per_cycle=32
+           bench_cycles=12188 synth_cells=72668 die_area_um2=50105 core_area_um2=50105 cell_area_um2=15191
+           wire_length_um=8.9375e+05 power_mw=96.39 period_ns=1.176 setup_slack_ns=0.036977
+           hold_slack_ns=0.014021 timed_endpoints=55523 exceptions=17 excepted_endpoints=336 max_delays_ns=1.176
+  SIGNOFF PASS mha: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+  figures: bench_request_rate=1 bench_link_tx_bytes_per_cycle=32 bench_link_rx_bytes_per_cycle=32
+           bench_eack_latency_max=4 bench_cycles=20351 synth_cells=73112 die_area_um2=50105
+           core_area_um2=50105 cell_area_um2=15242 wire_length_um=9.0177e+05 power_mw=96.6 period_ns=1.176
+           setup_slack_ns=0.03688 hold_slack_ns=0.012941 timed_endpoints=55526 exceptions=17
+           excepted_endpoints=336 max_delays_ns=1.176
+  SIGNOFF PASS mha-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Lock was not applicable in that run: sign-off compares the limits with a
+locked copy in a folder beside the project, and the clone had none beside
+it. The lock check run on its own from the working checkout, on the same
+limits file, passes for both configurations (``signoff run ... --only
+lock``: 2 of 2 items for ``mha``, 1 of 1 for ``mha-eco``).
+
+The runs that stood in before it remain: a fresh clone of commit 7d27c6e
+rebuilt both layouts with ``make eco-gds`` in 16 min 36 s, and on the
+working build a record run of the mha-eco configuration wrote its rows of
+``runs/signoff.csv`` (commit 7d27c6e; sign-off refuses ``--record`` with
+``--release``), and a whole mha-eco run with the release bars gave the
+verdict below, in 75 minutes.
 
 Verdict
 ~~~~~~~

@@ -155,6 +155,24 @@ this file give the reports and the reasoning.
      - 8 on the changed nets, rerouted
      - 0
      - 31,378 (63%)
+   * - release run of both releases, fresh clone of aa4487f
+     - filled GDS, both sign-offs
+     - RTL d2713c6, and with ``eco/rtl.patch``
+     - sign-off +37.0 and +36.9
+     - 0
+     - sign-off +14.0 and +12.9
+     - 0
+     - 0
+     - as the two rows above
+   * - holding register for a new layout (a485f13)
+     - synthesis
+     - RTL d2713c6 with ``next/rtl.patch``
+     - +1 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,462 (synthesis)
 
 Records:
 
@@ -174,7 +192,8 @@ Records:
 * ``third_pass.rst``: the setup loss and its fixes (A1 to A5), the early
   acknowledge fix, the DRC draws, cell growth before and after, and the
   whole sign-off run of release 1.0.
-* ``release.rst``: release 1.0's run from a fresh clone, and release
-  1.1's runs.
+* ``release.rst``: release 1.0's run from a fresh clone, and the run of
+  both releases from a fresh clone.
 * ``eco_1_1.rst``: release 1.1, the worst case before, the rules tried, the
-  patch, the ECO and its size, and the figures before and after.
+  patch, the ECO and its size, and the figures before and after; the
+  holding register planned for a new layout.
