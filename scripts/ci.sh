@@ -47,7 +47,8 @@ step "release 1.1: formal check of the claim rule and its self-test" \
   bash -c 'make eco-formal && make eco-formal-selftest'
 
 step "holding register (planned): patched copy, sign-off lock, design and bench" \
-  bash -c 'make next-bench 2>&1 | tee build/ci/next.log && tail -n 1 build/ci/next.log | grep -qE "SIGNOFF (PASS|OPEN|PARTIAL)"'
+  bash -c 'make next-src && signoff run signoff/mha_next.toml --only lock,design,bench --out build/next/signoff-bench 2>&1 \
+    | tee build/ci/next.log && tail -n 1 build/ci/next.log | grep -qE "SIGNOFF (PASS|OPEN|PARTIAL)"'
 step "holding register (planned): bound fails on a copy a cycle late" make next-bench-late
 step "holding register (planned): formal check and its self-test" \
   bash -c 'make next-formal && make next-formal-selftest'
