@@ -386,7 +386,7 @@ What failed or went unchecked
 * DRC: only the release run's default draw judged the ECO layout; no other
   seeds were drawn.
 * Mutants: the release run's default draw only.
-* The fresh clone's run of both releases with the release bars
+* The first fresh clone's run of both releases with the release bars
   (``runs/release.rst``, release 1.1) marked lock not applicable, because no
-  locked limits lay beside the clone; the lock check ran on its own from
-  the working checkout instead.
+  locked limits lay beside the clone; a second fresh clone, beside them,
+  passed lock in both configurations.

@@ -220,9 +220,20 @@ The last lines of the two runs::
 
 Lock was not applicable in that run: sign-off compares the limits with a
 locked copy in a folder beside the project, and the clone had none beside
-it. The lock check run on its own from the working checkout, on the same
-limits file, passes for both configurations (``signoff run ... --only
-lock``: 2 of 2 items for ``mha``, 1 of 1 for ``mha-eco``).
+it. The run was therefore made again from a fresh clone of commit a97a208
+placed beside the locked limits, with ``build`` a link to an empty folder,
+by the same command. It ended with status 0 after 103 min 3 s (started
+04:32:06, ended 06:15:09, beside a CI run for part of the time), with lock
+passing in both configurations::
+
+  SIGNOFF PASS mha-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS mha: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other figure of the table above came out the same, and the filled
+DEFs, the ECO's routed netlist and the synthesized netlist are again
+byte-identical to those of the working build. Commit a97a208 adds to aa4487f
+only documents and the holding register's files in ``next/``, which
+``make signoff`` does not build.
 
 The runs that stood in before it remain: a fresh clone of commit 7d27c6e
 rebuilt both layouts with ``make eco-gds`` in 16 min 36 s, and on the

@@ -155,7 +155,7 @@ this file give the reports and the reasoning.
      - 8 on the changed nets, rerouted
      - 0
      - 31,378 (63%)
-   * - release run of both releases, fresh clone of aa4487f
+   * - release run of both releases, fresh clones of aa4487f and a97a208
      - filled GDS, both sign-offs
      - RTL d2713c6, and with ``eco/rtl.patch``
      - sign-off +37.0 and +36.9
