@@ -155,6 +155,8 @@ module mha #(
   logic         beat_half;
   logic [255:0] beat_data;
   logic         beat_ready;
+  logic         next_second;
+  logic         next_second_pair;
   logic         ingress_line_free;
   logic [7:0]   ingress_line_number;
   logic         alloc_valid;
@@ -203,6 +205,8 @@ module mha #(
     .beat_half            (beat_half),
     .beat_data            (beat_data),
     .beat_ready           (beat_ready),
+    .next_second          (next_second),
+    .next_second_pair     (next_second_pair),
     .line_free            (ingress_line_free),
     .line_free_number     (ingress_line_number),
     .mask_store           (mask_store),
@@ -422,6 +426,8 @@ module mha #(
     .data_line                (data_line),
     .data_half                (data_half),
     .data_beat                (data_beat),
+    .ingress_second           (next_second),
+    .ingress_second_pair      (next_second_pair),
     .mask_read                (mask_read),
     .mask_slot                (mask_read_slot),
     .mask_enables             (mask_read_enables),

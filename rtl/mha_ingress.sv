@@ -40,6 +40,8 @@ module mha_ingress (
   output logic         beat_half,
   output logic [255:0] beat_data,
   input  logic         beat_ready,
+  output logic         next_second,
+  output logic         next_second_pair,
   output logic         line_free,
   output logic [7:0]   line_free_number,
 
@@ -391,6 +393,38 @@ module mha_ingress (
   assign line_free_number = request_line;
 
   assign need_beat_write = s2_is_write & ~s2_error & (s2_first ? s2_need_line : ((s2_index == 2'd1) & request_has_line));
+
+  // Second beat that the packer's claim must leave alone next cycle, with
+  // its pair: one that the claim holds now, so that no beat waits for the
+  // claim two cycles running, and the one of the write behind a held beat,
+  // which has lost that cycle in the check stage already. A first beat is
+  // not named: its line is chosen against the claim, so it waits only when
+  // the lines of the parity that avoids the claimed pair have run out, and a
+  // first beat without a line waits for one, not for the claim.
+  logic s2_held;
+  logic held_before;
+  logic enter_second;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      held_before <= 1'b0;
+    end else if (s2_held) begin
+      held_before <= 1'b1;
+    end else if (s1_advance & s1_last) begin
+      held_before <= 1'b0;
+    end
+  end
+
+  assign s2_held = s2_valid & need_beat_write & ~beat_ready & (~s2_need_line | line_ready);
+  assign enter_second = s1_advance & s1_is_write & (s1_index == 2'd1) & held_before;
+  assign next_second = enter_second | (s2_held & ~s2_first);
+  assign next_second_pair = s2_held ? (s2_half ^ request_line[0])
+                                    : ~((s2_valid & s2_first) ? line_number[0] : request_line[0]);
+
+  second_beat_behind_held_never_held : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    !($past(enter_second) && s2_valid && need_beat_write) || beat_ready);
+  second_beat_held_at_most_once : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    !($past(s2_held & ~s2_first) && s2_valid && need_beat_write) || beat_ready);
 
   // Stage release
   assign s2_go = s2_valid

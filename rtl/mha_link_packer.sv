@@ -29,6 +29,10 @@ module mha_link_packer #(
   output logic                    data_half,
   input  logic [255:0]            data_beat,
 
+  // second beat of the ingress that next cycle's claim must leave alone
+  input  logic                    ingress_second,
+  input  logic                    ingress_second_pair,
+
   // byte masks of gapped writes
   output logic                    mask_read,
   output logic [1:0]              mask_slot,
@@ -262,11 +266,18 @@ module mha_link_packer #(
   assign next_read_beat = next_header_done ? beat_after : next_message[15];
   assign next_credit_data = (credit_sum[1] > 10'd255) ? 8'd255 : credit_sum[1][7:0];
 
+  // No claim in a cycle in which the ingress writes, into the pair we want,
+  // a second beat that our claim held last cycle or one of the write behind
+  // it.
+  logic ingress_wants_pair;
+
+  assign ingress_wants_pair = ingress_second & (ingress_second_pair == (next_read_beat ^ next_message[80]));
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       claim <= 1'b0;
     end else begin
-      claim <= next_valid & next_has_data & (next_header_done | (next_credit_data != 8'd0));
+      claim <= next_valid & next_has_data & (next_header_done | (next_credit_data != 8'd0)) & ~ingress_wants_pair;
     end
   end
 

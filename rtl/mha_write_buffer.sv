@@ -3,7 +3,8 @@
 // two beats of a line alternate pairs. The packer claims one pair a cycle
 // from a register and reads only inside it; the allocator picks a line whose
 // first beat lands in the other pair, and the ingress stalls a beat when its
-// write falls in the claimed one.
+// write falls in the claimed one. The packer leaves the pair of a held second
+// beat unclaimed in the next cycle (mha_link_packer).
 module mha_write_buffer (
   input  logic         clk,
   input  logic         rst_n,

@@ -45,7 +45,12 @@ module mha_mesh_stop (
   int         credit_waits = 0;
   int         max_credits = 0;
   bit         queue_empty_at_send = 0;
-  bit         beat_meets_empty_queue = 0;
+
+  // Credits come back in the order in which beats leave the check stage, so beat n's
+  // credit is the one that brings the count since reset to eight plus n.
+  longint     beats_since_reset = 0;
+  longint     credits_since_reset = 0;
+  mha_request deciding[$];
 
   // response side
   bit [63:0]  response_header = '0;
@@ -139,6 +144,9 @@ module mha_mesh_stop (
         pending.delete();
       reset_age++;
       credits = 0;
+      beats_since_reset = 0;
+      credits_since_reset = 0;
+      deciding.delete();
       sending = null;
       beat_index = 0;
       mesh_req_valid <= 0;
@@ -154,9 +162,13 @@ module mha_mesh_stop (
       if (mesh_req_valid && mesh_req_ready) begin
         credits--;
         accepted_beats++;
-        if (beat_index == 0)
+        if (beat_index == 0) begin
           sending.isolated = queue_empty_at_send && sending.beat_data.size() == 1;
-        sending.ingress_empty = beat_meets_empty_queue && (beat_index == 0 || sending.ingress_empty);
+          sending.beats_before = beats_since_reset;
+          sending.queue_decided_cycle = cycle + 2;
+          deciding.push_back(sending);
+        end
+        beats_since_reset++;
         last_beat_cycle = cycle;
         if (mesh_req_last) begin
           accepted_requests++;
@@ -167,8 +179,19 @@ module mha_mesh_stop (
           beat_index++;
       end
 
-      if (mesh_req_credit)
+      if (mesh_req_credit) begin
         credits++;
+        credits_since_reset++;
+      end
+
+      // A request met an empty ingress queue when the last beat of the requests before it
+      // had left the check stage by the edge that took its first beat, and so had its
+      // credit back two cycles later. A credit that was late behind others counts as busy.
+      while (deciding.size() != 0 && deciding[0].queue_decided_cycle <= cycle) begin
+        deciding[0].ingress_empty = credits_since_reset >= QUEUE_CREDITS + deciding[0].beats_before;
+        deciding[0].queue_decided = 1;
+        void'(deciding.pop_front());
+      end
       if (credits > max_credits)
         max_credits = credits;
       if (!pass(credits <= QUEUE_CREDITS))
@@ -182,8 +205,6 @@ module mha_mesh_stop (
         // All eight credits at hand means the agent's ingress queue is empty
         if (beat_index == 0)
           queue_empty_at_send = credits == QUEUE_CREDITS;
-        // Only earlier beats of the same request may still hold credits
-        beat_meets_empty_queue = credits + beat_index >= QUEUE_CREDITS;
         mesh_req_valid <= 1;
         mesh_req_hdr <= sending.header;
         mesh_req_data <= sending.beat_data[beat_index];

@@ -4,6 +4,15 @@ package mha_ref_pkg;
   import mha_tb_pkg::*;
   import mha_ref_regs_pkg::*;
 
+  // Latest early acknowledge outside contention, in cycles after the last beat is taken
+  localparam int EARLY_ACK_BOUND = 4;
+
+  // Resources that allocation can run out of
+  localparam int TRACKER_ENTRIES = 512;
+  localparam int WRITE_LINES = 256;
+  localparam int MASK_SLOTS = 4;
+  localparam int REFUSED_PLACES = 4;
+
   class mha_ref;
     mha_ref_regs regs;
     int          domains = 32;
@@ -35,14 +44,26 @@ package mha_ref_pkg;
     bit          ack_latency_check = 0;
     int          latency_checks = 0;
 
-    // Five-cycle bound of the mesh write credits, kept in every run for the early
-    // acknowledges that met no contention
-    int          early_ack_bound = 5;
+    // Bound of the mesh write credits, kept in every run. An early acknowledge either
+    // counts against it or is exempted for the contention that its write met.
     bit          commit_open = 0;
     longint      commit_closed_cycle = -1000;
     int          bounded_acks = 0;
     int          delayed_bounded_acks = 0;
     longint      worst_bounded_latency = 0;
+    int          exempted_acks[string];
+
+    // Tracker entries, write-buffer lines and mask slots that may be held. A request
+    // counts from acceptance until its response on mesh_rsp or, acknowledged early, until
+    // drain_cycles after the link completes it, since no port shows its retirement.
+    int          entries_held = 0;
+    int          lines_held = 0;
+    int          slots_held = 0;
+    int          gapped_unplaced = 0;
+    mha_request  releasing[$];
+
+    // Refused requests whose response has not been on mesh_rsp yet
+    int          refused_waiting = 0;
 
     // A commit on its way through the register port, and the requests it may have met
     int          window_domain = -1;
@@ -95,6 +116,12 @@ package mha_ref_pkg;
       end
       live_total = 0;
       reads_in_link = 0;
+      entries_held = 0;
+      lines_held = 0;
+      slots_held = 0;
+      gapped_unplaced = 0;
+      releasing.delete();
+      refused_waiting = 0;
     endfunction
 
     function void set_domains(int count);
@@ -141,6 +168,76 @@ package mha_ref_pkg;
       while (draining[d].size() != 0 && draining[d][0] + drain_cycles < cycle)
         void'(draining[d].pop_front());
       return draining[d].size();
+    endfunction
+
+    // Resources of a request that passed its checks
+    function void take_resources(mha_request r);
+      r.holds_entry = 1;
+      entries_held++;
+      if (r.opcode == REQ_READ)
+        return;
+      r.holds_line = 1;
+      lines_held++;
+      if (needs_mask_slot(r.line_be, r.w0, r.w1)) begin
+        r.holds_slot = 1;
+        slots_held++;
+        gapped_unplaced++;
+      end
+    endfunction
+
+    // Allocated for sure once it reaches the link or is acknowledged early
+    function void mark_placed(mha_request r);
+      if (!r.placed && r.holds_slot)
+        gapped_unplaced--;
+      r.placed = 1;
+    endfunction
+
+    function void release_resources(mha_request r);
+      mark_placed(r);
+      if (r.holds_entry)
+        entries_held--;
+      if (r.holds_line)
+        lines_held--;
+      if (r.holds_slot)
+        slots_held--;
+      r.holds_entry = 0;
+      r.holds_line = 0;
+      r.holds_slot = 0;
+    endfunction
+
+    function void drain_releases();
+      while (releasing.size() != 0 && releasing[0].answer_cycle + drain_cycles < cycle)
+        release_resources(releasing.pop_front());
+    endfunction
+
+    // Refused requests ahead, counting those of a commit's window that may still turn
+    // into decode misses
+    function int refused_ahead();
+      int count = refused_waiting;
+      foreach (window_requests[i])
+        if (window_requests[i].ambiguous && !window_requests[i].converted &&
+            window_requests[i].sends == 0 && !window_requests[i].mesh_done)
+          count++;
+      return count;
+    endfunction
+
+    // Allocation that a write may wait for, as far as the moment its last beat is taken
+    // shows it: a resource used up for this write or for an earlier request that may still
+    // wait for it. Only earlier requests can take a resource before this one. A refused
+    // request ahead waits only when the four places hold older refused requests, so five
+    // must still be waiting for mesh_rsp.
+    function string contention_at_accept(mha_request r);
+      bit gapped = needs_mask_slot(r.line_be, r.w0, r.w1);
+      drain_releases();
+      if (entries_held >= TRACKER_ENTRIES - domains)
+        return "tracker entries used up";
+      if (lines_held >= WRITE_LINES)
+        return "write-buffer lines used up";
+      if (gapped ? slots_held >= MASK_SLOTS : (slots_held > MASK_SLOTS && gapped_unplaced > 0))
+        return "mask slots used up";
+      if (refused_ahead() > REFUSED_PLACES)
+        return "refused-request queue full";
+      return "";
     endfunction
 
     // Request checks in the order of the specification, 0 when the request passes
@@ -190,6 +287,8 @@ package mha_ref_pkg;
       end
       if (r.ingress_status != RSP_OK) begin
         ingress_errors++;
+        r.refused_waiting = 1;
+        refused_waiting++;
         r.answered = 1;
         r.final_status = r.ingress_status;
         if (r.ingress_status == RSP_DECODE_MISS)
@@ -213,6 +312,10 @@ package mha_ref_pkg;
       if (live_total > max_live)
         max_live = live_total;
 
+      if (r.opcode == REQ_POSTED)
+        r.contention = contention_at_accept(r);
+      take_resources(r);
+
       if (r.opcode == REQ_POSTED && r.memory_type != 0) begin
         r.eack_open = 1;
         r.eack_limit = int'(regs.eack_limit[d]);
@@ -234,6 +337,9 @@ package mha_ref_pkg;
 
     function void mesh_finish(mha_request r);
       r.mesh_done = 1;
+      if (r.refused_waiting)
+        refused_waiting--;
+      r.refused_waiting = 0;
       by_tag.delete(r.tag());
       if (r.answered)
         retire(r);
@@ -244,6 +350,7 @@ package mha_ref_pkg;
       bit error = value[18];
       mha_request r;
       longint latency;
+      string reason;
       if (!by_tag.exists(tag)) begin
         fail($sformatf("acknowledge %05h names no request awaiting one", tag));
         return;
@@ -260,7 +367,19 @@ package mha_ref_pkg;
         mesh_finish(r);
         return;
       end
+      r.ack_cycle = cycle;
       latency = cycle - r.accept_cycle;
+      // A commit's decision cycle holds the decoder. It falls somewhere in the commit's
+      // register access, so every write in the agent during that access is exempted.
+      if (!r.queue_decided || !r.ingress_empty)
+        reason = "ingress queue busy";
+      else if (r.contention != "")
+        reason = r.contention;
+      else if (r.commit_met || commit_open || commit_closed_cycle >= r.accept_cycle)
+        reason = "CONTROL commit";
+      else
+        reason = "";
+      r.contention = reason;
       if (!pass(r.eack_open))
         fail($sformatf("early acknowledge of %s, whose memory type %0d forbids it",
                        r.describe(), r.memory_type));
@@ -269,22 +388,25 @@ package mha_ref_pkg;
                        r.describe(), r.eack_low, r.eack_limit));
       if (!pass(!error))
         fail($sformatf("early acknowledge of %s has the error bit set", r.describe()));
-      if (ack_latency_check && r.isolated)
+      if (ack_latency_check && r.isolated && reason == "")
         latency_checks++;
-      if (ack_latency_check && r.isolated && !pass(latency == 3))
+      if (ack_latency_check && r.isolated && reason == "" && !pass(latency == 3))
         fail($sformatf("early acknowledge of %s with an empty ingress queue after %0d cycles, not 3 (%0d requests live)",
                        r.describe(), latency, live_total));
-      // A commit's decision cycle holds the decoder, so a request near one is not bounded
-      if (r.ingress_empty && !r.commit_met && !commit_open && commit_closed_cycle < r.accept_cycle) begin
+      if (reason == "") begin
         bounded_acks++;
         if (latency > 3)
           delayed_bounded_acks++;
         if (latency > worst_bounded_latency)
           worst_bounded_latency = latency;
-        if (!pass(latency <= early_ack_bound))
-          fail($sformatf("early acknowledge of %s after %0d cycles with an empty ingress queue, more than %0d",
-                         r.describe(), latency, early_ack_bound));
-      end
+        if (!pass(latency <= EARLY_ACK_BOUND))
+          fail($sformatf("early acknowledge of %s after %0d cycles outside contention, more than %0d",
+                         r.describe(), latency, EARLY_ACK_BOUND));
+      end else if (exempted_acks.exists(reason))
+        exempted_acks[reason]++;
+      else
+        exempted_acks[reason] = 1;
+      mark_placed(r);
       if (r.eack_open)
         close_early(r);
       r.early = 1;
@@ -355,6 +477,7 @@ package mha_ref_pkg;
       if (r.opcode == REQ_POSTED)
         late_acks++;
       r.response_cycle = cycle;
+      release_resources(r);
       mesh_finish(r);
     endfunction
 
@@ -373,6 +496,7 @@ package mha_ref_pkg;
         drop(open_writes[d], r);
         r.eack_open = 0;
       end
+      release_resources(r);
       r.converted = 1;
       r.ingress_status = RSP_DECODE_MISS;
       r.answered = 1;
@@ -419,8 +543,13 @@ package mha_ref_pkg;
           if (!pass(q.converted || q.sends == 0))
             fail($sformatf("commit of domain %0d taken, but %s went to the link under the old range",
                            d, q.describe()));
-          else if (!q.converted)
+          else if (!q.converted) begin
             q.must_miss = 1;
+            if (!q.mesh_done && !q.refused_waiting) begin
+              q.refused_waiting = 1;
+              refused_waiting++;
+            end
+          end
         end
       end
       window_domain = -1;
@@ -491,6 +620,7 @@ package mha_ref_pkg;
       r.sends++;
       if (r.sends == 1) begin
         sent++;
+        mark_placed(r);
         if (r.opcode == REQ_READ) begin
           reads_in_link++;
           if (reads_in_link > max_reads_in_link)
@@ -668,6 +798,7 @@ package mha_ref_pkg;
         if (r.early) begin
           early_live[d]--;
           draining[d].push_back(cycle);
+          releasing.push_back(r);
           for (int i = 0; i < open_writes[d].size(); i++)
             if (open_writes[d][i].id > r.id && open_writes[d][i].eack_low > 0)
               open_writes[d][i].eack_low--;
@@ -765,8 +896,12 @@ package mha_ref_pkg;
                accepted, ingress_errors, sent, resent, performed);
       $display("reference: %0d retries matched, %0d stale, %0d cancels, %0d early and %0d late acknowledges, %0d responses",
                retries_matched, retries_stale, cancels, early_acks, late_acks, responses);
-      $display("reference: %0d early acknowledges with an empty ingress queue, %0d later than 3 cycles, worst %0d cycles",
-               bounded_acks, delayed_bounded_acks, worst_bounded_latency);
+      $display("reference: %0d early acknowledges outside contention, %0d later than 3 cycles, worst %0d cycles, bound %0d",
+               bounded_acks, delayed_bounded_acks, worst_bounded_latency, EARLY_ACK_BOUND);
+      foreach (exempted_acks[reason])
+        $display("reference: %0d early acknowledges exempted from the bound, %s", exempted_acks[reason],
+                 reason);
+      $display("FIGURE eack_latency_max %0d", worst_bounded_latency);
     endfunction
   endclass
 

@@ -250,25 +250,30 @@ module mha_tb;
     $finish;
   end
 
+  // A CONTROL write is decided in the core between the reg_clk edge that first samples
+  // reg_req and the one that sees reg_ack, so the model takes that span as the commit.
+  always @(posedge reg_clk) begin
+    bit control;
+    control = reg_req && reg_write && reg_addr >= dom_reg(0, 0) && reg_addr[2:0] == 3'(DOM_CONTROL);
+    if (control && !reg_ack && !model.commit_open)
+      model.commit_open = 1;
+    else if (model.commit_open && (!control || reg_ack)) begin
+      model.commit_open = 0;
+      model.commit_closed_cycle = cycle;
+    end
+  end
+
   // registers: one access at a time, served by the host's own process
 
   task automatic reg_call(bit write, bit [9:0] address, bit [31:0] data, bit check_moving,
                           output bit [31:0] read_data, output bit error);
-    bit commit;
     if (write && address == REG_LINK_TX_CREDIT)
       u_link.grant(int'(data[7:0]), int'(data[15:8]));
-    commit = write && address >= dom_reg(0, 0) && address[2:0] == 3'(DOM_CONTROL);
-    if (commit)
-      model.commit_open = 1;
     u_reg.post_write = write;
     u_reg.post_address = address;
     u_reg.post_data = data;
     u_reg.post = 1;
     wait (!u_reg.post);
-    if (commit) begin
-      model.commit_open = 0;
-      model.commit_closed_cycle = cycle;
-    end
     read_data = u_reg.result_data;
     error = u_reg.result_error;
     model.register_result(write, address, data, read_data, error, u_reg.result_cut,
@@ -409,7 +414,8 @@ module mha_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // workload: reads of 8 bytes to one domain, 64-byte posted writes, 64-byte reads
+  // workload: reads of 8 bytes to one domain, 64-byte posted writes, 64-byte reads, and
+  // posted writes after link back-pressure
 
   task automatic test_workload();
     int accepted_start;
@@ -421,8 +427,13 @@ module mha_tb;
     real tx_bytes;
     real rx_bytes;
     real posted_rate;
+    real unblocked_tx_bytes;
+    real unstalled_tx_bytes;
+    real unstalled_rate;
     localparam int WARM = 300;
     localparam int WINDOW = 2000;
+    localparam int BLOCKED = 1200;
+    localparam int STALLED = 3000;
 
     start_up();
     for (int d = 0; d < 6; d++)
@@ -505,6 +516,50 @@ module mha_tb;
     u_mesh.pending.delete();
     wait_quiet();
 
+    // phase 5: 64-byte posted writes after link_tx_ready held low
+    offset = 0;
+    u_link.block_tx = 1;
+    for (int c = 0; c < BLOCKED + WARM + 1000 + 1; c++) begin
+      @(negedge clk);
+      while (u_mesh.pending.size() < 8) begin
+        send(gen.write_request(1, 1 + offset % 4, (offset / 4 % 64) * 64, 16, 1));
+        offset++;
+      end
+      if (c == BLOCKED)
+        u_link.block_tx = 0;
+      if (c == BLOCKED + WARM) begin
+        flits_start = u_link.flits_taken;
+        window_start = cycle;
+      end
+    end
+    unblocked_tx_bytes = 32.0 * real'(u_link.flits_taken - flits_start) / real'(cycle - window_start);
+    u_mesh.pending.delete();
+    wait_quiet();
+
+    // phase 6: 8-byte posted writes after link_tx_ready stalls
+    offset = 0;
+    u_link.ready_stall_percent = 10;
+    for (int c = 0; c < STALLED + 1000 + 1000 + 1; c++) begin
+      @(negedge clk);
+      while (u_mesh.pending.size() < 8) begin
+        send(gen.write_request(1, 1 + offset % 4, (offset / 4 % 64) * 64, 2, 1));
+        offset++;
+      end
+      // The stalls leave a backlog that takes a few hundred cycles to clear, so the
+      // window opens 1,000 cycles after they end.
+      if (c == STALLED)
+        u_link.ready_stall_percent = 0;
+      if (c == STALLED + 1000) begin
+        flits_start = u_link.flits_taken;
+        accepted_start = u_mesh.accepted_requests;
+        window_start = cycle;
+      end
+    end
+    unstalled_tx_bytes = 32.0 * real'(u_link.flits_taken - flits_start) / real'(cycle - window_start);
+    unstalled_rate = real'(u_mesh.accepted_requests - accepted_start) / real'(cycle - window_start);
+    u_mesh.pending.delete();
+    wait_quiet();
+
     $display("FIGURE request_rate %0.4f", request_rate);
     $display("FIGURE link_tx_bytes_per_cycle %0.3f", tx_bytes);
     $display("FIGURE link_rx_bytes_per_cycle %0.3f", rx_bytes);
@@ -514,6 +569,18 @@ module mha_tb;
     expect_that(rx_bytes >= 32.0, $sformatf("link_rx_bytes_per_cycle %0.3f below 32", rx_bytes));
     expect_that(posted_rate >= 1.0,
                 $sformatf("8-byte posted writes accepted at %0.4f a cycle, below 1.0", posted_rate));
+    $display("64-byte posted writes after link_tx_ready was low: %0.3f link bytes a cycle", unblocked_tx_bytes);
+    $display("8-byte posted writes after link_tx_ready stalls: %0.4f taken and %0.3f link bytes a cycle",
+             unstalled_rate, unstalled_tx_bytes);
+    expect_that(unblocked_tx_bytes >= 32.0,
+                $sformatf("64-byte posted writes after link_tx_ready was low move %0.3f link bytes a cycle, below 32",
+                          unblocked_tx_bytes));
+    expect_that(unstalled_tx_bytes >= 32.0,
+                $sformatf("8-byte posted writes after link_tx_ready stalls move %0.3f link bytes a cycle, below 32",
+                          unstalled_tx_bytes));
+    expect_that(unstalled_rate >= 1.0,
+                $sformatf("8-byte posted writes after link_tx_ready stalls accepted at %0.4f a cycle, below 1.0",
+                          unstalled_rate));
     check_reg(REG_STATUS);
     check_domains(6);
   endtask
@@ -832,6 +899,46 @@ module mha_tb;
       write_reg(dom_reg(d, DOM_EACK_LIMIT), 8);
   endtask
 
+  // A two-beat write meets the packer held by the link. With link_tx_ready low, 64-byte
+  // writes fill the packer's slot queue while its head message still has data to read, so
+  // the packer's claim stays on one write-buffer pair. A new two-beat write gets a line
+  // whose first beat avoids that pair, and its last beat lands in it. The link stays
+  // blocked for 40 cycles after the write is sent, with the ingress queue empty and every
+  // resource and limit far off. A second two-beat write right behind the first waits the
+  // same cycle in the check stage, and its last beat must then not wait for the claim, so
+  // both are bounded.
+  task automatic write_behind_held_claim();
+    mha_request probe;
+    mha_request follower;
+    localparam int BLOCKED = 40;
+
+    wait_quiet();
+    u_link.block_tx = 1;
+    for (int i = 0; i < 4; i++)
+      send(gen.write_request(1, 1, 64 * i, 16, 0));
+    while (u_mesh.pending.size() != 0 || u_mesh.sending != null || u_mesh.credits != 8)
+      @(negedge clk);
+    wait_cycles(20);
+    probe = gen.write_request(1, 2, 0, 16, 1);
+    follower = gen.write_request(1, 3, 0, 16, 1);
+    send(probe);
+    send(follower);
+    wait_cycles(BLOCKED);
+    u_link.block_tx = 0;
+    wait_quiet();
+    $display("directed two-beat write behind a held claim: acknowledge after %0d cycles",
+             probe.ack_cycle - probe.accept_cycle);
+    $display("two-beat write right behind it: acknowledge after %0d cycles (%s)",
+             follower.ack_cycle - follower.accept_cycle,
+             follower.contention == "" ? "bounded" : {"exempted, ", follower.contention});
+    expect_that(probe.early && probe.contention == "",
+                $sformatf("the directed two-beat write was %s", probe.early ?
+                          {"exempted, ", probe.contention} : "not acknowledged early"));
+    expect_that(follower.early && follower.contention == "",
+                $sformatf("the two-beat write right behind it was %s", follower.early ?
+                          {"exempted, ", follower.contention} : "not acknowledged early"));
+  endtask
+
   task automatic test_early_ack();
     int early_before;
     int late_before;
@@ -841,6 +948,9 @@ module mha_tb;
     configure(6, 200, 200);
     model.ack_latency_check = 1;
     u_link.round_trip = 24;
+
+    // the last beat of a two-beat write in the pair that the packer holds
+    write_behind_held_claim();
 
     // latency with an idle ingress, every memory type
     for (int i = 0; i < 12; i++) begin
@@ -1079,6 +1189,75 @@ module mha_tb;
     expect_that(order.len() == 30, "response order not complete");
   endtask
 
+  // A posted write that waits in allocation for a used-up resource is exempted from the
+  // bound. With every answer held, 512 - DOMAINS reads take every tracker entry, or 256
+  // one-beat posted writes without early acknowledge take every write-buffer line. A lone
+  // one-beat posted write with early acknowledge then meets an empty ingress queue and
+  // waits until the answers of one domain are let go 60 cycles later.
+  task automatic write_waiting_for_resource(bit lines);
+    mha_request probe;
+    int fill = lines ? 256 : 512 - domains;
+    string resource = lines ? "write-buffer lines" : "tracker entries";
+    longint latency;
+
+    for (int d = 0; d < 8; d++)
+      u_link.hold_answers[d] = 1;
+    for (int i = 0; i < fill; i++)
+      send(lines ? gen.write_request(1, i % 8, 8192 + (i / 8) * 64, 2, 0) :
+                   gen.read_request(i % 8, 8192 + (i / 8) * 8, 2));
+    while (u_mesh.pending.size() != 0 || u_mesh.sending != null || u_mesh.credits != 8)
+      @(negedge clk);
+    wait_cycles(20);
+    probe = gen.write_request(1, 0, 16384, 2, 1);
+    send(probe);
+    wait_cycles(60);
+    expect_that(!probe.mesh_done, $sformatf("a write was acknowledged with every one of the %s held",
+                                            resource));
+    u_link.release_answers(1);
+    wait_cycles(100);
+    for (int d = 0; d < 8; d++)
+      u_link.release_answers(d);
+    wait_quiet();
+    latency = probe.ack_cycle - probe.accept_cycle;
+    $display("lone write with every one of the %s held: acknowledge after %0d cycles (%s)", resource,
+             latency, probe.contention == "" ? "bounded" : {"exempted, ", probe.contention});
+    expect_that(probe.early && probe.contention == {resource, " used up"} && latency > EARLY_ACK_BOUND,
+                $sformatf("write waiting for %s: early %0d, %s, %0d cycles", resource, probe.early,
+                          probe.contention == "" ? "bounded" : probe.contention, latency));
+  endtask
+
+  // A refused request waits in allocation for a place in the four-entry queue of refused
+  // requests while the mesh holds mesh_rsp_ready low, and the write behind it waits too.
+  // Sixteen decode-miss reads fill that queue and what lies beyond it on the way to
+  // mesh_rsp, with one left over in the allocation stage and every credit back. A lone
+  // one-beat posted write with early acknowledge then meets an empty ingress queue and
+  // waits until mesh_rsp_ready rises 100 cycles later.
+  task automatic write_behind_refused_requests();
+    mha_request probe;
+    localparam int REFUSED = 16;
+    longint latency;
+
+    u_mesh.block_responses = 1;
+    for (int i = 0; i < REFUSED; i++)
+      send(gen.error_case(12, 0));
+    while (u_mesh.pending.size() != 0 || u_mesh.sending != null || u_mesh.credits != 8)
+      @(negedge clk);
+    wait_cycles(20);
+    probe = gen.write_request(1, 0, 16384, 2, 1);
+    send(probe);
+    wait_cycles(100);
+    expect_that(!probe.mesh_done, $sformatf("a write behind %0d refused requests was acknowledged with mesh_rsp held",
+                                            REFUSED));
+    u_mesh.block_responses = 0;
+    wait_quiet();
+    latency = probe.ack_cycle - probe.accept_cycle;
+    $display("lone write behind %0d refused requests with mesh_rsp held: acknowledge after %0d cycles (%s)",
+             REFUSED, latency, probe.contention == "" ? "bounded" : {"exempted, ", probe.contention});
+    expect_that(probe.early && probe.contention == "refused-request queue full" && latency > EARLY_ACK_BOUND,
+                $sformatf("write behind refused requests: early %0d, %s, %0d cycles", probe.early,
+                          probe.contention == "" ? "bounded" : probe.contention, latency));
+  endtask
+
   task automatic test_credits();
     bit [31:0] value;
     int accepted;
@@ -1144,6 +1323,9 @@ module mha_tb;
       u_link.release_answers(d);
     wait_quiet();
     write_buffer_capacity();
+    write_waiting_for_resource(0);
+    write_waiting_for_resource(1);
+    write_behind_refused_requests();
     response_turns();
 
     // receive credits: a burst of header-only completions, two a flit, against one credit a cycle

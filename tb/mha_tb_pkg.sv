@@ -226,8 +226,12 @@ package mha_tb_pkg;
     bit [31:0]  beat_be[$];
     bit         isolated = 0;
     bit         ingress_empty = 0;
+    bit         queue_decided = 0;
+    longint     beats_before = 0;
+    longint     queue_decided_cycle = 0;
     bit         commit_met = 0;
     longint     accept_cycle = 0;
+    longint     ack_cycle = 0;
 
     // fields
     bit [47:0]  address = '0;
@@ -273,6 +277,14 @@ package mha_tb_pkg;
     bit         ambiguous = 0;
     bit         must_miss = 0;
     bit         converted = 0;
+
+    // resources that the request may hold, and the contention it met
+    bit         holds_entry = 0;
+    bit         holds_line = 0;
+    bit         holds_slot = 0;
+    bit         placed = 0;
+    bit         refused_waiting = 0;
+    string      contention = "";
 
     function bit [17:0] tag();
       return {header[85:80], header[79:68]};

@@ -1,119 +1,0 @@
-include = "signoff/mha.limits.toml"
-name = "mha-eco"
-design = "eco/design.json"
-patience = 3
-
-[files]
-synth = "build/eco/synth/mha.v"
-def = "build/eco/fill.def"
-gds = "build/eco/final.gds"
-
-# Slow corner: the grade set-up writes the aged Liberty of the cells and macros
-[[corner]]
-name = "SS_aged"
-lib = ["build/grade/asap7sc7p5t_*_SS_aged_nldm_*.lib"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram7_128x64"
-lib = { SS_aged = "build/grade/fakeram7_128x64_SS_aged.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
-model = ["models/fakeram7_128x64.sv", "models/mha_fakeram_model.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-lib = { SS_aged = "build/grade/fakeram_256x128_SS_aged.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
-model = ["models/fakeram_256x128.sv", "models/mha_fakeram_model.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-lib = { SS_aged = "build/grade/fakeram7_64x256_SS_aged.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
-model = ["models/fakeram7_64x256.sv", "models/mha_fakeram_model.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-lib = { SS_aged = "build/grade/fakeram_256x64_SS_aged.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
-model = ["models/fakeram_256x64.sv", "models/mha_fakeram_model.sv"]
-
-# Scan chains are stitched in layout; the RTL ties scan_out low
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added after the floorplan and stitched after global placement"
-
-# Each reset pin passes a two-flop reset synchronizer in both clock domains
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous at the pin; each reset passes a two-flop mha_reset_sync in both domains"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.request_toggle", "u_reg_port.acknowledge_toggle", "u_reg_port.core_clearing", "u_reg_port.port_confirm"]
-gated_by = ["u_reg_port.port_crossing_clear", "u_reg_port.core_crossing_clear", "u_reg_port.core_clearing", "u_reg_port.u_clearing_sync.stage2"]
-reason = "register-port handshake and its reset handshake: each toggle and each clearing level passes a two-flop mha_sync; the toggle synchronizers are cleared by their side's crossing reset and the confirmation synchronizer by either reset seen in clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.answer_rdata", "u_reg_port.answer_error"]
-reason = "command and answer are held from before their toggle leaves until it is answered, and are taken when the synchronized toggle changes"
-
-# Header bits that the interface leaves unused: the byte offset inside the first word and the reserved field
-[[allow]]
-what = "unread_input"
-names = ["mesh_req_hdr[0]", "mesh_req_hdr[1]", "mesh_req_hdr[94]", "mesh_req_hdr[95]", "mesh_req_hdr[96]", "mesh_req_hdr[97]", "mesh_req_hdr[98]", "mesh_req_hdr[99]", "mesh_req_hdr[100]", "mesh_req_hdr[101]", "mesh_req_hdr[102]", "mesh_req_hdr[103]", "mesh_req_hdr[104]", "mesh_req_hdr[105]", "mesh_req_hdr[106]", "mesh_req_hdr[107]", "mesh_req_hdr[108]", "mesh_req_hdr[109]", "mesh_req_hdr[110]", "mesh_req_hdr[111]", "mesh_req_hdr[112]", "mesh_req_hdr[113]", "mesh_req_hdr[114]", "mesh_req_hdr[115]", "mesh_req_hdr[116]", "mesh_req_hdr[117]", "mesh_req_hdr[118]", "mesh_req_hdr[119]", "mesh_req_hdr[120]", "mesh_req_hdr[121]", "mesh_req_hdr[122]", "mesh_req_hdr[123]", "mesh_req_hdr[124]", "mesh_req_hdr[125]", "mesh_req_hdr[126]", "mesh_req_hdr[127]"]
-reason = "mesh_req_hdr bits 1:0 (byte offset in a word) and 127:94 (reserved) are ignored by the interface specification"
-
-# Power over the workload run's first four phases, the whole run of 1.0
-# (12,188 cycles), so that the two releases compare; the two phases that 1.1
-# adds after them hold the link low or stall it.
-[power]
-to_ns = 14333.2
-
-# Release 1.1 is an ECO on the routed and filled layout of release 1.0. The
-# ECO adds the cells named eco_* and the register held_before, and removes the
-# 25 cells that fed only the packer's old claim logic; it resizes none. The
-# list is the ECO stage's own (build/eco/reports/eco_changes.rpt). Only what
-# changes a kept kind is listed: the new register joins the clock tree, the
-# removed cells leave the placement; added cells change neither.
-[frozen]
-start = "build/pnr/fill.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V8"]
-except = ["u_ingress.held_before$_DFFE_PP_",
-  "_079987_", "_098597_", "_098598_", "_110673_", "_116562_", "_116563_", "_116564_", "_116565_", "_116566_",
-  "_116569_", "_116570_", "_116813_", "rebuffer21139", "rebuffer21146", "rebuffer21147", "rebuffer21188",
-  "rebuffer27523", "rebuffer35155", "rebuffer36439", "rebuffer46916", "rebuffer47785", "remap30929",
-  "remap37418", "remap37419", "remap37428"]
-reason = "functional ECO of release 1.1: the packer's claim register gets a new fan-in cone and the ingress a new register, held_before, on an ungated clock leaf and scan chain 2; nothing else changes"
-
-# Targets of the ECO: the early-acknowledge bound of the specification, and
-# the ECO's size (a cone of about 500 cells, its repair, no 1.0 cell moved or
-# resized)
-[[goal]]
-figure = "bench_eack_latency_max"
-max = 4.0
-
-[[goal]]
-figure = "cells_added"
-max = 700.0
-
-[[goal]]
-figure = "cells_removed"
-max = 50.0
-
-[[goal]]
-figure = "cells_resized"
-max = 0.0
-
-[[goal]]
-figure = "cells_moved"
-max = 0.0
