@@ -42,8 +42,6 @@ FORCE:
 # Synthesis
 synth: $(SYNTH_DIR)/mha.v
 
-# Release 1.1 hands off the ECO layout (flow/eco.mk)
-VIEWS_LAYOUT := $(BUILD)/eco
 
 include tools/tools.mk
 -include flow/stages.mk
@@ -63,29 +61,18 @@ include scripts/checks.mk
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of release 1.0's layout, then the project's own checks on
-# it: clock trunk layers, scan shift through every chain, the four-state run,
-# the floorplan check, the SLVT share of the routed cells and the clock tree
-# report. Release 1.1, the ECO on that layout, gets the equivalence check, its
-# own sign-off and the same checks on the ECO layout. The two releases are
-# separate targets, so that 'make -j2 signoff' runs their sign-offs side by
-# side (each in its own folder under build/signoff). The makes that run the
-# checks take one lock, since they test the same stage signatures, so only
-# one of them runs at a time, each with one job. The hand-off views of the ECO layout and their check come
-# last. SIGNOFF_FLAGS adds options to both sign-off runs, such as --release.
+# Whole sign-off of the layout, then the project's own checks on it: clock
+# trunk layers, scan shift through every chain, the four-state run, the
+# floorplan check, the SLVT share of the routed cells and the clock tree
+# report. The hand-off views and their check come last. SIGNOFF_FLAGS adds
+# options to the sign-off run, such as --release. The checks run one at a
+# time under a lock, since they test the same stage signatures.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1
+.PHONY: signoff
 SIGNOFF_LOCK = flock $(BUILD)/.checks.lock
-signoff: signoff-1.0 signoff-1.1
-	$(SIGNOFF_LOCK) $(MAKE) -j1 views
-
-signoff-1.0: gds
+signoff: gds
 	signoff run signoff/mha.toml -j 4 $(SIGNOFF_FLAGS)
 	$(SIGNOFF_LOCK) $(MAKE) -j1 check-clock-layers scan-shift xcheck check-floorplan
 	$(SIGNOFF_LOCK) $(MAKE) -j1 slvt-share SLVT_SHARE_INPUT=$(PNR_DIR)/fill.def
 	$(SIGNOFF_LOCK) $(MAKE) -j1 clock-tree-report
-
-signoff-1.1: eco-gds
-	$(SIGNOFF_LOCK) $(MAKE) -j1 eco-equiv
-	signoff run signoff/mha_eco.toml -j 4 $(SIGNOFF_FLAGS)
-	$(SIGNOFF_LOCK) $(MAKE) -j1 eco-checks
+	$(SIGNOFF_LOCK) $(MAKE) -j1 views

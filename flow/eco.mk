@@ -1,16 +1,23 @@
-# Release 1.1: the patched copy of the RTL and the bench, and the ECO stage on
-# the routed database of release 1.0
+# Functional ECO on the routed and filled database of the layout of record.
+# An ECO puts its RTL patch in eco/rtl.patch (a bench patch, if any, in
+# eco/bench.patch) and the registers whose next state it changes in
+# eco/registers.txt; release 1.1 was made this way on release 1.0.
 
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
 ECO_COPIED := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv))
 
 .PHONY: eco-src
 
-# The frozen sources are copied and patched; the copy is rebuilt when a
+# The sources of record are copied and patched; the copy is rebuilt when a
 # source or a patch changes in content.
 eco-src: $(ECO_SRC)/patched.sha256
+
+ifeq ($(wildcard eco/rtl.patch),)
+$(ECO_SRC)/inputs.sha256: FORCE
+	@echo "eco: no ECO is pending (eco/rtl.patch and eco/registers.txt are absent)"; exit 1
+else
 
 $(ECO_SRC)/inputs.sha256: FORCE
 	$(call write_stamp,sha256sum $(ECO_COPIED) $(ECO_PATCHES))
@@ -21,8 +28,9 @@ $(ECO_SRC)/patched.sha256: $(ECO_SRC)/inputs.sha256
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
 	cd $(ECO_SRC) && sha256sum rtl/*.sv tb/*.sv > patched.sha256
+endif
 
-# Synthesis of the patched copy, with the release's own script and settings
+# Synthesis of the patched copy, with the flow's own script and settings
 ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 
 .PHONY: eco-synth
@@ -36,7 +44,7 @@ $(ECO_CONE): eco-synth eco/registers.txt scripts/eco_cone.py
 	$(PYTHON) scripts/eco_cone.py --netlist $(ECO_DIR)/synth/mha.v \
 	  --liberty $(sort $(wildcard $(GRADE_DIR)/*$(SLOW_CORNER)*.lib)) --registers eco/registers.txt --output $@
 
-# ECO stage on the routed database of 1.0, rerun when the content of an
+# ECO stage on the routed database of record, rerun when the content of an
 # input changes
 ECO_INPUTS = flow/eco.tcl $(PNR_SHARED) $(GRADE_DIR)/clock_layers.tcl $(SHIFT_SDC) $(ECO_CONE) $(PNR_DIR)/fill.odb
 
@@ -88,15 +96,12 @@ eco-checks: $(ECO_DIR)/fill.odb | $(GRADE_TARGET)
 	  tail -n 20 $(ECO_DIR)/logs/clock_tree.log; exit 1; }
 	@cat $(ECO_DIR)/reports/clock_tree.rpt
 
-# Signal wire that the ECO moved, by layer, against the layout of 1.0
+# Signal wire that the ECO moved, by layer, against the layout of record
 .PHONY: eco-wire
 eco-wire: $(ECO_DIR)/fill.odb
 	@mkdir -p $(ECO_DIR)/reports
 	$(PYTHON) scripts/eco_wire_moved.py $(PNR_DIR)/fill.def $(ECO_DIR)/fill.def \
 	  --layers M2 M3 M4 M5 M6 M7 M8 M9 | tee $(ECO_DIR)/reports/eco_wire.rpt
-
-# The formal check of the claim rule (tb/formal/formal.mk) reads the patched copy
-eco-formal eco-formal-selftest: eco-src
 
 # Routed picture of the ECO layout with the added cells marked
 .PHONY: eco-picture

@@ -1,4 +1,4 @@
-# Functional ECO of release 1.1 on the routed and filled database of 1.0
+# Functional ECO on the routed and filled database of the layout of record
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 set eco_dir $::env(ECO_DIR)
@@ -10,7 +10,7 @@ source [file join $::env(GRADE_DIR) clock_layers.tcl]
 add_shift_mode
 set block [ord::get_db_block]
 
-# Cells and nets of 1.0, to count what the ECO changes
+# Cells and nets of the layout of record, to count what the ECO changes
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [[$inst getMaster] getName]
@@ -404,7 +404,7 @@ global_route -end_incremental -congestion_report_file [file join $reports eco_co
 # The repair may change only the new cells and the nets routed again: every
 # other cell and net is held by dont_touch meanwhile, so that the rest of
 # the layout stays as signed off. Without that, the repair also padded 1,278
-# endpoints of 1.0 that meet hold narrowly.
+# endpoints of the layout of record that meet hold narrowly.
 detailed_route -output_drc [file join $reports eco_drc_first.rpt] \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
 
@@ -465,7 +465,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Size of the ECO against 1.0
+# Size of the ECO against the layout of record
 set added 0
 set resized 0
 set end_cells {}

@@ -1,12 +1,13 @@
-# Planned change for a new layout (not a release): release 1.0's RTL with the
-# write buffer's one-beat holding register (next/rtl.patch), and the bench of
-# release 1.1 with the bound of three cycles (eco/bench.patch, then
-# next/bench.patch). The frozen sources stay untouched; make patches a copy.
+# Planned change for a new layout (not a release): the RTL of record with the
+# write buffer's one-beat holding register in place of the packer's claim rule
+# (next/rtl.patch), and the bench with the bound of three cycles
+# (next/bench.patch). The sources of record stay untouched; make patches a
+# copy.
 
 NEXT_DIR ?= build/next
 NEXT_SRC := $(NEXT_DIR)/src
 NEXT_RTL_PATCHES := next/rtl.patch
-NEXT_BENCH_PATCHES := eco/bench.patch next/bench.patch
+NEXT_BENCH_PATCHES := next/bench.patch
 NEXT_COPIED := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/README.rst)
 
 .PHONY: next-src next-synth next-size next-bench next-formal next-formal-selftest
@@ -24,7 +25,7 @@ $(NEXT_SRC)/patched.sha256: $(NEXT_SRC)/inputs.sha256
 	cd $(NEXT_SRC) && sha256sum rtl/*.sv tb/*.sv > patched.sha256
 
 # Synthesis of the patched copy with the release's own script and settings,
-# and its size against release 1.0's netlist
+# and its size against the netlist of record
 NEXT_RTL_FILES = $(sort $(wildcard $(NEXT_SRC)/rtl/*.sv))
 
 next-synth: next-src $(GRADE_DIR)/clock_layers.tcl

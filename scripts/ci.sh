@@ -40,11 +40,8 @@ step "equivalence of the placed netlist with the RTL" make equiv
 step "sign-off early checks on the placed DEF" \
   signoff_verdict build/ci/early.log run signoff/mha.toml --early build/pnr/scan_stitch.def
 step "floorplan check fails on a bad input" make check-floorplan-selftest
-step "release 1.1: patched copy, sign-off lock, design and bench" \
-  bash -c 'make eco-src && signoff run signoff/mha_eco.toml --only lock,design,bench 2>&1 | tee build/ci/eco.log \
-    && tail -n 1 build/ci/eco.log | grep -qE "SIGNOFF (PASS|OPEN|PARTIAL)"'
-step "release 1.1: formal check of the claim rule and its self-test" \
-  bash -c 'make eco-formal && make eco-formal-selftest'
+step "formal check of the claim rule and its self-test" \
+  bash -c 'make formal && make formal-selftest'
 
 step "holding register (planned): patched copy, sign-off lock, design and bench" \
   bash -c 'make next-src && signoff run signoff/mha_next.toml --only lock,design,bench --out build/next/signoff-bench 2>&1 \

@@ -70,3 +70,14 @@ reason = "command and answer are held from before their toggle leaves until it i
 what = "unread_input"
 names = ["mesh_req_hdr[0]", "mesh_req_hdr[1]", "mesh_req_hdr[94]", "mesh_req_hdr[95]", "mesh_req_hdr[96]", "mesh_req_hdr[97]", "mesh_req_hdr[98]", "mesh_req_hdr[99]", "mesh_req_hdr[100]", "mesh_req_hdr[101]", "mesh_req_hdr[102]", "mesh_req_hdr[103]", "mesh_req_hdr[104]", "mesh_req_hdr[105]", "mesh_req_hdr[106]", "mesh_req_hdr[107]", "mesh_req_hdr[108]", "mesh_req_hdr[109]", "mesh_req_hdr[110]", "mesh_req_hdr[111]", "mesh_req_hdr[112]", "mesh_req_hdr[113]", "mesh_req_hdr[114]", "mesh_req_hdr[115]", "mesh_req_hdr[116]", "mesh_req_hdr[117]", "mesh_req_hdr[118]", "mesh_req_hdr[119]", "mesh_req_hdr[120]", "mesh_req_hdr[121]", "mesh_req_hdr[122]", "mesh_req_hdr[123]", "mesh_req_hdr[124]", "mesh_req_hdr[125]", "mesh_req_hdr[126]", "mesh_req_hdr[127]"]
 reason = "mesh_req_hdr bits 1:0 (byte offset in a word) and 127:94 (reserved) are ignored by the interface specification"
+
+# Power over the workload run's first four phases (12,188 cycles), the window
+# of releases 1.0 and 1.1, so that the releases compare. The two phases after
+# them hold the link low or stall it.
+[power]
+to_ns = 14333.2
+
+# Early acknowledge bound of the specification, outside contention
+[[goal]]
+figure = "bench_eack_latency_max"
+max = 4.0

@@ -1,5 +1,5 @@
 # Planned change for a new layout, not a release: the write buffer's one-beat
-# holding register (next/rtl.patch on release 1.0's RTL), so that no beat of
+# holding register (next/rtl.patch on the RTL of record), so that no beat of
 # a posted write waits for the packer's claim. Only the function groups run on
 # it (lock, design, bench, and what else runs on RTL); it has no layout.
 include = "signoff/mha.limits.toml"
