@@ -129,7 +129,8 @@ Ports
    * - ``test_mode``
      - in
      - 1
-     - holds clock gates open and synchronized resets inactive; 0 in normal use
+     - holds every clock gate open (the SRAM clock gates too) and
+       synchronized resets inactive; 0 in normal use
    * - ``scan_en``
      - in
      - 1
@@ -722,9 +723,12 @@ Test
 ----
 
 With ``test_mode`` high every clock gate is open and the synchronized resets
-are inactive. With ``scan_en`` high the scan chains shift on ``clk`` (chains
-of core flops) or ``reg_clk`` (the register-port chain), and the SRAMs are
-held idle. The chains are built in layout, so the RTL ties ``scan_out`` low.
+are inactive. From release 2.0 that includes the gate in front of each SRAM,
+so with ``test_mode`` high every macro is clocked on every edge. With
+``scan_en`` high the scan chains shift on ``clk`` (chains of core flops) or
+``reg_clk`` (the register-port chain), and the SRAMs are held idle (no read
+or write), whatever ``test_mode`` is. With ``test_mode`` low the SRAM gates
+open only for an access, so no macro is clocked during a shift. The chains are built in layout, so the RTL ties ``scan_out`` low.
 Chains use scan flops with an inverted output, so the data at ``scan_out``
 may be inverted from ``scan_in``, and the number of inversions in a chain is
 reported with the chain.

@@ -218,7 +218,8 @@ Memories
 --------
 
 All 18 macros are single-port fakerams with one typical timing view, 16,136
-um2 in all.
+um2 in all. From release 2.0 each macro's clock passes a gate that opens
+only in the cycles in which the macro is accessed (Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -581,6 +582,15 @@ SRAM clock pin hangs on the leaf net of the interface registers of that macro,
 which keeps its hold margins small. ``reg_clk`` drives only the front end
 beside the south pins.
 
+From release 2.0 each SRAM macro is clocked through a ``mha_clock_gate`` of
+its own, inside its wrapper, enabled by the macro's access (the ``ce_in``
+that the wrapper drives). The macro then sees a clock edge only in a cycle
+in which it is read or written. The gate sits beside the macro's clock pin
+and hangs from the parent of a leaf of the macro's interface registers, in
+place of the buffer that was there before, so the macro keeps its depth in
+the tree. The large enabled register groups named under Power are gated by
+their write enables in the same way.
+
 Commands cross from ``reg_clk`` to ``clk`` by a request toggle, and answers
 come back by an acknowledge toggle, each through a two-flop ``mha_sync``. The
 command and the read data are held steady while the toggles travel, so they
@@ -640,10 +650,12 @@ domain and at most 500 of them. One chain holds the ``reg_clk`` front end and
 47 chains hold the ``clk`` flops, with room for 23,500, and the flop count of
 the first synthesis is checked against that. A chain of 500 loads in 5 us at
 the 100 MHz shift clock. ``test_mode`` holds the clock gates open and the
-synchronized resets inactive. Scan outputs are gated by ``scan_en`` and scan
+synchronized resets inactive. That includes the SRAM gates, so under
+``test_mode`` each macro is clocked on every edge, as before release 2.0. Scan outputs are gated by ``scan_en`` and scan
 inputs reach only scan multiplexers, so both are constant in the ``func`` mode.
-The SRAMs are held idle while ``scan_en`` is high, and ``scan_en`` gets a
-buffer tree. The chains are stitched by location after the first global
+The SRAMs are held idle while ``scan_en`` is high (``ce_in`` and
+``we_in`` low), so a shift neither reads nor writes them, and in a capture
+cycle they are accessed as in function. ``scan_en`` gets a buffer tree. The chains are stitched by location after the first global
 placement.
 
 Timing budgets
@@ -889,6 +901,76 @@ The first synthesis gave 70,935 cells at 16 domains, 89,623 at 32 and 106,103
 at 48 (runs/synthesis_sizing.rst). None reaches the planned 50,000, so
 ``DOMAINS`` is 16, the nearest. Each domain costs about 1,100 cells, on top of
 about 53,000 that do not depend on it.
+
+Power
+-----
+
+Sign-off measures power on the ``workload`` run's first four phases (12,188
+cycles, 14,333.2 ns) at TT in the functional mode, the window of releases
+1.0 and 1.1, so that releases compare. It adds 1.5 mW for each macro (27 mW
+in all) to what the Liberty views charge, and that term moves with no design
+change. Release 1.1 measured 96.6 mW, by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+     - note
+   * - macros
+     - 70.84
+     - 43.85 charged by the Liberty views, 27.00 added by sign-off
+   * - clock tree (buffers, gates, clock nets)
+     - 5.67
+     -
+   * - flops
+     - 12.89
+     - 12,167 ungated flops about 1.0 uW each, 4,392 gated flops 0.08 uW each
+   * - other logic
+     - 7.20
+     -
+
+Almost all of the macros' Liberty power is clock-pin energy, 1.345 pJ an
+edge in each of the four views, charged on every edge whether ``ce_in`` is
+asserted or not. The macros are accessed in 25% (order), 37% (tracker), 27%
+(write buffer) and 33% or 9% (read buffer) of the cycles of the window. Of
+the flops, 11,221 have an enable and no gate. The largest such groups are
+the configuration registers (2,858 flops, 2.93 mW, written only by register
+commands and commits), the packer's slot store (1,032 flops, 1.05 mW), the
+tracker's allocation buffer data (1,024 flops, 1.02 mW), the read buffer's
+waiting beats (512 flops, 0.52 mW) and the stores of the three wide FIFOs
+(1,248 flops, 1.26 mW).
+
+Release 2.0 keeps the function and targets 86.9 mW, 10% below 1.1. The
+changes and the saving that each should give, from those figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - expected saving
+     - derivation
+   * - each macro clocked through its own gate, enabled by its access
+     - 29.0 mW
+     - each macro's Liberty power scaled by its access rate leaves 14.9 of
+       43.85 mW
+   * - the large enabled register groups behind gates
+     - about 5 mW
+     - up to 0.93 uW a flop for 6,674 flops, less the share of cycles in
+       which a group is written; the configuration registers alone give
+       about 2.6 mW
+   * - scan chains ordered by clock leaf after the tree
+     - about 0.03 mW, 290 um2
+     - about 570 hold buffers on scan hops in place of 4,351 (0.03 mW,
+       335.8 um2)
+
+The SRAM figure is an estimate that rests on the SRAM views. They charge the
+same clock energy for an edge with ``ce_in`` low as for an access, so the
+saving is what those views report, not what a real memory, which spends less
+on an idle edge, would save. The gates also drop the enable multiplexer of
+every gated flop, which the area target (14,480 um2, 5% below 1.1) counts on
+together with fewer hold buffers and a placement repair that adds only what
+the slack needs.
 
 RTL freeze
 ----------
