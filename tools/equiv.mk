@@ -96,7 +96,7 @@ equiv-selftest: $(PNR_DIR)/scan_stitch.odb $(SYNTH_DIR)/mha.v
 	if [ $$status -eq 1 ]; then echo "equiv-selftest: the swapped outputs fail, as they must"; \
 	else echo "equiv-selftest: expected status 1, got $$status"; exit 1; fi
 
-# Release 1.1: the ECO's routed netlist against the patched copy of the RTL,
+# An ECO's routed netlist against the patched copy of the RTL,
 # with the patched copy's synthesis stages as hints
 .PHONY: eco-equiv
 eco-equiv: $(ECO_DIR)/fill.odb
