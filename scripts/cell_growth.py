@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 STAGES = ["setup", "floorplan", "scan_swap", "taps", "power_grid", "global_place", "scan_stitch",
-          "place_repair", "detail_place", "cts", "global_route", "detail_route"]
+          "place_repair", "detail_place", "cts", "scan_order", "cts_repair", "global_route", "detail_route"]
 
 # Causes in report order
 # An added cell is told by the name prefix that its step gives it. The setup
@@ -598,6 +598,8 @@ def main():
     parser.add_argument("--lef-dir", type=Path, help="platform LEF folder, $FLOW_HOME/platforms/asap7/lef if not given")
     parser.add_argument("--stages", default=",".join(STAGES), help="stage DEFs that date the added cells, in flow order")
     parser.add_argument("--output", type=Path, required=True, help="output stem, writes STEM.txt and STEM.json")
+    parser.add_argument("--scan-hop-hold-max", type=int,
+                        help="target: at most this many hold buffers on scan hops; status 1 when missed")
     arguments = parser.parse_args()
 
     try:
@@ -607,11 +609,19 @@ def main():
         return 2
 
     table = format_table(result)
+    status = 0
+    if arguments.scan_hop_hold_max is not None:
+        count = result["rows"]["hold_scan_hop"]["cells"]
+        verdict = "met" if count <= arguments.scan_hop_hold_max else "MISSED"
+        result["scan_hop_hold_target"] = {"max": arguments.scan_hop_hold_max, "cells": count, "verdict": verdict}
+        table += f"target: at most {arguments.scan_hop_hold_max} hold buffers on scan hops, {count} in the layout: {verdict}\n"
+        if verdict != "met":
+            status = 1
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     Path(f"{arguments.output}.txt").write_text(table)
     Path(f"{arguments.output}.json").write_text(json.dumps(result, indent=1) + "\n")
     sys.stdout.write(table)
-    return 0
+    return status
 
 
 if __name__ == "__main__":

@@ -8,7 +8,7 @@ KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # The cell models come from the kit's typical Liberty, one file a group and
 # flavour. The simulator command SCAN_SHIFT_SIM is set in tools/checks.mk.
 SCAN_SHIFT_DIR ?= build/scan-shift
-SCAN_SHIFT_NETLIST ?= $(PNR_DIR)/scan_stitch.v
+SCAN_SHIFT_NETLIST ?= $(PNR_DIR)/cts_repair.v
 SCAN_SHIFT_CHAINS ?= $(PNR_DIR)/scan_chains.rpt
 SCAN_SHIFT_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavour,RVT LVT SLVT,\
   $(firstword $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_*.lib*))))
@@ -16,7 +16,7 @@ SCAN_SHIFT_MODELS = $(sort $(wildcard models/*.sv))
 scan_shift = tclsh scripts/scan_shift.tcl -liberty "$(SCAN_SHIFT_LIBERTY)" -models "$(SCAN_SHIFT_MODELS)" \
   -simulate "$(SCAN_SHIFT_SIM)"
 
-scan-shift: $(PNR_DIR)/scan_stitch.odb
+scan-shift: $(PNR_DIR)/cts_repair.odb
 	@started=$$SECONDS; status=0; \
 	$(scan_shift) -netlist $(SCAN_SHIFT_NETLIST) -chains $(SCAN_SHIFT_CHAINS) -work $(SCAN_SHIFT_DIR) \
 	  || status=$$?; \
@@ -37,7 +37,7 @@ else \
 fi
 endef
 
-scan-shift-selftest: $(PNR_DIR)/scan_stitch.odb
+scan-shift-selftest: $(PNR_DIR)/cts_repair.odb
 	@mkdir -p $(SCAN_SHIFT_SELFTEST_DIR)
 	@awk -f tests/cases/scan_chains_moved_flop.awk $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_CHAINS) \
 	  > $(SCAN_SHIFT_SELFTEST_DIR)/moved_flop.rpt
@@ -102,7 +102,10 @@ clock-tree-report-selftest: | $(GRADE_TARGET)
 # Cell growth from synthesis to the routed layout, by cause. The stage DEFs
 # date each added cell, and the optional power table (instance and total_w
 # columns) must list exactly the instances of fill.def. CELL_GROWTH_STAGES
-# narrows the stage list for a copied layout that lacks some stage DEFs.
+# narrows the stage list for a copied layout that lacks some stage DEFs. The
+# report fails when the layout holds more hold buffers on scan hops than
+# release 2.0's target.
+SCAN_HOP_HOLD_MAX ?= 1000
 CELL_GROWTH_POWER ?=
 CELL_GROWTH_STAGES ?=
 CELL_GROWTH_OUT := $(PNR_DIR)/reports/cell_growth
@@ -113,7 +116,7 @@ cell-growth: $(PNR_DIR)/fill.odb $(SYNTH_DIR)/mha.v
 	@rm -f $(CELL_GROWTH_OUT).txt $(CELL_GROWTH_OUT).json
 	$(PYTHON) scripts/cell_growth.py --layout $(PNR_DIR) --netlist $(SYNTH_DIR)/mha.v \
 	  $(if $(CELL_GROWTH_POWER),--power $(CELL_GROWTH_POWER)) $(if $(CELL_GROWTH_STAGES),--stages $(CELL_GROWTH_STAGES)) \
-	  --output $(CELL_GROWTH_OUT)
+	  --output $(CELL_GROWTH_OUT) --scan-hop-hold-max $(SCAN_HOP_HOLD_MAX)
 
 # A layout folder without its stage DEFs must end in status 2.
 CELL_GROWTH_SELFTEST_DIR := $(PNR_DIR)/cell_growth_selftest

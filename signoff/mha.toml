@@ -81,3 +81,30 @@ to_ns = 14333.2
 [[goal]]
 figure = "bench_eack_latency_max"
 max = 4.0
+
+# Release 2.0: 10% less power and 5% less cell area than release 1.1 (96.60
+# mW and 15,241.9 um2 on the same window), at most 100,000 logic cells
+# without taps and fillers, and release 1.1's margins for a later ECO
+[[goal]]
+figure = "power_mw"
+max = 86.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14480.0
+
+[[goal]]
+figure = "placed_cells"
+max = 100000.0
+
+[[goal]]
+figure = "setup_slack_func_SS_aged_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
