@@ -9,6 +9,7 @@ module mha_config #(
 ) (
   input  logic                     clk,
   input  logic                     core_rst_n,
+  input  logic                     test_mode,
   input  logic                     cmd_valid,
   input  logic                     cmd_write,
   input  logic [9:0]               cmd_addr,
@@ -196,47 +197,83 @@ module mha_config #(
   logic                     commit;
   logic                     new_nonempty;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      shadow_base       <= '0;
-      shadow_limit      <= '0;
-      shadow_target     <= '0;
-      domain_eack_limit <= {DOMAINS{8'd8}};
-    end else if (domain_write) begin
-      for (int j = 0; j < DOMAINS; j++) begin
-        if (domain_select[j]) begin
-          case (offset)
-            OFFSET_BASE_LOW:   shadow_base[j][19:0]   <= cmd_wdata[31:12];
-            OFFSET_BASE_HIGH:  shadow_base[j][35:20]  <= cmd_wdata[15:0];
-            OFFSET_LIMIT_LOW:  shadow_limit[j][19:0]  <= cmd_wdata[31:12];
-            OFFSET_LIMIT_HIGH: shadow_limit[j][35:20] <= cmd_wdata[15:0];
-            OFFSET_TARGET:     shadow_target[j]       <= cmd_wdata[5:0];
-            OFFSET_EACK_LIMIT: domain_eack_limit[j]   <= cmd_wdata[7:0];
-            default:           ;
-          endcase
-        end
-      end
-    end
-  end
+  // Each domain's shadow set and its active copy sit behind clock gates of
+  // their own. Both enables include the reset, because the registers take it
+  // synchronously and need a clock edge while it is asserted.
+  for (genvar j = 0; j < DOMAINS; j++) begin : g_domain
+    logic        shadow_clock;
+    logic [35:0] base;
+    logic [35:0] limit;
+    logic [5:0]  target;
+    logic [7:0]  eack_limit;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      domain_enable  <= '0;
-      domain_base    <= '0;
-      domain_limit   <= '0;
-      domain_target  <= '0;
-      range_nonempty <= '1;
-    end else if (commit) begin
-      for (int j = 0; j < DOMAINS; j++) begin
-        if (command_select[j]) begin
-          domain_enable[j]  <= command_enable;
-          domain_base[j]    <= shadow_base[j];
-          domain_limit[j]   <= shadow_limit[j];
-          domain_target[j]  <= shadow_target[j];
-          range_nonempty[j] <= new_nonempty;
-        end
+    mha_clock_gate u_shadow_gate (
+      .clk       (clk),
+      .enable    (~core_rst_n | (domain_write & domain_select[j])),
+      .test_mode (test_mode),
+      .gated_clk (shadow_clock)
+    );
+
+    always_ff @(posedge shadow_clock) begin
+      if (!core_rst_n) begin
+        base       <= '0;
+        limit      <= '0;
+        target     <= '0;
+        eack_limit <= 8'd8;
+      end else begin
+        case (offset)
+          OFFSET_BASE_LOW:   base[19:0]   <= cmd_wdata[31:12];
+          OFFSET_BASE_HIGH:  base[35:20]  <= cmd_wdata[15:0];
+          OFFSET_LIMIT_LOW:  limit[19:0]  <= cmd_wdata[31:12];
+          OFFSET_LIMIT_HIGH: limit[35:20] <= cmd_wdata[15:0];
+          OFFSET_TARGET:     target       <= cmd_wdata[5:0];
+          OFFSET_EACK_LIMIT: eack_limit   <= cmd_wdata[7:0];
+          default:           ;
+        endcase
       end
     end
+
+    assign shadow_base[j] = base;
+    assign shadow_limit[j] = limit;
+    assign shadow_target[j] = target;
+    assign domain_eack_limit[j] = eack_limit;
+
+    // Commit copy
+    logic        active_clock;
+    logic        active_enable;
+    logic [35:0] active_base;
+    logic [35:0] active_limit;
+    logic [5:0]  active_target;
+    logic        active_nonempty;
+
+    mha_clock_gate u_active_gate (
+      .clk       (clk),
+      .enable    (~core_rst_n | (commit & command_select[j])),
+      .test_mode (test_mode),
+      .gated_clk (active_clock)
+    );
+
+    always_ff @(posedge active_clock) begin
+      if (!core_rst_n) begin
+        active_enable   <= 1'b0;
+        active_base     <= '0;
+        active_limit    <= '0;
+        active_target   <= '0;
+        active_nonempty <= 1'b1;
+      end else begin
+        active_enable   <= command_enable;
+        active_base     <= base;
+        active_limit    <= limit;
+        active_target   <= target;
+        active_nonempty <= new_nonempty;
+      end
+    end
+
+    assign domain_enable[j] = active_enable;
+    assign domain_base[j] = active_base;
+    assign domain_limit[j] = active_limit;
+    assign domain_target[j] = active_target;
+    assign range_nonempty[j] = active_nonempty;
   end
 
   // Addressed domain, captured with the command

@@ -7,6 +7,7 @@ module mha_order (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       core_rst_n,
+  input  logic       test_mode,
   input  logic       scan_en,
 
   // allocation write
@@ -117,13 +118,14 @@ module mha_order (
     assign step_tail = 2'(tail + 2'(alloc_push));
 
     mha_sram_256x64 u_macro (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .ce      (read_here | write_here),
-      .we      (write_here),
-      .addr    (bank_address),
-      .wdata   ({51'd0, write_word}),
-      .rdata   (bank_rdata[b])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .ce        (read_here | write_here),
+      .we        (write_here),
+      .addr      (bank_address),
+      .wdata     ({51'd0, write_word}),
+      .rdata     (bank_rdata[b])
     );
 
     always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module mha_read_buffer (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              core_rst_n,
+  input  logic              test_mode,
   input  logic              scan_en,
 
   // line allocation for the receiver
@@ -276,13 +277,14 @@ module mha_read_buffer (
     assign data = hold_here[m] ? hold_data : (write0_here ? write_data[0] : write_data[1]);
 
     mha_sram_64x256 u_macro (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .ce      (hold_here[m] | write_here | read_here),
-      .we      (hold_here[m] | write_here),
-      .addr    (address),
-      .wdata   (data),
-      .rdata   (macro_rdata[m])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .ce        (hold_here[m] | write_here | read_here),
+      .we        (hold_here[m] | write_here),
+      .addr      (address),
+      .wdata     (data),
+      .rdata     (macro_rdata[m])
     );
 
     one_write_per_macro : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
@@ -325,14 +327,12 @@ module mha_read_buffer (
     end else if (waiting_pop & waiting_valid[1]) begin
       waiting_beat[0] <= waiting_beat[1];
       waiting_macro[0] <= waiting_macro[1];
-      waiting_data[0] <= waiting_view[1];
       waiting_fresh[0] <= 1'b0;
     end else if (waiting_pop | ~waiting_valid[0]) begin
       waiting_beat[0] <= new_beat;
       waiting_macro[0] <= macro;
       waiting_fresh[0] <= 1'b1;
     end else begin
-      waiting_data[0] <= waiting_view[0];
       waiting_fresh[0] <= 1'b0;
     end
     if (send_pair) begin
@@ -340,13 +340,38 @@ module mha_read_buffer (
       waiting_macro[1] <= other_macro;
       waiting_fresh[1] <= 1'b1;
     end else if (waiting_valid[1]) begin
-      waiting_data[1] <= waiting_view[1];
       waiting_fresh[1] <= 1'b0;
     end else begin
       waiting_beat[1] <= new_beat;
       waiting_macro[1] <= macro;
       waiting_fresh[1] <= 1'b1;
     end
+  end
+
+  // Waiting data, each place behind its own clock gate. A place loads only
+  // from the macro outputs in the cycle after the read, and place 0 also when
+  // it takes over the beat of place 1.
+  logic [1:0] data_take;
+  logic [1:0] data_clock;
+
+  assign data_take[0] = ~send_pair & (waiting_pop ? waiting_valid[1] : (waiting_valid[0] & waiting_fresh[0]));
+  assign data_take[1] = ~send_pair & waiting_valid[1] & waiting_fresh[1];
+
+  for (genvar w = 0; w < 2; w++) begin : g_data
+    mha_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (data_take[w]),
+      .test_mode (test_mode),
+      .gated_clk (data_clock[w])
+    );
+  end
+
+  always_ff @(posedge data_clock[0]) begin
+    waiting_data[0] <= waiting_pop ? waiting_view[1] : macro_rdata[waiting_macro[0]];
+  end
+
+  always_ff @(posedge data_clock[1]) begin
+    waiting_data[1] <= macro_rdata[waiting_macro[1]];
   end
 
   // Line release after the last beat is read

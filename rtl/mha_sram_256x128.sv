@@ -1,6 +1,8 @@
-// 256 x 128 single-port SRAM. Inputs are held off during scan shift.
+// 256 x 128 single-port SRAM, clocked only in a cycle that accesses it. Inputs
+// are held off during scan shift.
 module mha_sram_256x128 (
   input  logic          clk,
+  input  logic          test_mode,
   input  logic          scan_en,
   input  logic          ce,
   input  logic          we,
@@ -9,9 +11,21 @@ module mha_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic access;
+  logic macro_clock;
+
+  assign access = ce & ~scan_en;
+
+  mha_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (access),
+    .test_mode (test_mode),
+    .gated_clk (macro_clock)
+  );
+
   fakeram_256x128 u_macro (
-    .clk(clk),
-    .ce_in(ce & ~scan_en),
+    .clk(macro_clock),
+    .ce_in(access),
     .we_in(we & ~scan_en),
     .addr_in(addr),
     .wd_in(wdata),

@@ -12,6 +12,7 @@ module mha_tracker #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_rst_n,
+  input  logic         test_mode,
   input  logic         scan_en,
 
   // allocation
@@ -429,23 +430,25 @@ module mha_tracker #(
     assign write_word = buffer_data[b][buffer_head[b]];
 
     mha_sram_128x64 u_low (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .ce      (issue_here | resp_here | write_here),
-      .we      (write_here),
-      .addr    (bank_address),
-      .wdata   (write_word[63:0]),
-      .rdata   (bank_rdata[b][63:0])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .ce        (issue_here | resp_here | write_here),
+      .we        (write_here),
+      .addr      (bank_address),
+      .wdata     (write_word[63:0]),
+      .rdata     (bank_rdata[b][63:0])
     );
 
     mha_sram_128x64 u_high (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .ce      (issue_here | resp_here | write_here),
-      .we      (write_here),
-      .addr    (bank_address),
-      .wdata   (write_word[127:64]),
-      .rdata   (bank_rdata[b][127:64])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .ce        (issue_here | resp_here | write_here),
+      .we        (write_here),
+      .addr      (bank_address),
+      .wdata     (write_word[127:64]),
+      .rdata     (bank_rdata[b][127:64])
     );
 
     // Write buffer of this bank
@@ -472,11 +475,26 @@ module mha_tracker #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push_here) begin
-        buffer_address[b][tail] <= alloc_entry[8:2];
-        buffer_data[b][tail] <= alloc_word;
+    // Buffer slots, each behind its own clock gate
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      logic         slot_clock;
+      logic [6:0]   address;
+      logic [127:0] data;
+
+      mha_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push_here & (tail == 1'(s))),
+        .test_mode (test_mode),
+        .gated_clk (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        address <= alloc_entry[8:2];
+        data <= alloc_word;
       end
+
+      assign buffer_address[b][s] = address;
+      assign buffer_data[b][s] = data;
     end
 
     // Assertions watch the pin reset too, because the synchronized reset

@@ -9,6 +9,7 @@ module mha_write_buffer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_rst_n,
+  input  logic         test_mode,
   input  logic         scan_en,
 
   // line allocation
@@ -117,23 +118,25 @@ module mha_write_buffer (
     assign pair_address = pair_read ? read_line : write_line;
 
     mha_sram_256x128 u_low (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .ce      (pair_write | pair_read),
-      .we      (pair_write),
-      .addr    (pair_address),
-      .wdata   (write_data[127:0]),
-      .rdata   (pair_rdata[p][127:0])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .ce        (pair_write | pair_read),
+      .we        (pair_write),
+      .addr      (pair_address),
+      .wdata     (write_data[127:0]),
+      .rdata     (pair_rdata[p][127:0])
     );
 
     mha_sram_256x128 u_high (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .ce      (pair_write | pair_read),
-      .we      (pair_write),
-      .addr    (pair_address),
-      .wdata   (write_data[255:128]),
-      .rdata   (pair_rdata[p][255:128])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .ce        (pair_write | pair_read),
+      .we        (pair_write),
+      .addr      (pair_address),
+      .wdata     (write_data[255:128]),
+      .rdata     (pair_rdata[p][255:128])
     );
   end
 
