@@ -1,4 +1,4 @@
-# Clock tree, SRAM clocks on their interface registers' leaves, repair at SS_aged and FF
+# Clock tree and the SRAM clocks on their interface registers' leaves
 source [file join [file dirname [info script]] load.tcl]
 open_stage detail_place both
 source [file join $::env(GRADE_DIR) clock_layers.tcl]
@@ -12,6 +12,10 @@ proc clock_path {net} {
   set gated 0
   set inverted 0
   for {set depth 0} {$depth < 64} {incr depth} {
+    # An SRAM clock gate is off the tree while the tree is built.
+    if {$net eq "NULL"} {
+      return [list "" $gated $inverted]
+    }
     if {[llength [$net getBTerms]] > 0} {
       return [list [[lindex [$net getBTerms] 0] getName] $gated $inverted]
     }
@@ -52,11 +56,44 @@ proc clock_path {net} {
   error "clock net [$net getName] does not reach a port"
 }
 
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc gate_clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock gate that drives a macro clock pin, if any. A gate that also
+# clocks other cells cannot move to the macro, and stops the stage.
+proc macro_clock_gate {iterm} {
+  set net [$iterm getNet]
+  set driver [leaf_driver $net]
+  if {$driver eq "" || [gate_clock_input $driver] eq ""} {
+    return ""
+  }
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+    error "clock gate [$driver getName] of [[$iterm getInst] getName] drives other cells too"
+  }
+  return $driver
+}
+
 # SRAM clock pins off the tree
 # The tree builder would put the macros on a tree of their own, balanced
 # apart from the registers that feed them, and their hold needs would grow.
 # They are taken off before the tree is built and hung on the register tree
-# beside their own interface registers afterwards.
+# beside their own interface registers afterwards. A macro behind its own
+# clock gate keeps it, and the gate's clock input is taken off instead.
 set macro_cells [get_cells -filter "ref_name =~ fakeram*" *]
 set sram_clocks {}
 foreach cell $macro_cells {
@@ -65,7 +102,12 @@ foreach cell $macro_cells {
     error "[get_full_name $cell] has [llength $clock_pin] clock pins"
   }
   set iterm [sta::sta_to_db_pin $clock_pin]
-  set port [lindex [clock_path [$iterm getNet]] 0]
+  set gate [macro_clock_gate $iterm]
+  set taken $iterm
+  if {$gate ne ""} {
+    set taken [gate_clock_input $gate]
+  }
+  set port [lindex [clock_path [$taken getNet]] 0]
   set registers {}
   foreach start [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only] {
     if {[get_property $start is_register_clock]} {
@@ -87,8 +129,8 @@ foreach cell $macro_cells {
   if {[llength $registers] == 0} {
     error "[get_full_name $cell] has no interface registers"
   }
-  dict set sram_clocks [get_full_name $cell] [list $cell $iterm $port $registers]
-  $iterm disconnect
+  dict set sram_clocks [get_full_name $cell] [list $cell $iterm $port $registers $gate]
+  $taken disconnect
 }
 
 # Tree
@@ -97,7 +139,8 @@ foreach cell $macro_cells {
 # A leaf spans less than a macro's width: leaves keep to M2 to M5, which
 # cannot cross a macro, and one leaf with registers in two channels of the
 # write data pairs was routed 160 um round the macro between them. The trunk
-# rule is given at the end of the stage, so the builder adds none of its own.
+# rule is given after the repair behind the tree, so the builder adds none of
+# its own.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_tree_slew -max_skew $clock_tree_skew -sink_clustering_max_diameter $clock_leaf_span \
   -apply_ndr none -no_inverters
@@ -114,15 +157,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # within reach, as where its inputs come through muxes from other units, the
 # nearest leaf of the register tree serves, since the tree is balanced.
 # Gated and inverted leaves are passed over.
-proc leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
+#
+# A macro behind a clock gate of its own keeps the gate, which goes on the
+# parent and moves beside the macro's clock pin, ahead of the buffer. The
+# gate cannot take the buffer's place: by the kit's tables a gate that
+# drives the macro's clock pin within the slew aim (ICGx8DC) has nearly
+# seven times the input capacitance of a BUFx8, and in a trial with such
+# gates most parents missed the 60 ps limit even behind BUFx24. A gated
+# macro then sits one gate deeper than its registers.
 proc clock_input_of {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -148,9 +190,10 @@ foreach net [clock_nets] {
 
 set sram_nets {}
 set hung [open [file join $reports cts_sram_clocks.rpt] w]
-puts $hung "# macro, leaf whose parent clocks it, distance from that leaf's driver to the clock pin (um), interface registers on the leaf / all, buffer"
+puts $hung "# macro, leaf whose parent clocks it, distance from that leaf's driver to the clock pin (um), interface registers on the leaf / all, clock gate if any, buffer"
+set moved_gates 0
 dict for {name record} $sram_clocks {
-  lassign $record cell iterm port registers
+  lassign $record cell iterm port registers gate
   set own {}
   foreach register $registers {
     set net [[$register findITerm CLK] getNet]
@@ -171,21 +214,41 @@ dict for {name record} $sram_clocks {
 
   set driver [leaf_driver $leaf]
   set parent [[clock_input_of $driver] getNet]
-  $iterm connect $parent
+  if {$gate eq ""} {
+    $iterm connect $parent
+  } else {
+    [gate_clock_input $gate] connect $parent
+    $gate setLocation [$pin_box xCenter] [$pin_box yCenter]
+    $gate setPlacementStatus PLACED
+    lappend sram_nets [$iterm getNet]
+    incr moved_gates
+  }
   set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] \
     -load_pins [get_pins -of_objects $cell -filter "is_register_clock"] \
     -location [list [microns [$pin_box xCenter]] [microns [$pin_box yCenter]]] \
     -buffer_name sram_clock_buffer -net_name sram_clock]
   set buffer [$block findInst [get_full_name $buffer]]
   lappend sram_nets [$iterm getNet] $parent
-  puts $hung [format "%-44s %-24s %7.1f %5d / %-5d %s" $name [$leaf getName] [microns $distance] $count [llength $registers] [$buffer getName]]
+  set hanger [$buffer getName]
+  if {$gate ne ""} {
+    set hanger "[$gate getName] [$buffer getName]"
+  }
+  puts $hung [format "%-44s %-24s %7.1f %5d / %-5d %s" $name [$leaf getName] [microns $distance] $count [llength $registers] $hanger]
 }
 close $hung
+
+# Gates and buffers of gated macros sit on the clock pins until legalized.
+if {$moved_gates > 0} {
+  detailed_placement
+  check_placement -verbose
+}
 
 # Slew on the nets that changed
 # The clocks are propagated first, since an ideal clock carries no slew.
 # Where a macro's buffer or a parent with its new branch misses the slew
-# aim, its driver takes the next larger clock buffer.
+# aim, its driver takes the next larger clock buffer, and a macro's clock
+# gate the next larger of ICGx1 to ICGx5 in its own Vt, leaving out the
+# cells of the dont_use list.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -199,6 +262,30 @@ proc net_slew {net} {
   return $worst
 }
 
+proc larger_drivers {master_name} {
+  global clock_buffers dont_use_cells
+  set at [lsearch $clock_buffers $master_name]
+  if {$at >= 0} {
+    return [lrange $clock_buffers [expr {$at + 1}] end]
+  }
+  set larger {}
+  if {[regexp {^ICGx(\d)(_ASAP7_75t_\w+)$} $master_name -> size flavour]} {
+    for {set next [expr {$size + 1}]} {$next <= 5} {incr next} {
+      set name ICGx$next$flavour
+      set excluded 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set excluded 1
+        }
+      }
+      if {!$excluded && [[ord::get_db] findMaster $name] ne "NULL"} {
+        lappend larger $name
+      }
+    }
+  }
+  return $larger
+}
+
 set resized [open [file join $reports cts_sram_slews.rpt] w]
 puts $resized "# clock net, driver cell before and after, worst slew before and after (ps, $slow_corner)"
 estimate_parasitics -placement
@@ -208,7 +295,7 @@ foreach net [lsort -unique $sram_nets] {
   set before [net_slew $net]
   set after $before
   if {$before > $clock_tree_slew} {
-    foreach cell_name [lrange $clock_buffers [expr {[lsearch $clock_buffers $original] + 1}] end] {
+    foreach cell_name [larger_drivers $original] {
       $driver swapMaster [[ord::get_db] findMaster $cell_name]
       estimate_parasitics -placement
       set after [net_slew $net]
@@ -221,34 +308,10 @@ foreach net [lsort -unique $sram_nets] {
 }
 close $resized
 
-# Timing behind the tree
-# The port budgets count from the mean clock arrival, so the constraints are
-# read again now that the tree is final, and the shift mode joins them.
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-add_shift_mode
-estimate_parasitics -placement
+# A larger gate or buffer may overlap its neighbours.
+if {$moved_gates > 0} {
+  detailed_placement
+  check_placement -verbose
+}
 
-report_clock_skew -digits 1 > [file join $reports cts_skew_before_repair.rpt]
-report_checks -path_delay max -scenes $slow_corner -format end -group_path_count 1 -digits 1 \
-  > [file join $reports cts_timing_before_repair.rpt]
-report_checks -path_delay min -scenes $fast_corner -format end -group_path_count 1 -digits 1 \
-  >> [file join $reports cts_timing_before_repair.rpt]
-report_checks -path_delay min -scenes shift_$fast_corner -format end -group_path_count 1 -digits 1 \
-  >> [file join $reports cts_timing_before_repair.rpt]
-
-# Repair at both corners
-# Setup binds at SS_aged and hold at FF, where the fakerams ask 50 ps at every
-# input. The hold margin covers what flat timing at the chiplet top adds.
-# Hold repair also pads the scan paths that only the shift scenes time.
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-assign_clock_layers
 save_stage cts
-write_verilog [file join $pnr_dir cts.v]
-report_stage_timing cts

@@ -1,7 +1,7 @@
 # Global route on M2 to M7, repair on the routes at SS_aged and FF, antennas
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-open_stage cts both
+open_stage cts_repair both
 source [file join $::env(GRADE_DIR) clock_layers.tcl]
 
 set reports [file join $pnr_dir reports]

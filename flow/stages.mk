@@ -28,14 +28,21 @@ pnr_previous_detail_place := place_repair
 pnr_previous_placed_timing := detail_place
 
 pnr_previous_cts := detail_place
-pnr_previous_global_route := cts
+pnr_previous_scan_order := cts
+pnr_previous_cts_repair := scan_order
+pnr_previous_global_route := cts_repair
 pnr_previous_detail_route := global_route
 pnr_previous_fill := detail_route
 
-# From the clock tree on, stages also read the grade set-up's clock layer rules
-# and the shift constraints.
-ROUTE_STAGES := cts global_route detail_route fill
-$(foreach stage,$(ROUTE_STAGES),$(eval pnr_extra_$(stage) := $(GRADE_DIR)/clock_layers.tcl $(SHIFT_SDC)))
+# The clock tree stage reads the grade set-up's clock layer rules, and the
+# stages from the repair behind the tree on read them and the shift
+# constraints. The scan stitch and the scan reorder share their procedures.
+ROUTE_STAGES := cts scan_order cts_repair global_route detail_route fill
+SHIFT_STAGES := cts_repair global_route detail_route fill
+pnr_extra_cts := $(GRADE_DIR)/clock_layers.tcl
+$(foreach stage,$(SHIFT_STAGES),$(eval pnr_extra_$(stage) := $(GRADE_DIR)/clock_layers.tcl $(SHIFT_SDC)))
+pnr_extra_scan_stitch := flow/scan_procs.tcl
+pnr_extra_scan_order := flow/scan_procs.tcl
 
 pnr_inputs = flow/$(1).tcl $(PNR_SHARED) $(pnr_extra_$(1)) \
   $(if $(pnr_previous_$(1)),$(PNR_DIR)/$(pnr_previous_$(1)).odb,$(SYNTH_NETLIST))
@@ -69,7 +76,7 @@ floorplan: $(PNR_DIR)/power_grid.odb
 
 place: $(PNR_DIR)/placed_timing.done
 
-cts: $(PNR_DIR)/cts.odb
+cts: $(PNR_DIR)/cts_repair.odb
 
 route: $(PNR_DIR)/fill.odb
 
@@ -82,8 +89,10 @@ ci-place: $(PNR_DIR)/scan_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/scan_stitch.def \
 	  --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
 
-check-floorplan: $(PNR_DIR)/detail_place.odb
-	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/detail_place.def \
+# The chains take their final order after the clock tree, so the check reads
+# the layout behind the repair that follows it.
+check-floorplan: $(PNR_DIR)/cts_repair.odb
+	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/cts_repair.def \
 	  --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
 
 # The bad case moves the link transmit pins to the west edge in the settings.
