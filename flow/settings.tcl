@@ -89,6 +89,8 @@ set asynchronous_inputs {rst_n reg_rst_n}
 # placement
 set place_density 0.60
 set setup_margin 0
+# Slew limit of the setup repair alone, which buffers to about two thirds of it
+set setup_repair_slew 135
 
 # clock tree and the repair behind it
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
