@@ -39,3 +39,38 @@ xcheck-selftest:
 # The cell models written from the Liberty carry no time unit, so one is
 # given. scripts/scan_shift.tcl adds the file list behind -f, then the plusargs.
 SCAN_SHIFT_SIM := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --top scan_shift_tb -f
+
+
+# Register-port reset that meets a write's answer
+REG_PORT_CASE_DIR ?= build/reg_port_case
+REG_PORT_CASE_SIM := poppy sim --threads 4 --build-threads 4 --top reg_port_reset_late_answer_tb
+REG_PORT_CASE_PATCH := tests/cases/reg_port_ack_without_request.patch
+.PHONY: reg-port-case reg-port-case-selftest
+
+# Runs tests/cases/reg_port_reset_late_answer.sv on a copy of the port's RTL,
+# patched by the self-test. Arguments: folder, patch or nothing.
+define reg_port_case_run
+rm -rf $(1) && mkdir -p $(1)/rtl && cp rtl/mha_reg_port.sv rtl/mha_sync.sv rtl/mha_reset_sync.sv $(1)/rtl/; \
+status=0; \
+$(if $(2),patch -p1 -s --forward --batch -d $(1) < $(2) > $(1)/sim.log 2>&1 || status=patch;) \
+if [ $$status = 0 ]; then \
+  $(REG_PORT_CASE_SIM) tests/cases/reg_port_reset_late_answer.sv $(1)/rtl/*.sv >> $(1)/sim.log 2>&1 || status=$$?; \
+fi; \
+if [ $$status = 0 ] && grep -q '^reg_port_reset_late_answer: PASS' $(1)/sim.log; then verdict=pass; \
+elif [ $$status != patch ] && grep -q 'reg_port_reset_late_answer: FAIL' $(1)/sim.log; then verdict=fail; \
+else verdict=error; fi
+endef
+
+reg-port-case:
+	@$(call reg_port_case_run,$(REG_PORT_CASE_DIR)/case,); \
+	grep -h '^reg_port_reset_late_answer:' $(REG_PORT_CASE_DIR)/case/sim.log | head -n 1; \
+	echo "reg-port-case: $$verdict"; \
+	[ $$verdict = pass ]
+
+# Without the reg_req term in the rise of reg_ack the case must fail
+reg-port-case-selftest:
+	@$(call reg_port_case_run,$(REG_PORT_CASE_DIR)/selftest,$(REG_PORT_CASE_PATCH)); \
+	if [ $$verdict = fail ] && grep -q 'edges with reg_ack high from the third reset edge' $(REG_PORT_CASE_DIR)/selftest/sim.log \
+	   && ! grep -q ' 0 edges with reg_ack high' $(REG_PORT_CASE_DIR)/selftest/sim.log; then \
+	  echo "reg-port-case-selftest: reg_ack without reg_req fails, as it must"; \
+	else echo "reg-port-case-selftest: expected a failure, got $$verdict"; tail -n 10 $(REG_PORT_CASE_DIR)/selftest/sim.log; exit 1; fi
