@@ -53,6 +53,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/reg_port_formal.mk
 
 # Continuous integration: the function groups of sign-off, the flow through
 # global placement, equivalence, the early sign-off checks and the floorplan

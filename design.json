@@ -75,6 +75,7 @@
       "+test=range_change",
       "+test=registers",
       "+test=resets",
+      "+test=resets +seed=3",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -42,6 +42,8 @@ step "sign-off early checks on the placed DEF" \
 step "floorplan check fails on a bad input" make check-floorplan-selftest
 step "formal check of the claim rule and its self-test" \
   bash -c 'make formal && make formal-selftest'
+step "register-port reset case, simulated and formal, with their self-tests" \
+  bash -c 'make reg-port-case && make reg-port-case-selftest && make reg-port-formal && make reg-port-formal-selftest'
 
 step "holding register (planned): patched copy, sign-off lock, design and bench" \
   bash -c 'make next-src && signoff run signoff/mha_next.toml --only lock,design,bench --out build/next/signoff-bench 2>&1 \
