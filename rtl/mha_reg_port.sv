@@ -139,12 +139,15 @@ module mha_reg_port (
     end
   end
 
+  // The host lowers reg_req as soon as a port reset cuts its access, while
+  // the synchronized reset is still two edges away. An answer that arrives in
+  // between is dropped, so reg_ack never rises without reg_req.
   always_ff @(posedge reg_clk) begin
     if (!port_reset_n) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
       reg_error <= 1'b0;
-    end else if (answered) begin
+    end else if (answered & reg_req) begin
       reg_ack   <= 1'b1;
       reg_rdata <= answer_rdata;
       reg_error <= answer_error;
