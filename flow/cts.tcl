@@ -158,13 +158,16 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # nearest leaf of the register tree serves, since the tree is balanced.
 # Gated and inverted leaves are passed over.
 #
-# A macro behind a clock gate of its own keeps the gate, which goes on the
-# parent and moves beside the macro's clock pin, ahead of the buffer. The
-# gate cannot take the buffer's place: by the kit's tables a gate that
-# drives the macro's clock pin within the slew aim (ICGx8DC) has nearly
-# seven times the input capacitance of a BUFx8, and in a trial with such
-# gates most parents missed the 60 ps limit even behind BUFx24. A gated
-# macro then sits one gate deeper than its registers.
+# A macro behind a clock gate of its own keeps the gate, which moves beside
+# the macro's clock pin, ahead of the buffer. The gate cannot take the
+# buffer's place: by the kit's tables a gate that drives the macro's clock
+# pin within the slew aim (ICGx8DC) has nearly seven times the input
+# capacitance of a BUFx8, and in a trial with such gates most parents missed
+# the 60 ps limit even behind BUFx24. The gate hangs on the grandparent, the
+# net that drives the parent's buffer, so that the macro keeps the depth of
+# its registers. Hung on the parent, the gated macros were clocked about
+# 80 ps after the mean flop at SS_aged, and hold at their inputs took twice
+# the buffers of release 1.1.
 proc clock_input_of {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -217,7 +220,12 @@ dict for {name record} $sram_clocks {
   if {$gate eq ""} {
     $iterm connect $parent
   } else {
-    [gate_clock_input $gate] connect $parent
+    set parent_driver [leaf_driver $parent]
+    set hang_net $parent
+    if {$parent_driver ne "" && [get_property [lindex [get_lib_cells */[[$parent_driver getMaster] getName]] 0] is_buffer]} {
+      set hang_net [[clock_input_of $parent_driver] getNet]
+    }
+    [gate_clock_input $gate] connect $hang_net
     $gate setLocation [$pin_box xCenter] [$pin_box yCenter]
     $gate setPlacementStatus PLACED
     lappend sram_nets [$iterm getNet]
@@ -229,6 +237,9 @@ dict for {name record} $sram_clocks {
     -buffer_name sram_clock_buffer -net_name sram_clock]
   set buffer [$block findInst [get_full_name $buffer]]
   lappend sram_nets [$iterm getNet] $parent
+  if {$gate ne ""} {
+    lappend sram_nets $hang_net
+  }
   set hanger [$buffer getName]
   if {$gate ne ""} {
     set hanger "[$gate getName] [$buffer getName]"

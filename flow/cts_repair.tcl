@@ -29,7 +29,9 @@ report_checks -path_delay min -scenes shift_$fast_corner -format end -group_path
 # input. The hold margin covers what flat timing at the chiplet top adds.
 # Hold repair also pads the scan paths that only the shift scenes time.
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_setup $cts_setup_margin
+estimate_parasitics -placement
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

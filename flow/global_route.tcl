@@ -33,7 +33,9 @@ proc route_misses {} {
 lassign [route_misses] setup hold miss
 for {set round 1} {$round <= $route_repair_rounds && ($setup < $route_setup_margin || $hold < 0)} {incr round} {
   repair_design
-  repair_timing -setup -setup_margin $route_setup_margin
+  repair_setup $route_setup_margin
+  estimate_parasitics -global_routing
+  repair_design
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
@@ -93,7 +95,9 @@ set_dont_touch $held
 repair_design -slew_margin 20
 unset_dont_touch $held
 set_case_analysis 0 [get_ports $test_ports]
-repair_timing -setup -setup_margin $route_setup_margin
+repair_setup $route_setup_margin
+estimate_parasitics -global_routing
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 
 # Ports that meet logic

@@ -104,6 +104,36 @@ proc add_shift_mode {} {
   read_sdc -mode shift $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
   set_mode func
+  set ::shift_mode_added 1
+}
+
+# Setup repair under a slew limit of its own
+# The timing repair buffers every net that it rebuilds to about two thirds of
+# the slew limit in force, whatever the net's slack. It runs under
+# setup_repair_slew in every mode, and the constraints are read again after
+# it, so that the slew repair which must follow holds their limit.
+proc repair_setup {margin} {
+  global setup_repair_slew
+  set modes func
+  if {[info exists ::shift_mode_added]} {
+    lappend modes shift
+  }
+  foreach mode $modes {
+    set_mode $mode
+    set_max_transition $setup_repair_slew [current_design]
+  }
+  set_mode func
+  repair_timing -setup -setup_margin $margin
+  read_sdc $::env(FUNC_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  if {[info exists ::shift_mode_added]} {
+    set_mode shift
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    set_mode func
+  }
 }
 
 proc open_stage {stage {corners slow}} {
