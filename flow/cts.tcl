@@ -195,6 +195,7 @@ set sram_nets {}
 set hung [open [file join $reports cts_sram_clocks.rpt] w]
 puts $hung "# macro, leaf whose parent clocks it, distance from that leaf's driver to the clock pin (um), interface registers on the leaf / all, clock gate if any, buffer"
 set moved_gates 0
+set gate_hangs {}
 dict for {name record} $sram_clocks {
   lassign $record cell iterm port registers gate
   set own {}
@@ -226,6 +227,9 @@ dict for {name record} $sram_clocks {
       set hang_net [[clock_input_of $parent_driver] getNet]
     }
     [gate_clock_input $gate] connect $hang_net
+    if {$hang_net ne $parent} {
+      dict lappend gate_hangs [$hang_net getName] [list $gate $parent]
+    }
     $gate setLocation [$pin_box xCenter] [$pin_box yCenter]
     $gate setPlacementStatus PLACED
     lappend sram_nets [$iterm getNet]
@@ -296,6 +300,43 @@ proc larger_drivers {master_name} {
   }
   return $larger
 }
+
+# Gates that a grandparent cannot drive
+# A gate far from its grandparent's branch can load that net beyond what the
+# largest clock buffer drives within the slew aim. Those gates hang on their
+# parents instead, one level deeper than their registers.
+set lowered [open [file join $reports cts_sram_gates_lowered.rpt] w]
+puts $lowered "# grandparent net, its worst slew with the largest clock buffer (ps, $slow_corner), gates moved to their parents"
+estimate_parasitics -placement
+dict for {net_name entries} $gate_hangs {
+  set net [$block findNet $net_name]
+  set driver [leaf_driver $net]
+  set original [[$driver getMaster] getName]
+  set slew [net_slew $net]
+  if {$slew <= $clock_tree_slew} {
+    continue
+  }
+  foreach cell_name [larger_drivers $original] {
+    $driver swapMaster [[ord::get_db] findMaster $cell_name]
+  }
+  estimate_parasitics -placement
+  set slew [net_slew $net]
+  $driver swapMaster [[ord::get_db] findMaster $original]
+  if {$slew <= $clock_tree_slew} {
+    continue
+  }
+  set moved {}
+  foreach entry $entries {
+    lassign $entry gate parent
+    set clock_pin [gate_clock_input $gate]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    lappend moved [$gate getName]
+  }
+  estimate_parasitics -placement
+  puts $lowered [format "%-28s %6.1f %s" $net_name $slew [join $moved]]
+}
+close $lowered
 
 set resized [open [file join $reports cts_sram_slews.rpt] w]
 puts $resized "# clock net, driver cell before and after, worst slew before and after (ps, $slow_corner)"
