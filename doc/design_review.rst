@@ -19,6 +19,12 @@ the patched RTL against release 1.0; each failed on a version of the patch
 before the one released. DR22 to DR25 come from the review of the holding
 register planned for a new layout (``next/rtl.patch``), made the same way on
 the patched copy with a probe on the write buffer and random seeds 1 to 60.
+DR26 to DR29 come from the review of release 2.0's clock gating, made with
+monitors in every SRAM wrapper through forced changes of ``scan_en`` and
+``test_mode``, a lock-step comparison with the RTL before the change, a SAT
+proof on the synthesized netlist, the project's scan shift check and static
+timing of the first routed layout of the gated RTL. DR30 comes from tracing
+the ``resets`` failure that release 1.1's record had left untraced.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +328,57 @@ the patched copy with a probe on the write buffer and random seeds 1 to 60.
      - None in the design: the count falls as the specification says. The
        model's 400-cycle window is a listed weakness of the bench.
      - none; listed as a miss of the bench model
+   * - DR26
+     - With ``scan_en`` high and ``test_mode`` low, every flop behind a clock
+       gate follows its functional enable and does not shift: the scan shift
+       check with ``test_mode`` low fails 34 of 48 chains on the first 2.0
+       layout and 23 of 48 on release 1.1's. The interface had said the
+       chains shift whatever ``test_mode`` is.
+     - medium
+     - None in the logic. The interface and the specification (Test) say
+       that a shift needs ``test_mode`` high.
+     - scan shift check with ``test_mode`` high, 48 of 48 chains
+   * - DR27
+     - The specification said each SRAM gate takes its buffer's place in
+       the tree. The first 2.0 layout hung the gate ahead of the buffer, one
+       gate deeper than the macro's registers (21.1 ps at FF, 43.2 ps at
+       SS_aged), and the tracker read, whose bank mux and state compare
+       finish in the SRAM read cycle, fell from +61.4 to +39.7 ps.
+     - low
+     - The gate hangs on the grandparent where that net can drive it within
+       the slew aim, and on the parent otherwise; the specification's Clocks
+       section says so.
+     - layout timing (sign-off ``slack``), ``cts_sram_clocks.rpt`` and
+       ``cts_sram_gates_lowered.rpt`` of the layout
+   * - DR28
+     - Random seeds outside the bench's set (21, 24, 36 and 51 in Verilator,
+       6, 12 and 15 in the four-state simulator) give early acknowledges 5
+       or 6 cycles after the last beat, which the bench counts as outside
+       contention. In seed 36 the even write-buffer lines are used up from
+       cycle 5004 to 5014 and the held beat waits in four of those cycles.
+       Release 1.1's RTL behaves the same.
+     - low
+     - None: a used-up parity is contention in the specification (Early
+       acknowledge). The bench cannot see a line's parity, as DR23 notes.
+     - none; listed as a miss of the bench
+   * - DR29
+     - Under ``test_mode`` high the gated registers load on every edge, so
+       the configuration, the tracker's held slots and the read buffer's
+       waiting beats are not kept through a test, as they were in 1.1.
+     - low
+     - None: ``test_mode`` is 0 in normal use. The interface (Test) says the
+       configuration is not kept through a test.
+     - the review's lock-step probe with the test pins forced
+   * - DR30
+     - A register-port reset that cuts a write whose answer reaches
+       ``reg_clk`` at the reset's second edge raised ``reg_ack`` for one
+       cycle with ``reg_req`` already low, an edge before the synchronized
+       reset held. Every release has it: the bench's ``resets`` run fails at
+       27 of random seeds 1 to 200 on the mainline (seed 3 first), 25 on 1.0.
+     - medium
+     - ``reg_ack`` rises only while ``reg_req`` is high, so such an answer is
+       dropped; the write it answers has taken full effect, which the
+       specification allows.
+     - bench ``resets`` at seed 3, ``make reg-port-case`` (30 reset times)
+       and ``make reg-port-formal`` (proof of no late and no unasked
+       acknowledge), each failing without the fix

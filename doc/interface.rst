@@ -725,10 +725,12 @@ Test
 With ``test_mode`` high every clock gate is open and the synchronized resets
 are inactive. From release 2.0 that includes the gate in front of each SRAM,
 so with ``test_mode`` high every macro is clocked on every edge. With
-``scan_en`` high the scan chains shift on ``clk`` (chains of core flops) or
-``reg_clk`` (the register-port chain), and the SRAMs are held idle (no read
-or write), whatever ``test_mode`` is. With ``test_mode`` low the SRAM gates
-open only for an access, so no macro is clocked during a shift. The chains are built in layout, so the RTL ties ``scan_out`` low.
+``test_mode`` and ``scan_en`` high the scan chains shift on ``clk`` (chains
+of core flops) or ``reg_clk`` (the register-port chain). A shift needs
+``test_mode`` high, because a flop behind a closed clock gate does not
+shift. With ``scan_en`` high the SRAMs are held idle (no read or write),
+whatever ``test_mode`` is. Under ``test_mode`` the gated registers load on
+every edge, so the configuration is not kept through a test. The chains are built in layout, so the RTL ties ``scan_out`` low.
 Chains use scan flops with an inverted output, so the data at ``scan_out``
 may be inverted from ``scan_in``, and the number of inversions in a chain is
 reported with the chain.

@@ -651,7 +651,9 @@ domain and at most 500 of them. One chain holds the ``reg_clk`` front end and
 the first synthesis is checked against that. A chain of 500 loads in 5 us at
 the 100 MHz shift clock. ``test_mode`` holds the clock gates open and the
 synchronized resets inactive. That includes the SRAM gates, so under
-``test_mode`` each macro is clocked on every edge, as before release 2.0. Scan outputs are gated by ``scan_en`` and scan
+``test_mode`` each macro is clocked on every edge, as before release 2.0.
+A shift needs ``test_mode`` high, since a flop behind a closed gate does not
+shift, and the gated registers load on every edge while it is high. Scan outputs are gated by ``scan_en`` and scan
 inputs reach only scan multiplexers, so both are constant in the ``func`` mode.
 The SRAMs are held idle while ``scan_en`` is high (``ce_in`` and
 ``we_in`` low), so a shift neither reads nor writes them, and in a capture
