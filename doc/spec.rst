@@ -585,10 +585,13 @@ beside the south pins.
 From release 2.0 each SRAM macro is clocked through a ``mha_clock_gate`` of
 its own, inside its wrapper, enabled by the macro's access (the ``ce_in``
 that the wrapper drives). The macro then sees a clock edge only in a cycle
-in which it is read or written. The gate sits beside the macro's clock pin
-and hangs from the parent of a leaf of the macro's interface registers, in
-place of the buffer that was there before, so the macro keeps its depth in
-the tree. The large enabled register groups named under Power are gated by
+in which it is read or written. The gate sits beside the macro's clock pin,
+ahead of the macro's own clock buffer. It hangs on the net that drives the
+parent of a leaf of the macro's interface registers, so that the macro keeps
+the depth of those registers. Where that net cannot drive the gates hung on
+it within the 60 ps clock slew aim, even behind the largest clock buffer,
+they hang on the parent, and those macros sit one gate deeper (the layout's
+``cts_sram_gates_lowered.rpt`` lists them). The large enabled register groups named under Power are gated by
 their write enables in the same way.
 
 Commands cross from ``reg_clk`` to ``clk`` by a request toggle, and answers
