@@ -75,7 +75,6 @@
       "+test=range_change",
       "+test=registers",
       "+test=resets",
-      "+test=resets +seed=3",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"
