@@ -105,6 +105,6 @@ eco-wire: $(ECO_DIR)/fill.odb
 
 # Routed picture of the ECO layout with the added cells marked
 .PHONY: eco-picture
-eco-picture: $(ECO_DIR)/final.gds scripts/eco_picture.py
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/eco_picture.py -rd gds=$(ECO_DIR)/final.gds \
+eco-picture: $(ECO_DIR)/final.gds scripts/routed_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/routed_picture.py -rd gds=$(ECO_DIR)/final.gds \
 	  -rd cells=$(ECO_DIR)/reports/eco_cells.txt -rd png=$(ECO_DIR)/layout.png -rd width=600

@@ -148,3 +148,12 @@ check-clock-layers-selftest: | $(GRADE_TARGET)
 	  > $(PNR_DIR)/logs/clock_trunk_selftest.log 2>&1 || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check-clock-layers-selftest: the check fails on the trunk routed on M4, as it must"; \
 	else echo "check-clock-layers-selftest: expected status 1, got $$status"; tail -n 20 $(PNR_DIR)/logs/clock_trunk_selftest.log; exit 1; fi
+
+# Routed picture of the layout from its GDS, with the clock gates marked
+.PHONY: routed-picture
+routed-picture: $(PNR_DIR)/layout.png
+
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.gds scripts/routed_picture.py scripts/clock_gate_cells.py
+	$(PYTHON) scripts/clock_gate_cells.py $(PNR_DIR)/fill.def --lefs $(PNR_LEFS) > $(PNR_DIR)/reports/clock_gate_cells.txt
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/routed_picture.py -rd gds=$(PNR_DIR)/final.gds \
+	  -rd cells=$(PNR_DIR)/reports/clock_gate_cells.txt -rd png=$@ -rd width=600

@@ -1,7 +1,7 @@
-# Routed picture of the ECO layout, with the cells that the ECO added drawn
-# in red over it.
+# Routed picture of a layout, with a list of cells (name and outline in um,
+# such as an ECO's added cells or the clock gates) drawn in red over it.
 #
-# klayout -zz -r scripts/eco_picture.py -rd gds=F.gds -rd cells=eco_cells.txt
+# klayout -zz -r scripts/routed_picture.py -rd gds=F.gds -rd cells=cells.txt
 #   -rd png=OUT.png -rd width=600
 
 import sys
@@ -13,7 +13,7 @@ import klayout.lay as lay
 def parameter(name):
     value = globals().get(name)
     if not value:
-        print(f"eco-picture: -rd {name}=... is missing", file=sys.stderr)
+        print(f"routed-picture: -rd {name}=... is missing", file=sys.stderr)
         sys.exit(1)
     return value
 
@@ -29,9 +29,9 @@ view.max_hier()
 layout = view.cellview(0).layout()
 top = view.cellview(0).cell
 
-# Added cells on a layer of their own, widened by half a micron so that a
+# Marked cells on a layer of their own, widened by half a micron so that a
 # single cell still shows at this scale
-marks = layout.layer(db.LayerInfo(1000, 0, "eco cells"))
+marks = layout.layer(db.LayerInfo(1000, 0, "marked cells"))
 count = 0
 with open(cells_file) as handle:
     for line in handle:
@@ -43,7 +43,7 @@ with open(cells_file) as handle:
         top.shapes(marks).insert(box)
         count += 1
 if count == 0:
-    print("eco-picture: no cell outlines in " + cells_file, file=sys.stderr)
+    print("routed-picture: no cell outlines in " + cells_file, file=sys.stderr)
     sys.exit(1)
 
 # The routing layers M4 to M7 in grey, so that the macros and the wiring
@@ -68,4 +68,4 @@ box = top.dbbox()
 height = int(round(picture_width * box.height() / box.width()))
 view.zoom_box(box)
 view.save_image(png_file, picture_width, height)
-print(f"eco-picture: {png_file}, {picture_width} x {height}, {count} added cells marked")
+print(f"routed-picture: {png_file}, {picture_width} x {height}, {count} cells marked")
