@@ -997,6 +997,13 @@ um). The floorplan keeps the frozen outline instead, and the netlist, taps
 and macros fill 56.07% of it (floorplan check on the flow of commit
 ea9685e).
 
+Release 2.0 changes the RTL for power (Power, and the register-port fix of
+the design review's DR30). Its synthesis gives 68,473 cells, 4,657 fewer
+than 1.1's, because the gated registers lose their enable multiplexers. The
+outline stays frozen, since the sign-off limits hold the die area, so the
+netlist, taps and macros fill 55.29% of it. The floorplan check allows from
+55% to 57%, one point below 56% where it allowed half a point before.
+
 The last changes before the freeze came from the bench and from a second
 reading of the plan: the order memory's write buffer under a burst of
 Retries, busy counted from decode, credits after the neighbours leave reset,

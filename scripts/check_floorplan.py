@@ -12,9 +12,11 @@ from pathlib import Path
 # Targets of the specification and the plan
 # The outline is sized from the synthesized netlist at 56.0%. The tap count
 # is estimated there, and repair resizes netlist cells later, so up to one
-# point more is allowed. Cells that repair adds are reported, not judged.
+# point more is allowed. The outline is frozen, and release 2.0's smaller
+# netlist fills 55.29% of it, so up to one point less is allowed too. Cells
+# that repair adds are reported, not judged.
 UTILIZATION = 0.56
-UTILIZATION_BELOW = 0.005
+UTILIZATION_BELOW = 0.010
 UTILIZATION_ABOVE = 0.010
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
