@@ -590,8 +590,13 @@ ahead of the macro's own clock buffer. It hangs on the net that drives the
 parent of a leaf of the macro's interface registers, so that the macro keeps
 the depth of those registers. Where that net cannot drive the gates hung on
 it within the 60 ps clock slew aim, even behind the largest clock buffer,
-they hang on the parent, and those macros sit one gate deeper (the layout's
-``cts_sram_gates_lowered.rpt`` lists them). The large enabled register groups named under Power are gated by
+they hang one level deeper, each on the nearest net that drives an ungated
+leaf's buffer and still meets the aim with the gate on it, and those macros
+sit one gate deeper (the layout's ``cts_sram_gates_lowered.rpt`` lists
+them). A register that the tree builder leaves farther than the leaf span
+(15 um) from its leaf's driver moves to the leaf behind the same gate whose
+driver is nearest to it, where one lies within the span
+(``cts_far_registers.rpt``). The large enabled register groups named under Power are gated by
 their write enables in the same way.
 
 Commands cross from ``reg_clk`` to ``clk`` by a request toggle, and answers

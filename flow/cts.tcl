@@ -145,6 +145,98 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_tree_slew -max_skew $clock_tree_skew -sink_clustering_max_diameter $clock_leaf_span \
   -apply_ndr none -no_inverters
 
+# Registers far from their leaf's driver
+# The builder's clusters can hold a register well away from the rest of its
+# leaf. In the layout of commit 0f2401c two leaves of the ingress queue's
+# gated entries, each a BUFx4 with four registers within 3 um, held a fifth
+# register 23 um away across the queue's busiest channel. Their routed leaf
+# wires went round it on M5 (117 um of M5 on one net), and the far clock pins
+# read 126.5 and 114.0 ps at SS_aged against the 60 ps limit. A register
+# farther than the leaf span from its leaf's driver moves to the leaf behind
+# the same gate (or the same port) whose driver lies nearest to it, if that
+# driver is within the span. A leaf keeps at least one register.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [leaf_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set lib_cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0]
+    if {![get_property $lib_cell is_buffer]} {
+      return [$driver getName]
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+proc is_register_pin {iterm} {
+  return [regexp {^(SDF|DFF|ASYNC_DFF)} [[[$iterm getInst] getMaster] getName]]
+}
+set leaves_by_root {}
+foreach net [clock_nets] {
+  if {[is_clock_leaf $net] && [leaf_driver $net] ne ""} {
+    dict lappend leaves_by_root [clock_root $net] $net
+  }
+}
+set far_report [open [file join $reports cts_far_registers.rpt] w]
+puts $far_report "# register, leaf before, distance to its driver (um), leaf after, distance to its driver (um)"
+set far_moved 0
+set far_left 0
+dict for {root leaves} $leaves_by_root {
+  foreach leaf $leaves {
+    lassign [[leaf_driver $leaf] getLocation] dx dy
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [is_register_pin $iterm]} {
+        lappend sinks $iterm
+      }
+    }
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sx sy
+      set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+      if {$distance <= [dbu $clock_leaf_span] || [llength $sinks] < 2} {
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach other $leaves {
+        if {$other eq $leaf} {
+          continue
+        }
+        lassign [[leaf_driver $other] getLocation] ox oy
+        set other_distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne "" && $best_distance <= [dbu $clock_leaf_span]} {
+        $iterm disconnect
+        $iterm connect $best
+        set sinks [lsearch -all -inline -not -exact $sinks $iterm]
+        incr far_moved
+        puts $far_report [format "%-50s %-28s %6.1f %-28s %6.1f" [[$iterm getInst] getName] \
+          [$leaf getName] [microns $distance] [$best getName] [microns $best_distance]]
+      } else {
+        incr far_left
+        puts $far_report [format "%-50s %-28s %6.1f %-28s" [[$iterm getInst] getName] \
+          [$leaf getName] [microns $distance] "none within [format %.1f $clock_leaf_span] um"]
+      }
+    }
+  }
+}
+close $far_report
+puts "registers far from their leaf: $far_moved moved, $far_left left"
+
 # SRAM clock pins back on the tree
 # Each macro is clocked from the parent of a leaf of its interface registers
 # (those that feed its inputs or take its outputs), through a buffer of its
@@ -303,38 +395,92 @@ proc larger_drivers {master_name} {
 
 # Gates that a grandparent cannot drive
 # A gate far from its grandparent's branch can load that net beyond what the
-# largest clock buffer drives within the slew aim. Those gates hang on their
-# parents instead, one level deeper than their registers.
-set lowered [open [file join $reports cts_sram_gates_lowered.rpt] w]
-puts $lowered "# grandparent net, its worst slew with the largest clock buffer (ps, $slow_corner), gates moved to their parents"
-estimate_parasitics -placement
-dict for {net_name entries} $gate_hangs {
-  set net [$block findNet $net_name]
+# largest clock buffer drives within the slew aim. Those gates hang one level
+# deeper, on a parent net, one gate at a time: each takes the nearest parent
+# net (a net that drives the buffer of an ungated leaf of the same clock,
+# nearest by any of its pins) that still meets the slew aim behind the
+# largest clock buffer with the gate on it. In the layout of commit 0f2401c
+# all seven such gates went to the parents of their own macros' leaves, which
+# were one net; with its largest buffer that net kept 65.1 ps by the
+# estimate, and its extracted slews read up to 83.4 ps at SS_aged against
+# the 60 ps limit.
+proc slew_with_largest {net} {
+  global clock_buffers
   set driver [leaf_driver $net]
   set original [[$driver getMaster] getName]
-  set slew [net_slew $net]
-  if {$slew <= $clock_tree_slew} {
-    continue
-  }
-  foreach cell_name [larger_drivers $original] {
-    $driver swapMaster [[ord::get_db] findMaster $cell_name]
+  set largest [lindex $clock_buffers end]
+  if {[lsearch $clock_buffers $original] >= 0 && $original ne $largest} {
+    $driver swapMaster [[ord::get_db] findMaster $largest]
   }
   estimate_parasitics -placement
   set slew [net_slew $net]
   $driver swapMaster [[ord::get_db] findMaster $original]
+  return $slew
+}
+set parent_nets {}
+dict for {port leaves} $free_leaves {
+  foreach leaf $leaves {
+    set parent_net [[clock_input_of [leaf_driver $leaf]] getNet]
+    dict set parent_nets $port [$parent_net getName] $parent_net
+  }
+}
+proc nearest_parents {gate port count} {
+  global parent_nets
+  lassign [$gate getLocation] gx gy
+  set ranked {}
+  dict for {name net} [dict get $parent_nets $port] {
+    set nearest {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne ""} {
+      lappend ranked [list $nearest $net]
+    }
+  }
+  return [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+set lowered [open [file join $reports cts_sram_gates_lowered.rpt] w]
+puts $lowered "# grandparent net and its worst slew with the largest clock buffer (ps, $slow_corner); then each gate moved to a parent net, and that net's worst slew with the largest buffer"
+estimate_parasitics -placement
+dict for {net_name entries} $gate_hangs {
+  set net [$block findNet $net_name]
+  set slew [slew_with_largest $net]
   if {$slew <= $clock_tree_slew} {
     continue
   }
-  set moved {}
+  puts $lowered [format "%-28s %6.1f" $net_name $slew]
   foreach entry $entries {
     lassign $entry gate parent
     set clock_pin [gate_clock_input $gate]
-    $clock_pin disconnect
-    $clock_pin connect $parent
-    lappend moved [$gate getName]
+    set port [lindex [clock_path $parent] 0]
+    set chosen ""
+    set chosen_slew ""
+    foreach candidate [nearest_parents $gate $port 6] {
+      $clock_pin disconnect
+      $clock_pin connect $candidate
+      set candidate_slew [slew_with_largest $candidate]
+      if {$candidate_slew <= $clock_tree_slew} {
+        set chosen $candidate
+        set chosen_slew $candidate_slew
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      # None of the nearest meets the aim: the gate's own parent serves, and
+      # the report shows the miss.
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      set chosen $parent
+      set chosen_slew [slew_with_largest $parent]
+    }
+    lappend sram_nets $chosen
+    puts $lowered [format "  %-44s %-28s %6.1f" [$gate getName] [$chosen getName] $chosen_slew]
   }
   estimate_parasitics -placement
-  puts $lowered [format "%-28s %6.1f %s" $net_name $slew [join $moved]]
 }
 close $lowered
 

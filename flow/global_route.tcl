@@ -59,10 +59,16 @@ repair_design
 # between global and detailed routes. Every other net is held by dont_touch
 # meanwhile: with that margin on all nets, this repair chained small
 # buffers onto the long nets to the read-data SRAMs and took 24 ps of setup.
+# The scan output paths join them: each chain's last register reaches its
+# scan_out port through a gate that scan_en opens, so the functional mode
+# gives the buffers behind the gate no slew either.
 proc test_tree_nets {} {
   global test_ports
   set nets {}
   set front [get_nets -of_objects [get_ports $test_ports]]
+  foreach gate [get_cells -quiet scan_out_gate_*] {
+    lappend front {*}[get_nets -quiet -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  }
   while {[llength $front] > 0} {
     set next {}
     foreach net $front {
@@ -82,19 +88,23 @@ proc test_tree_nets {} {
   return $nets
 }
 
-set tree_nets [test_tree_nets]
-set held {}
-foreach net [get_nets *] {
-  if {![dict exists $tree_nets [get_name $net]]} {
-    lappend held $net
+proc repair_test_tree {} {
+  global test_ports
+  set tree_nets [test_tree_nets]
+  set held {}
+  foreach net [get_nets *] {
+    if {![dict exists $tree_nets [get_name $net]]} {
+      lappend held $net
+    }
   }
+  puts "limit repair with margin on [dict size $tree_nets] test tree nets, [llength $held] nets held"
+  unset_case_analysis [get_ports $test_ports]
+  set_dont_touch $held
+  repair_design -slew_margin 20
+  unset_dont_touch $held
+  set_case_analysis 0 [get_ports $test_ports]
 }
-puts "limit repair with margin on [dict size $tree_nets] test tree nets, [llength $held] nets held"
-unset_case_analysis [get_ports $test_ports]
-set_dont_touch $held
-repair_design -slew_margin 20
-unset_dont_touch $held
-set_case_analysis 0 [get_ports $test_ports]
+repair_test_tree
 repair_setup $route_setup_margin
 estimate_parasitics -global_routing
 repair_design
@@ -131,6 +141,21 @@ detailed_placement
 check_placement -verbose
 assign_clock_layers
 global_route -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
+# The test trees on the final global routes
+# The full reroute above can take a test tree net the long way round. In the
+# layout of commit 0f2401c one net of chain 10's scan output path, between
+# two buffers 40 um apart at the south edge, was routed 133 um, up to 47 um
+# into the block on M7, and read 112 ps after detailed routing against the
+# 90 ps limit; no repair after this stage sees it. The test trees are
+# repaired once more on these routes, and what changed is routed
+# incrementally.
+global_route -start_incremental
+repair_test_tree
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
 # Antennas
