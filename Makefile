@@ -67,13 +67,18 @@ ci:
 # floorplan check, the SLVT share of the routed cells and the clock tree
 # report. The hand-off views and their check come last. SIGNOFF_FLAGS adds
 # options to the sign-off run, such as --release. The checks run one at a
-# time under a lock, since they test the same stage signatures.
+# time under a lock, since they test the same stage signatures. Every check
+# runs even when one before it fails; each failure is named, and the target
+# then fails.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 SIGNOFF_LOCK = flock $(BUILD)/.checks.lock
+OWN_CHECKS := check-clock-layers scan-shift xcheck check-floorplan \
+  slvt-share@SLVT_SHARE_INPUT=$(PNR_DIR)/fill.def clock-tree-report cell-growth views
 signoff: gds
 	signoff run signoff/mha.toml -j 4 $(SIGNOFF_FLAGS)
-	$(SIGNOFF_LOCK) $(MAKE) -j1 check-clock-layers scan-shift xcheck check-floorplan
-	$(SIGNOFF_LOCK) $(MAKE) -j1 slvt-share SLVT_SHARE_INPUT=$(PNR_DIR)/fill.def
-	$(SIGNOFF_LOCK) $(MAKE) -j1 clock-tree-report
-	$(SIGNOFF_LOCK) $(MAKE) -j1 views
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(SIGNOFF_LOCK) $(MAKE) --no-print-directory -j1 $${check/@/ } || failed="$$failed $${check%%@*}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(foreach check,$(OWN_CHECKS),$(firstword $(subst @, ,$(check))))"
