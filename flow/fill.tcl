@@ -1,7 +1,7 @@
 # Filler cells in every row, then the final views
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-open_stage detail_route both
+open_stage route_eco both
 
 # Plain fillers only: the decap cells carry M1 shapes of their own, which
 # could break spacing to the wires that are already routed.

@@ -32,13 +32,14 @@ pnr_previous_scan_order := cts
 pnr_previous_cts_repair := scan_order
 pnr_previous_global_route := cts_repair
 pnr_previous_detail_route := global_route
-pnr_previous_fill := detail_route
+pnr_previous_route_eco := detail_route
+pnr_previous_fill := route_eco
 
 # The clock tree stage reads the grade set-up's clock layer rules, and the
 # stages from the repair behind the tree on read them and the shift
 # constraints. The scan stitch and the scan reorder share their procedures.
-ROUTE_STAGES := cts scan_order cts_repair global_route detail_route fill
-SHIFT_STAGES := cts_repair global_route detail_route fill
+ROUTE_STAGES := cts scan_order cts_repair global_route detail_route route_eco fill
+SHIFT_STAGES := cts_repair global_route detail_route route_eco fill
 pnr_extra_cts := $(GRADE_DIR)/clock_layers.tcl
 $(foreach stage,$(SHIFT_STAGES),$(eval pnr_extra_$(stage) := $(GRADE_DIR)/clock_layers.tcl $(SHIFT_SDC)))
 pnr_extra_scan_stitch := flow/scan_procs.tcl

@@ -47,7 +47,7 @@ read_db [file join $pnr_dir fill.odb]
 # Routed parasitics
 # Fill adds no signal wire, so the extraction of the routed stage stands
 # for the filled block.
-set spef [file join $pnr_dir detail_route.spef]
+set spef [file join $pnr_dir route_eco.spef]
 read_spef $spef
 
 # Constraints without port drive

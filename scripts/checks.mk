@@ -77,11 +77,11 @@ clock_tree_report = CLOCK_TREE_LAYOUT=$(1) CLOCK_TREE_SPEF=$(2) CLOCK_TREE_CLOCK
   CLOCK_TREE_REPORT=$(3) $(PNR_CMD) scripts/clock_tree_report.tcl
 .PHONY: clock-tree-report clock-tree-report-selftest
 
-clock-tree-report: $(PNR_DIR)/detail_route.odb | $(GRADE_TARGET)
+clock-tree-report: $(PNR_DIR)/route_eco.odb | $(GRADE_TARGET)
 	$(if $(PNR_CMD),,$(error PNR_CMD is not set, tools/tools.mk defines it))
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 	@rm -f $(CLOCK_TREE_RPT)
-	@$(call clock_tree_report,$(PNR_DIR)/detail_route.odb,$(PNR_DIR)/detail_route.spef,$(CLOCK_TREE_RPT)) \
+	@$(call clock_tree_report,$(PNR_DIR)/route_eco.odb,$(PNR_DIR)/route_eco.spef,$(CLOCK_TREE_RPT)) \
 	  > $(PNR_DIR)/logs/clock_tree.log 2>&1 || { cat $(CLOCK_TREE_RPT) 2>/dev/null || \
 	  tail -n 20 $(PNR_DIR)/logs/clock_tree.log; exit 1; }
 	@cat $(CLOCK_TREE_RPT)

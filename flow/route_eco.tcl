@@ -1,0 +1,307 @@
+# Slew margin on the routed wires, as a scripted ECO on the detailed route
+#
+# The repair on extracted parasitics holds every pin to the 90 ps limit by
+# the flow's own extraction, and aims lower, but leaves pins between its aim
+# and the limit where a round would lose. Sign-off extracts on its own and
+# reads long, detoured nets higher: in the layout of commit f27e1a2 a write
+# data net to a read-buffer SRAM, routed 183 um for a 56 um span along the
+# south edge, read 88.7 ps in the flow and 93.3 ps in sign-off. Each load
+# pin whose slew at SS_aged lies above routed_slew_aim, and whose wire adds
+# at least routed_slew_wire to its driver's slew, gets a buffer of its own
+# halfway along its routed wire from the driver, driving it and any other
+# such loads of the net. Halfway is taken on the route, not between the
+# pins: the nets that gave these slews run round an SRAM at the south edge,
+# and a first version that put the buffer midway between the pins put it
+# inside the macro's outline; legalized away from the route, the buffers
+# drove their half of the wire at up to 124 ps. Every other cell stays where it is, and only the changed nets
+# are routed again. Pins above the aim whose slew comes from the driver
+# itself are listed, not changed. The stage ends with the extracted timing,
+# as the detailed-route stage does.
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+open_stage detail_route both
+source [file join $::env(GRADE_DIR) clock_layers.tcl]
+add_shift_mode
+set block [ord::get_db_block]
+set reports [file join $pnr_dir reports]
+set rules $platform_dir/rcx_patterns.rules
+
+# The aim: sign-off has read long nets up to 11% above the flow's extraction
+# (94.4 against 85.2 ps on one net of an earlier layout), so 90 ps less 11%.
+set routed_slew_aim 80
+set routed_slew_wire 15
+set routed_slew_buffer BUFx12f_ASAP7_75t_R
+
+proc read_extracted {name} {
+  global pnr_dir rules
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  set spef [file join $pnr_dir $name.spef]
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
+}
+
+# Load pins over the aim at SS_aged, with the test ports' case lifted so that
+# the scan paths have slews too. Each entry: pin, its slew, its driver's
+# slew, both in ps.
+proc pins_over_aim {aim} {
+  global test_ports slow_corner
+  set_mode func
+  unset_case_analysis [get_ports $test_ports]
+  set_max_transition $aim [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 2 -scenes $slow_corner
+  set text [sta::redirect_string_end]
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
+      continue
+    }
+    if {$limit != $aim} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set driver_slew 0.0
+    if {[llength $driver] == 1} {
+      set driver_slew [get_property $driver slew_max]
+    }
+    lappend found [list $pin $slew $driver_slew]
+  }
+  return $found
+}
+
+# Points of a routed wire as straight segments {x1 y1 x2 y2}; vias join
+# points of the same place, so layers are left out.
+proc wire_segments {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set points {}
+  set last ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+      set junction [$decoder getJunctionValue]
+      set last ""
+      if {[dict exists $points $junction]} {
+        set last [dict get $points $junction]
+      }
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $point ne $last} {
+        lappend segments [list {*}$last {*}$point]
+      }
+      set last $point
+      dict set points [$decoder getJunctionId] $point
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      if {$last ne ""} {
+        dict set points [$decoder getJunctionId] $last
+      }
+    }
+  }
+  return $segments
+}
+
+# The point halfway along the routed path from one place to another: the
+# shortest path through the wire's segments, from the wire point nearest the
+# first place to the one nearest the second. Empty when the wire has none.
+proc route_midpoint {wire from to} {
+  set graph {}
+  foreach segment [wire_segments $wire] {
+    lassign $segment x1 y1 x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    dict lappend graph "$x1 $y1" [list "$x2 $y2" $length]
+    dict lappend graph "$x2 $y2" [list "$x1 $y1" $length]
+  }
+  if {[dict size $graph] == 0} {
+    return ""
+  }
+  set ends {}
+  foreach place [list $from $to] {
+    lassign $place px py
+    set best ""
+    foreach node [dict keys $graph] {
+      lassign $node nx ny
+      set distance [expr {abs($nx - $px) + abs($ny - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $node
+        set best_distance $distance
+      }
+    }
+    lappend ends $best
+  }
+  lassign $ends start goal
+  # Dijkstra over the few hundred points of one net
+  set distance [dict create $start 0]
+  set previous {}
+  set open [list $start]
+  set done {}
+  while {[llength $open] > 0} {
+    set node [lindex [lsort -command [list apply {{distance a b} {
+      expr {[dict get $distance $a] - [dict get $distance $b]}}} $distance] $open] 0]
+    set open [lsearch -all -inline -not -exact $open $node]
+    dict set done $node 1
+    if {$node eq $goal} {
+      break
+    }
+    foreach edge [dict get $graph $node] {
+      lassign $edge next length
+      if {[dict exists $done $next]} {
+        continue
+      }
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set previous $next $node
+      }
+    }
+  }
+  if {![dict exists $distance $goal]} {
+    return ""
+  }
+  set path [list $goal]
+  while {[lindex $path 0] ne $start} {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  set half [expr {[dict get $distance $goal] / 2.0}]
+  set walked 0.0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] x1 y1
+    lassign [lindex $path $i] x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$walked + $length >= $half && $length > 0} {
+      set t [expr {($half - $walked) / double($length)}]
+      return [list [expr {round($x1 + $t * ($x2 - $x1))}] [expr {round($y1 + $t * ($y2 - $y1))}] \
+        [expr {round([dict get $distance $goal])}]]
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return [list {*}$goal [expr {round([dict get $distance $goal])}]]
+}
+
+# The detailed route's own parasitics
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] [file join $pnr_dir detail_route.spef]
+}
+
+set report [open [file join $reports route_eco.rpt] w]
+puts $report "# load pin, slew and its driver's slew at $slow_corner (ps), action; aim $routed_slew_aim ps, wire part at least $routed_slew_wire ps"
+set by_net {}
+foreach entry [pins_over_aim $routed_slew_aim] {
+  lassign $entry pin slew driver_slew
+  if {$slew - $driver_slew >= $routed_slew_wire} {
+    dict lappend by_net [get_name [get_nets -of_objects $pin]] $pin
+    puts $report [format "%-50s %6.1f %6.1f buffered" [get_full_name $pin] $slew $driver_slew]
+  } else {
+    puts $report [format "%-50s %6.1f %6.1f listed: the driver's own slew" [get_full_name $pin] $slew $driver_slew]
+  }
+}
+
+set start_status {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+set new_buffers {}
+if {[dict size $by_net] > 0} {
+  global_route -start_incremental
+  dict for {net_name pins} $by_net {
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    set driver_box [[sta::sta_to_db_pin $driver] getBBox]
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set sx [expr {$sx + [$box xCenter]}]
+      set sy [expr {$sy + [$box yCenter]}]
+    }
+    set count [llength $pins]
+    set loads [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
+    set middle [route_midpoint [[$block findNet $net_name] getWire] \
+      [list [$driver_box xCenter] [$driver_box yCenter]] $loads]
+    if {$middle eq ""} {
+      error "net $net_name has no routed path from its driver to its loads"
+    }
+    lassign $middle mx my route_length
+    set x [microns $mx]
+    set y [microns $my]
+    set buffer [insert_buffer -buffer_cell $routed_slew_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name slew_eco -net_name slew_eco_net]
+    lappend new_buffers [get_full_name $buffer]
+    puts $report [format "net %-30s %d load(s), route %.1f um: %s at (%.1f, %.1f)" $net_name $count \
+      [microns $route_length] [get_full_name $buffer] $x $y]
+  }
+  # Only the new buffers may move while they are legalized.
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $new_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name] && [dict get $start_status $name] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  # The changed nets lose their wires and are routed again.
+  set rerouted 0
+  foreach name $new_buffers {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr rerouted
+      }
+    }
+  }
+  assign_clock_layers
+  global_route -end_incremental -congestion_report_file [file join $reports route_eco_congestion.rpt]
+  detailed_route -output_drc [file join $reports route_eco_drc_first.rpt] \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+  puts "route_eco: [llength $new_buffers] buffers, $rerouted net ends routed again"
+} else {
+  puts "route_eco: no pin above the aim with a wire part over $routed_slew_wire ps; the layout is kept"
+}
+
+# Checks on the final wires, as in the detailed-route stage
+set drc_report [file join $reports route_eco_drc.rpt]
+drt::check_drc -output_file $drc_report
+set channel [open $drc_report]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "router violations after the route ECO: $markers"
+set antenna_violations [check_antennas -report_file [file join $reports route_eco_antennas.rpt]]
+puts "antenna violations after the route ECO: $antenna_violations"
+check_routed_wiring
+
+save_stage route_eco
+write_verilog [file join $pnr_dir route_eco.v]
+
+read_extracted route_eco
+puts $report "# after the ECO: load pins above the aim at $slow_corner"
+foreach entry [pins_over_aim $routed_slew_aim] {
+  lassign $entry pin slew driver_slew
+  puts $report [format "%-50s %6.1f %6.1f" [get_full_name $pin] $slew $driver_slew]
+}
+close $report
+report_stage_timing route_eco
