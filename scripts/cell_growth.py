@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 STAGES = ["setup", "floorplan", "scan_swap", "taps", "power_grid", "global_place", "scan_stitch",
-          "place_repair", "detail_place", "cts", "scan_order", "cts_repair", "global_route", "detail_route"]
+          "place_repair", "detail_place", "cts", "scan_order", "cts_repair", "global_route", "detail_route", "route_eco"]
 
 # Causes in report order
 # An added cell is told by the name prefix that its step gives it. The setup
@@ -20,6 +20,7 @@ CAUSES = [
     ("rebuffer", "rebuffering (setup and limit repair)"),
     ("slew_repair", "slew, capacitance and fanout repair"),
     ("long_wire", "long wire repeaters"),
+    ("route_eco", "route ECO buffers on long routed wires"),
     ("hold_functional", "hold, functional to flops and logic"),
     ("hold_sram", "hold, functional to SRAM inputs"),
     ("hold_scan_hop", "hold, scan hop flop to flop"),
@@ -35,7 +36,7 @@ CAUSES = [
     ("other", "other added cells"),
 ]
 PREFIXES = [
-    ("hold", "hold"), ("rebuffer", "rebuffer"), ("load_slew", "slew_repair"), ("wire", "long_wire"),
+    ("hold", "hold"), ("rebuffer", "rebuffer"), ("load_slew", "slew_repair"), ("wire", "long_wire"), ("slew_eco", "route_eco"),
     ("clkbuf", "clock_tree"), ("sram_clock_buffer", "sram_clock"), ("port_buffer", "port_buffer"),
     ("scan_out_gate", "scan_out_gate"), ("remap", "remap"),
 ]
@@ -405,11 +406,13 @@ def analyse(arguments):
 
     # Inputs
     masters = read_masters(lef_dir)
-    routed = read_components(layout_dir / "detail_route.def")
+    # The last stage before fill is the routed layout.
+    routed_def = f"{stages[-1]}.def"
+    routed = read_components(layout_dir / routed_def)
     filled = read_components(layout_dir / "fill.def")
-    nets = read_nets(layout_dir / "detail_route.def")
+    nets = read_nets(layout_dir / routed_def)
     synth = read_netlist(arguments.netlist, masters)
-    for source, components in (("detail_route.def", routed), ("fill.def", filled)):
+    for source, components in ((routed_def, routed), ("fill.def", filled)):
         for name, master in components.items():
             if master not in masters or masters[master]["area"] is None:
                 raise InputError(f"{source}: instance {name} of master {master} with no LEF size")
