@@ -283,6 +283,194 @@ if {[dict size $by_net] > 0} {
   puts "route_eco: no pin above the aim with a wire part over $routed_slew_wire ps; the layout is kept"
 }
 
+# Clock trunk wire off M6 and M7
+# Trunks keep to M6 and M7 by net, as far as the router can. On the layout
+# of commit 5aeac01 it still left 36.3 um of trunk wire on lower layers,
+# beyond pin access, on 42 nets: half-micron jogs down to M4 where an M6
+# track of a trunk runs into a supply via stack from M5 to M8, most of them
+# on the configuration gates' trees, and the 1.3 to 1.6 um hops on M2 from
+# three SRAM gates to the clock buffers beside them, which are no clock nets
+# to the layer rules. Routed again alone, the jogging nets kept 27.9 um with
+# their double-width rule and 13.1 um without it. Here the SRAM gates' nets
+# join the trunk layers, and the nets with such wire are routed again, up to
+# six rounds; from the second round on, a net that still strays loses the
+# trunk's double-width, double-spacing rule, which a track between the via
+# stacks may not hold.
+proc trunk_wire_strays {reach} {
+  global clock_trunk_layers
+  set block [ord::get_db_block]
+  set work {}
+  foreach name {clk reg_clk} {
+    lappend work [[$block findBTerm $name] getNet]
+  }
+  set seen {}
+  set strays {}
+  while {[llength $work] > 0} {
+    set next {}
+    foreach net $work {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set leaf 0
+      set boxes {}
+      foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [sta::db_to_sta_pin $iterm]
+        if {[get_property $pin is_register_clock]} {
+          set leaf 1
+        } else {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          set lib_cell [lindex [get_lib_cells */$master] 0]
+          if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] || [string match ICG* $master]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            lappend boxes $box
+          }
+        }
+      }
+      if {$leaf || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set stray 0
+      foreach segment [wire_layer_segments [$net getWire]] {
+        lassign $segment layer x1 y1 x2 y2
+        if {$layer in $clock_trunk_layers} {
+          continue
+        }
+        set near 0
+        foreach box $boxes {
+          if {min($x1, $x2) >= [$box xMin] - $reach && max($x1, $x2) <= [$box xMax] + $reach
+              && min($y1, $y2) >= [$box yMin] - $reach && max($y1, $y2) <= [$box yMax] + $reach} {
+            set near 1
+            break
+          }
+        }
+        if {!$near} {
+          incr stray [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        }
+      }
+      if {$stray > 0} {
+        dict set strays [$net getName] $stray
+      }
+    }
+    set work $next
+  }
+  return $strays
+}
+
+proc wire_layer_segments {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set points {}
+  set layer ""
+  set last ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+      set layer [[$decoder getLayer] getName]
+      set junction [$decoder getJunctionValue]
+      set last ""
+      if {[dict exists $points $junction]} {
+        set last [dict get $points $junction]
+      }
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $point ne $last} {
+        lappend segments [list $layer {*}$last {*}$point]
+      }
+      set last $point
+      dict set points [$decoder getJunctionId] $point
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      if {$opcode == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+      } else {
+        set via [$decoder getTechVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      if {$last ne ""} {
+        dict set points [$decoder getJunctionId] $last
+      }
+    }
+  }
+  return $segments
+}
+
+# The SRAM gates' output nets are clock nets with the trunk layers.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set loads {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [[$load getInst] getName]
+          }
+        }
+        if {[llength $loads] == 1 && [string match sram_clock_buffer* [lindex $loads 0]]} {
+          $net setSigType CLOCK
+          lappend gate_nets [$net getName]
+        }
+      }
+    }
+  }
+}
+assign_clock_layers
+set reach [dbu 1.0]
+set strays [trunk_wire_strays $reach]
+set trunk_rounds {}
+lappend trunk_rounds [list 0 [dict size $strays] [microns [tcl::mathop::+ 0 {*}[dict values $strays]]]]
+for {set round 1} {$round <= 6 && [dict size $strays] > 0} {incr round} {
+  dict for {name length} $strays {
+    set net [$block findNet $name]
+    if {$round >= 2} {
+      $net setNonDefaultRule NULL
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc [file join $reports route_eco_trunks_drc.rpt] \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+  set strays [trunk_wire_strays $reach]
+  lappend trunk_rounds [list $round [dict size $strays] [microns [tcl::mathop::+ 0 {*}[dict values $strays]]]]
+}
+set trunk_report [open [file join $reports route_eco_trunks.rpt] w]
+puts $trunk_report "# round, trunk nets with wire off M6 and M7 beyond 1 um of a pin, that wire (um); [llength $gate_nets] SRAM gate nets on the trunk layers"
+foreach entry $trunk_rounds {
+  puts $trunk_report [format "%d %4d %8.1f" {*}$entry]
+}
+dict for {name length} $strays {
+  puts $trunk_report [format "  %-40s %6.1f" $name [microns $length]]
+}
+close $trunk_report
+puts "route_eco: trunk rounds [join [lmap entry $trunk_rounds {format {%d:%d nets %.1f um} {*}$entry}] {, }]"
+
 # Checks on the final wires, as in the detailed-route stage
 set drc_report [file join $reports route_eco_drc.rpt]
 drt::check_drc -output_file $drc_report
