@@ -346,8 +346,10 @@ the ``resets`` failure that release 1.1's record had left untraced.
        finish in the SRAM read cycle, fell from +61.4 to +39.7 ps.
      - low
      - The gate hangs on the grandparent where that net can drive it within
-       the slew aim, and on the parent otherwise; the specification's Clocks
-       section says so.
+       the slew aim, and otherwise one level deeper, on the nearest net that
+       drives an ungated leaf's buffer and meets the aim with it (from
+       commit f27e1a2; before, on its own parent, where seven gates on one
+       net read up to 83.4 ps); the specification's Clocks section says so.
      - layout timing (sign-off ``slack``), ``cts_sram_clocks.rpt`` and
        ``cts_sram_gates_lowered.rpt`` of the layout
    * - DR28

@@ -6,23 +6,24 @@ top places four times. Each copy is one flat level with its own clock trees,
 power grid and scan chains. The top sees it through the views below and
 drives it through the ports of the Ulithi-MHA interface, section Ports.
 
-The views of release 1.1 are written from the layout of its ECO
-(``flow/eco.tcl``, ``runs/eco_1_1.rst``) on the routed layout of release 1.0,
-the flow of commit ea9685e at ``DOMAINS`` 16 on the RTL of commit d2713c6.
-Release 1.1 changes how long a posted write's beat can wait inside the
-agent, and with it the early acknowledge bound (Ulithi-MHA interface, Mesh
-acknowledge); no port, pin, pin place or view format changes, and the
-outline and supply straps are those of 1.0, as the ECO's own sign-off
-configuration (``signoff/mha_eco.toml``, its frozen table) checks. The port
-timing of the models is written again from the ECO layout, whose repair
-touched only the ECO's own cells and nets. ``doc/handoff.rst`` gives the
-figures on one page.
+The views of release 2.0 are written from its own layout, the flow of
+commit 823255f at ``DOMAINS`` 16 on the RTL of commit db8b6dd: release 1.1's
+function with the SRAM clocks and more register groups behind clock gates,
+and a register-port fix. At the ports, ``reg_ack`` now rises only while
+``reg_req`` is high (Ulithi-MHA interface, Register-port reset), and a scan
+shift needs ``test_mode`` high as well as ``scan_en`` (Test, below). The
+outline, the supply straps, the pin edges, regions and layers and the port
+budgets are those of releases 1.0 and 1.1; the pin places within each
+region, the timing models, the netlist and the scan chains are new, so the
+top takes every view again. ``doc/handoff.rst`` gives the figures on one
+page. Release 1.1's views came from the ECO on release 1.0's layout
+(``runs/eco_1_1.rst``).
 
 Views
 -----
 
-``make views`` writes the views of the filled ECO layout (``VIEWS_LAYOUT``,
-``build/eco``) into ``build/views``
+``make views`` writes the views of the filled layout (``VIEWS_LAYOUT``,
+``build/pnr``) into ``build/views``
 (``VIEWS_DIR`` moves them). Each corner's timing model comes from its own
 session, with that corner's libraries alone loaded. The target ends with
 the views check (``scripts/check_views.py``), which fails unless the LEF's
@@ -184,12 +185,14 @@ each copy, must keep within the other 0.5% (3.5 mV of 0.7 V at TT).
 Test
 ----
 
-``test_mode`` holds every clock gate open and the synchronized resets
-inactive. ``scan_en`` selects scan shift and holds the SRAMs idle. Both are
-tied low in normal use, and the timing models are of that mode only.
+``test_mode`` holds every clock gate open, the SRAMs' gates included, and
+the synchronized resets inactive. ``scan_en`` selects scan shift and holds
+the SRAMs idle. A shift needs both high, since a flop behind a closed gate
+does not shift. Both are tied low in normal use, and the timing models are
+of that mode only.
 
 The block has 48 scan chains, one ``scan_in`` and one ``scan_out`` bit each.
-47 chains shift on ``clk`` and one on ``reg_clk`` (chain 32 in this layout).
+47 chains shift on ``clk`` and one on ``reg_clk`` (chain 33 in this layout).
 Each ``scan_out`` bit is gated by ``scan_en`` and stays 0 while it is low.
 The chains are built from scan flops with an inverted output, and every flop
 of a chain inverts, so a chain of odd length returns its data inverted. The

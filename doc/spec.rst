@@ -539,6 +539,11 @@ item of sign-off's clocks check, so nothing that the H-tree was planned for
 is missing, and it was not built. Trunks are the clock
 nets that drive buffers or clock gates, and their wire stays on M6 and M7,
 apart from vias and pin access, with a double-width, double-spacing rule.
+From release 2.0 the nets from the SRAM gates to their buffers are trunks
+too, and the route ECO stage routes a trunk again where the router left
+wire off M6 and M7 beyond pin access; a trunk that still strays after one
+round loses the double-width rule (30 of 422 trunk nets in release 2.0's
+layout, ``runs/recovery_2_0.rst``).
 
 The trees as built, from the project's clock tree report (``make
 clock-tree-report``) on the layout of the flow of commit ea9685e. The

@@ -1,6 +1,112 @@
 Cell growth from synthesis to the layout of record
 ==================================================
 
+Release 2.0
+-----------
+
+``make cell-growth`` (``scripts/cell_growth.py``) on release 2.0's layout
+(flow of commit 823255f, run 6 of ``runs.rst``), with the synthesized
+netlist of the RTL of commit db8b6dd: 68,455 synthesis cells, 10,132.7 um2,
+become 93,192 routed logic cells, 13,636.7 um2, with 7,710 taps and 582,984
+fillers apart. The report dates each added cell by the first stage database
+that lists it. Power per cause was not run on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - area um2
+     - SLVT
+     - stage added
+   * - synthesis cells kept
+     - 65,764
+     - 11,175.4
+     - 2,430
+     - synthesis
+   * - rebuffering (setup repair and the limit repair's buffering)
+     - 5,195
+     - 328.8
+     - 875
+     - placement repair 2,742, tree repair 1,485, global route 968
+   * - slew, capacitance and fanout repair
+     - 13,895
+     - 1,284.8
+     - 1,309
+     - placement repair 9,135, tree repair 885, global route 3,806, detailed
+       route 69
+   * - long wire repeaters
+     - 8
+     - 2.1
+     - 0
+     - detailed route
+   * - route ECO buffers on long routed wires
+     - 7
+     - 1.8
+     - 0
+     - route ECO
+   * - hold, functional paths to flops and logic
+     - 2,745
+     - 245.3
+     - 0
+     - placement repair 3, tree repair 2,185, global route 557
+   * - hold, functional paths to SRAM inputs
+     - 1,958
+     - 169.5
+     - 0
+     - tree repair 1,290, global route 668
+   * - hold, scan hops from flop to flop
+     - 18
+     - 1.4
+     - 0
+     - tree repair 8, global route 10
+   * - hold, scan input port to first flop
+     - 16
+     - 1.3
+     - 0
+     - tree repair 4, global route 12
+   * - clock tree buffers
+     - 1,991
+     - 262.4
+     - 0
+     - clock tree
+   * - SRAM clock buffers
+     - 18
+     - 3.1
+     - 0
+     - clock tree
+   * - rebuilt logic cones
+     - 1,285
+     - 140.9
+     - 510
+     - placement repair 229, tree repair 879, global route 177
+   * - tie cells, port buffers, scan output gates
+     - 174, 70, 48
+     - 7.6, 7.1, 4.9
+     - 0, 0, 1
+     - placement repair, global route, scan stitch
+   * - all logic cells
+     - 93,192
+     - 13,636.7
+     - 5,125
+     -
+
+Against release 1.0's layout, as the same script counted it (112,239 logic
+cells, 15,190.6 um2; release 1.1 added 582 and removed 25): rebuffering fell
+from 19,337 to 5,195, because the setup repairs now run under a slew limit of
+their own; hold buffers on scan hops fell from 4,459 to 18, because the
+chains are ordered by clock leaf after the tree (1,671 of 16,511 hops now
+cross leaves, 18 of them with a hold buffer). The slew repair grew from
+11,505 to 13,895, and hold at the SRAM inputs from 981 to 1,958, because the
+gated macros are clocked later than their registers (``clock_tree.rst``,
+release 2.0). 2,691 synthesis cells (227.9 um2) were removed in the repairs,
+over half of them inverters and buffers. Utilization of the core with taps
+and macros: 52.88% at synthesis, 54.96% at the final masters of the kept
+cells, 59.87% routed.
+
+Layout of the flow of commit 6192dd1, before release 1.0
+--------------------------------------------------------
+
 Synthesis gives 72,200 standard cells and 18 macros (build/synth/
 mha.cells.txt, 72,218 in all). The routed layout of the flow of commit
 6192dd1 holds 112,552 logic cells, so the layout adds 40,352 net: 42,430

@@ -1,6 +1,70 @@
 Clock tree of the layout of record
 ==================================
 
+Release 2.0
+-----------
+
+Release 2.0's trees, from ``make clock-tree-report`` on its layout (flow of
+commit 823255f, run 6 of ``runs.rst``): the route ECO stage's database and
+the parasitics that the flow extracted there, timed in both modes at SS_aged
+and FF with the flow's constraints. Arrivals are midway between early and
+late, on the rising edge; the two modes give the same arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clk``
+     - ``reg_clk``
+   * - buffers, clock gates
+     - 2,003 (18 of them beside the SRAMs), 104 gates
+     - 6, none
+   * - trunk and leaf nets (the report's count)
+     - 420 and 1,688
+     - 2 and 5
+   * - levels, least and greatest; SRAM clock pins
+     - 6 and 8; 6 to 7
+     - 2 and 2
+   * - flops, arrival at SS_aged (least, mean, greatest)
+     - 16,471: 284.3, 307.2, 331.9 ps
+     - 88: 84.9, 85.4, 85.8 ps
+   * - flops, arrival at FF
+     - 166.9, 181.5, 197.0 ps
+     - 44.0, 44.5, 44.9 ps
+   * - SRAM clock pins, arrival at SS_aged and FF (least, mean, greatest)
+     - 294.9, 323.4, 358.1 ps and 170.3, 187.7, 205.7 ps
+     - none
+   * - port registers: count, skew, widest from the flop mean, SS_aged
+     - 4,656 (shift 4,690): 47.6 ps, 24.7 ps
+     - 79: 0.9 ps, 0.5 ps
+   * - the same at FF
+     - 30.1 ps, 15.5 ps
+     - 0.9 ps, 0.5 ps
+   * - trunk wire (M6, M7, other), um
+     - 23,242.7 (11,710.2, 11,385.0, 147.5)
+     - 48.9 (2.7, 45.8, 0.4)
+   * - leaf wire, um
+     - 27,640.6
+     - 73.5
+
+Against the tree of the flow of commit 6192dd1 below, the last that this
+record held before release 2.0: the gates went from 44 to 104, and each
+gated group below a gate has a small tree of its own, so the buffers went
+from 1,026 to 2,003, the levels now range over 6 to 8 rather than all 7, and
+the trunk wire grew from 9,866 to 23,243 um. The clock layer check finds no
+trunk wire off M6 and M7 beyond pin access on the filled layout. The SRAM
+clock pins arrive later and wider than the flops (mean 323.4 against
+307.2 ps at SS_aged): each macro's gate and buffer take the place of a
+parent's and a leaf's buffer, and the seven macros whose grandparent net
+could not drive their gates hang one level deeper
+(``cts_sram_gates_lowered.rpt``; ``doc/spec.rst``, Clocks). The port
+registers' widest offset, 24.7 ps, is within the 58.8 ps that sign-off's
+clocks check allows. This report gives no transition; sign-off's
+``electrical`` and the flow's own routed report judge it.
+
+Layout of the flow of commit 6192dd1, before release 1.0
+--------------------------------------------------------
+
 The block has two clock trees, built by the tree builder at the clock-tree
 stage of the flow of commit 6192dd1. ``clk`` enters at the south pin gap and
 reaches 16,470 flops and the 18 SRAM clock pins through 1,026 buffers, of

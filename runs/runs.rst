@@ -173,6 +173,65 @@ this file give the reports and the reasoning.
      - n/a
      - n/a
      - 26,462 (synthesis)
+   * - 2.0 run 1: flow 4ff5a26, gated RTL e662269, SRAM gates on the parent
+     - filled GDS
+     - 68,884 cells (synthesis)
+     - not kept
+     - n/a
+     - not kept
+     - n/a
+     - n/a
+     - not kept; the tree stage's setup repair inserted 21,452 buffers, and
+       hold at SRAM inputs took 1,910 buffers with the gated macros about
+       80 ps after the mean flop
+   * - 2.0 run 2: flow 5a3f784, SRAM gates on the grandparent
+     - stopped at detailed routing
+     - RTL db8b6dd
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped: one trunk net read 152 ps with seven gates on it, and the
+       port registers' arrivals spread to 57.5 ps at SS_aged
+   * - 2.0 run 3: flow 4806cc7, routed
+     - filled GDS, whole sign-off
+     - RTL db8b6dd
+     - +23.6
+     - 0
+     - +12.3 (shift +12.3)
+     - 0
+     - 0
+     - 29,786 (59.9%); sign-off failed ``electrical`` only: a clock pin at
+       121.5 ps and a scan output net at 117 ps
+   * - 2.0 run 4: flow f27e1a2, routed
+     - filled GDS, sign-off ``slack`` and ``electrical``
+     - RTL db8b6dd
+     - +20.8 (sign-off +29.7)
+     - 0
+     - +12.6 (sign-off +10.3, both modes)
+     - 0
+     - 0
+     - 29,771 (59.9%); ``electrical`` failed on one pin at 93.3 ps
+   * - 2.0 run 5: flow 5aeac01 (route ECO stage, slew part), routed
+     - filled GDS, sign-off ``slack`` and ``electrical``
+     - RTL db8b6dd
+     - +22.1 (sign-off +30.7)
+     - 0
+     - +13.2 (sign-off +10.4, both modes)
+     - 0
+     - 0
+     - 29,773 (59.9%); both checks passed; the clock layer check failed
+       (36.3 um of trunk wire off M6 and M7 on 42 nets)
+   * - 2.0 run 6: flow 823255f (route ECO stage, trunk part), routed, release 2.0
+     - filled GDS, whole sign-off with the release bars
+     - RTL db8b6dd
+     - +24.6 (sign-off: ``release.rst``, release 2.0)
+     - 0
+     - +13.0, shift +12.8 (sign-off: ``release.rst``)
+     - 0
+     - 0
+     - see ``recovery_2_0.rst``
 
 Records:
 
@@ -197,3 +256,5 @@ Records:
 * ``eco_1_1.rst``: release 1.1, the worst case before, the rules tried, the
   patch, the ECO and its size, and the figures before and after; the
   holding register planned for a new layout.
+* ``recovery_2_0.rst``: release 2.0, the measurements on 1.1, each change
+  with its cause and gain, and the figures before and after.
