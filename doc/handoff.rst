@@ -3,16 +3,29 @@ Ulithi-MHA hand-off to the chiplet top
 
 ``mha`` is a hard macro of 255.258 x 196.290 um (50,104.6 um2), placed four
 times by the top. Its views are written by ``make views`` from the layout of
-release 1.1 (commit 4458f28, tag ``v1.1``), a functional ECO on the layout of
-release 1.0 (commit 67bf6df, tag ``v1.0``; flow of commit ea9685e, RTL of
-commit d2713c6). Each view, its contents and its use are described in
-``doc/integration.rst``.
+release 2.0 (commit 7a13140, tag ``v2.0``): a new layout of release 1.1's
+function, built by the flow of commit 823255f on the RTL of commit db8b6dd,
+that spends less power and fewer cells. Each view, its contents and its use
+are described in ``doc/integration.rst``. Release 1.1 (commit 4458f28, tag
+``v1.1``) was a functional ECO on the layout of release 1.0 (commit 67bf6df,
+tag ``v1.0``).
 
-Release 1.1 bounds the early acknowledge of a posted write at 4 cycles after
-its last beat outside contention (Ulithi-MHA interface, Mesh acknowledge).
-Nothing changes at the ports but timing: the pins, their places, the
-outline and the supply straps are those of 1.0, and the models are written
-again from the ECO layout.
+What changed at the ports since release 1.1:
+
+* ``reg_ack`` rises only while ``reg_req`` is high. On every earlier
+  release, a register-port reset that cut a write whose answer reached
+  ``reg_clk`` at the reset's second edge could raise ``reg_ack`` for one
+  cycle with ``reg_req`` already low (Ulithi-MHA interface, Register-port
+  reset).
+* Each SRAM's clock passes a gate of its own, and more registers sit behind
+  clock gates. With ``test_mode`` high every gate is open, so a scan shift
+  needs ``test_mode`` high as well as ``scan_en``, and the configuration is
+  not kept through a test (Ulithi-MHA interface, Test).
+* The pins keep their edges, regions and layers, the outline and the
+  supply straps are those of 1.0 and 1.1, and the port budgets are
+  unchanged. The pin places within each region, which the pin placer
+  chooses, the timing models and the scan chains (chain 33 now shifts on
+  ``reg_clk``) come from the new layout, so the top takes all views again.
 
 Pins and views
 --------------
@@ -42,9 +55,10 @@ compares the LEF, GDS, netlist, the three models and the SDC.
 Figures
 -------
 
-From the release 1.1 sign-off run of the ECO layout (``runs/release.rst``). Every timing
-figure rests partly on the SRAMs' typical-only views, derated 10% early and
-late, so it is an estimate wherever an SRAM or its clock lies on the path.
+From the release 2.0 sign-off run from a fresh clone (``runs/release.rst``,
+release 2.0). Every timing figure rests partly on the SRAMs' typical-only
+views, derated 10% early and late, so it is an estimate wherever an SRAM or
+its clock lies on the path.
 
 .. list-table::
    :header-rows: 1
@@ -53,21 +67,24 @@ late, so it is an estimate wherever an SRAM or its clock lies on the path.
    * - figure
      - value
    * - setup at SS_aged, func and shift
-     - +36.9 ps (estimate, SRAM write data) and +860.2 ps
+     - +33.2 ps (estimate, SRAM paths) and +720.0 ps
    * - hold at FF, func and shift
-     - +12.9 ps and +12.9 ps
+     - +11.0 ps and +11.0 ps
+   * - power on the workload window (TT)
+     - 61.61 mW (96.60 in release 1.1); the SRAM part is an estimate,
+       since their views charge clock energy on every edge whatever
+       ``ce_in`` is, and only the gates stop the edges
    * - SLVT share
-     - 3.35% of 112,796 cells
+     - 5.50% of 93,192 cells
    * - static drop, VDD and VSS
-     - 0.75% (5.3 mV) and 1.01% (7.1 mV) of the supply at the workload's
-       power, against the block's share of 2.0% (2.5% from the bumps in
-       all); an estimate, since the SRAMs' power is only what their views
-       state
+     - 0.65% (4.56 mV) on VDD, 0.63% (4.43 mV) on VSS of the supply at the workload's power, against the block's
+       share of 2.0% (2.5% from the bumps in all); an estimate, since the
+       SRAMs' power is only what their views state
    * - clock trunk wire on M6 and M7
-     - 99.38% (9,832.5 of 9,894.0 um), the rest pin access
+     - 99.37% (23,143.8 of 23,291.6 um), the rest pin access
    * - scan chains
      - 48, each with its own ``scan_in`` and ``scan_out`` bit; 47 shift on
-       ``clk`` and chain 32 on ``reg_clk``
+       ``clk`` and chain 33 on ``reg_clk``
 
 What the top provides
 ---------------------
@@ -79,7 +96,8 @@ What the top provides
 * The mesh stop holds ``mesh_rsp_ready`` low, and the link controller
   ``link_tx_ready``, while each is in its own reset. The block hands out its
   credits only after it has seen them high.
-* ``scan_en`` and ``test_mode`` tied low in normal use.
+* ``scan_en`` and ``test_mode`` tied low in normal use; both high for a
+  scan shift.
 * A grid from the bumps to the M9 straps of each copy that drops at most
   0.5% of the supply (3.5 mV at TT).
 * The real drive of every input: the models and ``mha.sdc`` leave out

@@ -579,6 +579,10 @@ functional and shift modes give the same arrivals.
      - none
      - 0.9 and 1.1 ps
      - 46.4 of 46.7 um
+
+Release 2.0's trees, with 104 gates and 2,003 buffers for ``clk``, are in
+``runs/clock_tree.rst``.
+
 Leaves are the nets that drive only flops and SRAM clock pins, and they use M2
 to M5. The clock transition limit is 60 ps at every corner. Wide data registers
 sit behind ``mha_clock_gate`` (the kit cell ``ICGx1_ASAP7_75t_R``, with
