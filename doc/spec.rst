@@ -991,6 +991,13 @@ every gated flop, which the area target (14,480 um2, 5% below 1.1) counts on
 together with fewer hold buffers and a placement repair that adds only what
 the slack needs.
 
+What release 2.0's layout gave against those figures, by the sign-off run
+with ``--record`` on the layout of the flow of commit 823255f
+(``runs/recovery_2_0.rst``, Before and after): the macros' Liberty power
+fell 28.89 mW (43.85 to 14.96); flops and clock tree together 5.30 mW
+(18.56 to 13.26); the hold buffers on scan hops went to 18 (1.4 um2). Power
+is 61.61 mW and cell area 13,636.7 um2.
+
 RTL freeze
 ----------
 
