@@ -293,7 +293,7 @@ Release 1.1 is the ECO layout of commit 4458f28 (its sign-off figures in
 Release 2.0 is run 6 (flow of commit 823255f), with sign-off's figures from
 the run with ``--record`` on the working build (``runs/signoff.csv``) and the
 release run from a fresh clone (``release.rst``, release 2.0), which rebuilt
-the same layout. Cells by cause come from ``make cell-growth``; for 1.1 they
+the same layout with SIGNOFF PASS. Cells by cause come from ``make cell-growth``; for 1.1 they
 are release 1.0's layout as the same script counted it, since 1.1's ECO
 added 582 cells and removed 25 of it and was not counted by cause.
 
@@ -368,7 +368,7 @@ later than their registers.
      - 99.37% (23,143.8 of 23,291.6 um)
    * - router DRC, kit DRC judged markers
      - 0; 0 (65,327 of stock classes)
-     - 0; see ``release.rst``, release 2.0
+     - 0; 0 (71,221 of stock classes, on 104 of 520 windows)
    * - hold buffers: scan hops from flop to flop
      - 4,459 (1.0)
      - 18
@@ -400,8 +400,9 @@ What failed or went unchecked
   of the flow proves the placed netlist equal to 2.0's RTL.
 * The resets run at seed 3 is out of the bench's list (sign-off caps it at
   12 runs); the directed case and the proof run in CI.
-* Two scan-only mutants in the SRAM wrappers survive (run of commit
-  e662269).
+* Two scan-only mutants in the SRAM wrappers survive (numbers 20 and 94 of
+  the release run's draw); its other survivors, 6, 10 and 109, were not
+  reviewed on 2.0's RTL.
 * The tracker read, whose bank mux and state compare finish in the SRAM
   read cycle, is the path that the SRAM gates' depth moves most (DR27);
   sign-off's slack covers it among all paths, and no report of that path

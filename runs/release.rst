@@ -294,3 +294,138 @@ the formal check::
   equiv: PASS (EQUIVALENT, 18 s)
   eco-formal: PASS (proof PASS, covers PASS)
   eco-formal-selftest: PASS (proof FAIL, second_beat_held_at_most_once fails at step 7)
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 7a13140 (tag ``v2.0``): the flow of commit 823255f on
+the RTL of commit db8b6dd, with release 1.1's function, and the figures of
+the run with ``--record`` on the same layout in ``runs/signoff.csv``
+(``recovery_2_0.rst`` gives the changes and the comparison with 1.1).
+
+Record run on the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record check of a release run compares its figures with
+``runs/signoff.csv`` of the commit, which still held release 1.0's
+(96.39 mW, 55,523 timed endpoints). A run with ``--record`` of the size,
+placement, bench, power, electrical, slack, IR, routing, exceptions,
+constrained and goals checks on the working build of the layout of commit
+823255f renewed them, in 115 minutes, most of it in the exceptions and
+constrained audit::
+
+  PASS  size         2 of 2 items passed, 72 s
+  PASS  placement    4 of 4 items passed, 166 s
+  PASS  bench        16 of 16 items passed, 736 s
+  PASS  power        4 of 4 items passed, 1392 s
+  PASS  electrical   13 of 13 items passed, 1416 s
+  PASS  slack        33 of 33 items passed, 1418 s
+  PASS  ir           2 of 2 items passed, 2131 s
+  PASS  routing      6 of 6 items passed, 2408 s
+  PASS  exceptions   3 of 3 items passed, 6891 s
+  PASS  constrained  19 of 19 items passed, 6891 s
+  PASS  goals        14 of 14 items passed, 0 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  figures: bench_request_rate=1 bench_link_tx_bytes_per_cycle=32 bench_link_rx_bytes_per_cycle=32
+           bench_eack_latency_max=4 bench_cycles=20351 synth_cells=68455 die_area_um2=50105
+           core_area_um2=50105 cell_area_um2=13637 wire_length_um=9.3217e+05 power_mw=61.611
+           period_ns=1.176 setup_slack_ns=0.033217 hold_slack_ns=0.010976 timed_endpoints=53282
+           exceptions=17 excepted_endpoints=336 max_delays_ns=1.176
+  SIGNOFF PARTIAL mha (not signed off): 11 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, drc, lvs, corners, parasitics, clocks, sdc, rebuilt, levels, faults
+
+Commit 7a13140 adds that file to 823255f, beside the cell growth script's
+reading of the route ECO stage (commit 756ab0e) and nothing else that the
+build reads. A run of the remaining checks on the working build was started
+beside it and stopped when the release run reached its sign-off, to keep
+the two within memory; it had passed lock, structure, design, crossings,
+grid, equiv, lvs, coverage, rtl, parasitics, corners and macros.
+
+Release run from a fresh clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit 7a13140 in a folder beside the locked limits, with
+``build`` a link to an empty folder, ran::
+
+  make -j2 signoff SIGNOFF_FLAGS=--release
+
+It ended with status 0 after 150 minutes (16:22:50 to 18:53:37), about 30
+of them in synthesis and layout and 117 in the sign-off run, whose longest
+checks were the constraint audits (6,995 s). Sign-off with the release bars,
+lock included::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  size         2 of 2 items passed, 77 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 104 s
+  PASS  design       14 of 14 items passed, 148 s
+  PASS  placement    4 of 4 items passed, 164 s
+  PASS  crossings    5 of 5 items passed, 302 s
+  PASS  equiv        6 of 6 items passed, 305 s
+  PASS  grid         7 of 7 items passed, 524 s
+  PASS  lvs          7 of 7 items passed, 708 s
+  PASS  coverage     3 of 3 items passed, 929 s
+  PASS  rtl          6 of 6 items passed, 1461 s
+  PASS  bench        16 of 16 items passed, 1474 s
+  PASS  power        4 of 4 items passed, 1848 s
+  PASS  parasitics   3 of 3 items passed, 1969 s
+  PASS  electrical   13 of 13 items passed, 1969 s
+  PASS  slack        33 of 33 items passed, 1973 s
+  PASS  corners      13 of 13 items passed, 1975 s
+  PASS  macros       19 of 19 items passed, 2312 s
+  PASS  ir           2 of 2 items passed, 3024 s
+  PASS  routing      6 of 6 items passed, 3835 s
+  PASS  gatesim      24 of 24 items passed, 4427 s
+  PASS  drc          3 of 3 items passed, 5150 s
+  PASS  mutants      2 of 2 items passed, 5540 s
+  PASS  exceptions   3 of 3 items passed, 6993 s
+  PASS  constrained  19 of 19 items passed, 6994 s
+  PASS  clocks       16 of 16 items passed, 6994 s
+  PASS  sdc          23 of 23 items passed, 6995 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        14 of 14 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       20 of 20 items passed, 0 s
+  figures: bench_request_rate=1 bench_link_tx_bytes_per_cycle=32 bench_link_rx_bytes_per_cycle=32
+           bench_eack_latency_max=4 bench_cycles=20351 synth_cells=68455 die_area_um2=50105
+           core_area_um2=50105 cell_area_um2=13637 wire_length_um=9.3217e+05 power_mw=61.611
+           period_ns=1.176 setup_slack_ns=0.033217 hold_slack_ns=0.010976 timed_endpoints=53282
+           exceptions=17 excepted_endpoints=336 max_delays_ns=1.176
+  SIGNOFF PASS mha: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks and the views that ``make signoff`` runs after it::
+
+  trunk wire on M6 and M7: 23143.8 of 23291.6 um (99.37 %)
+  clock trunk layers: PASS
+  SCAN SHIFT PASS: 48 chains
+  XCHECK PASS: no control output unknown in 529 core and 60 register-port cycles after reset
+  34 of 34 checks pass, 0 skipped, on build/pnr/cts_repair.def
+  SLVT SHARE PASS: 5.50% of 93192 cells, limit 28%
+  target: at most 1000 hold buffers on scan hops, 18 in the layout: met
+  views-check: PASS
+  own checks passed: check-clock-layers scan-shift xcheck check-floorplan slvt-share clock-tree-report cell-growth views
+  make exit status 0 after 150 minutes, Mon Dec 21 18:53:37 UTC 2026
+
+DRC ran 258 rules on 104 of the die's 520 windows, with 71,221 markers in 14
+rules that stock blocks break too, which are not judged; LVS traced the
+metal to the cells' pins, with the SRAMs as black boxes. Mutants: 27 of 30
+caught (one proved equivalent), 18 of 20 in control logic (one set aside);
+the survivors are numbers 6, 10 and 20 of all and 94 and 109 of control, of
+which 20 and 94 act only under ``scan_en``. Coverage: lines 99.64%, branches
+98.66%. The record check compared 18 figures with ``runs/signoff.csv`` and
+found each within its bound.
+
+The routed DEF (``fill.def``) and the synthesized netlist of the release run
+are byte-identical to those of the working build; the GDS files differ,
+in 1,698 bytes, every one of them in the date fields of the library's and
+the cells' begin records, which the stream writer stamps with the time of
+writing.
+
+Two earlier release runs were stopped. The first, of commit 5aeac01, was
+stopped at the start of its sign-off once the clock layer check had failed
+on the working build of the same layout (``recovery_2_0.rst``, Clock trunk
+layers). The second, of commit 823255f, was stopped at its tree repair stage
+once it was clear that its record check would compare against release
+1.0's figures.
+
