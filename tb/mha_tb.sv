@@ -581,8 +581,115 @@ module mha_tb;
     expect_that(unstalled_rate >= 1.0,
                 $sformatf("8-byte posted writes after link_tx_ready stalls accepted at %0.4f a cycle, below 1.0",
                           unstalled_rate));
+    mixed_rates();
     check_reg(REG_STATUS);
-    check_domains(6);
+    check_domains(domains);
+  endtask
+
+  // Requests of the mixed-rate phases, by kind
+  function automatic mha_request mix_request(int kind, int count);
+    int line = (count % 64) * 64;
+    case (kind)
+      // 64-byte writes and 32-byte writes in one half of the line, in random order
+      0: return rng.chance(50) ? gen.write_request(1, 1, line, 16, 1)
+                               : gen.write_request(1, 1, line + 32 * (count % 2), 8, 1);
+      // 64-byte writes and, one time in three, an 8-byte read
+      1: return rng.chance(33) ? gen.read_request(1, (count % 512) * 8, 2)
+                               : gen.write_request(1, 1, line, 16, 1);
+      // one 64-byte write in sixteen with a gap in word 7
+      3: return (count % 16 == 15) ? gen.masked_write(1, 1, line, 16, ~(64'hf << 28), 1)
+                                   : gen.write_request(1, 1, line, 16, 1);
+      // 4-byte posted writes, each to a domain drawn from all of them
+      4: return gen.write_request(1, rng.range(0, domains - 1), (count % 1024) * 4, 1, 1);
+      // 16-byte reads inside one chunk, each to a domain drawn from all of them
+      5: return gen.read_request(rng.range(0, domains - 1), (count % 256) * 16, 4);
+      // 64-byte writes
+      default: return gen.write_request(1, 1, line, 16, 1);
+    endcase
+  endfunction
+
+  // One phase at the mesh's full rate: link bytes in each cycle that link_tx_ready was
+  // high, and requests accepted a cycle
+  task automatic mix_phase(int kind, output real tx_bytes, output real request_rate,
+                           output real message_rate);
+    int count = 0;
+    int flits_start = 0;
+    int messages_start = 0;
+    int accepted_start = 0;
+    int ready_cycles = 0;
+    longint window_start = 0;
+    localparam int WARM = 300;
+    localparam int WINDOW = 2000;
+
+    for (int c = 0; c < WARM + WINDOW + 1; c++) begin
+      @(negedge clk);
+      while (u_mesh.pending.size() < 8) begin
+        send(mix_request(kind, count));
+        count++;
+      end
+      if (c == WARM) begin
+        flits_start = u_link.flits_taken;
+        messages_start = u_link.messages_taken;
+        accepted_start = u_mesh.accepted_requests;
+        window_start = cycle;
+      end
+      if (c >= WARM && c < WARM + WINDOW && link_tx_ready)
+        ready_cycles++;
+    end
+    tx_bytes = 32.0 * real'(u_link.flits_taken - flits_start) / real'((ready_cycles > 0) ? ready_cycles : 1);
+    request_rate = real'(u_mesh.accepted_requests - accepted_start) / real'(cycle - window_start);
+    message_rate = real'(u_link.messages_taken - messages_start) / real'(cycle - window_start);
+    u_mesh.pending.delete();
+    u_link.ready_stall_percent = 0;
+    wait_quiet();
+  endtask
+
+  // One request and one flit a cycle whatever the sizes, gaps and domains, whenever traffic and
+  // credits allow (interface, Throughput)
+  task automatic mixed_rates();
+    real tx_bytes;
+    real request_rate;
+    real message_rate;
+
+    for (int d = 0; d < domains; d++)
+      write_reg(dom_reg(d, DOM_EACK_LIMIT), 255);
+    mix_phase(0, tx_bytes, request_rate, message_rate);
+    $display("64-byte and 32-byte posted writes: %0.3f link bytes a cycle", tx_bytes);
+    expect_that(tx_bytes >= 32.0,
+                $sformatf("64-byte and 32-byte posted writes move %0.3f link bytes a cycle, below 32", tx_bytes));
+    mix_phase(1, tx_bytes, request_rate, message_rate);
+    $display("64-byte posted writes and 8-byte reads: %0.3f link bytes a cycle", tx_bytes);
+    expect_that(tx_bytes >= 32.0,
+                $sformatf("64-byte posted writes and 8-byte reads move %0.3f link bytes a cycle, below 32", tx_bytes));
+    u_link.ready_stall_percent = 10;
+    mix_phase(2, tx_bytes, request_rate, message_rate);
+    $display("64-byte posted writes, link_tx_ready low in one cycle of ten: %0.3f link bytes a ready cycle", tx_bytes);
+    expect_that(tx_bytes >= 32.0,
+                $sformatf("64-byte posted writes with link_tx_ready stalls move %0.3f link bytes a ready cycle, below 32",
+                          tx_bytes));
+    mix_phase(3, tx_bytes, request_rate, message_rate);
+    $display("64-byte posted writes, one in sixteen gapped: %0.3f link bytes a cycle", tx_bytes);
+    expect_that(tx_bytes >= 32.0,
+                $sformatf("64-byte posted writes, one in sixteen gapped, move %0.3f link bytes a cycle, below 32",
+                          tx_bytes));
+
+    // every domain enabled
+    for (int d = 6; d < domains; d++)
+      program_domain(d, gen.base_page(d), gen.limit_page(d), gen.target_of(d), 1);
+    // the tracker can hide a slow issue side for a few hundred cycles, so the messages on the
+    // link count too, one a cycle less the window's edges
+    mix_phase(4, tx_bytes, request_rate, message_rate);
+    $display("4-byte posted writes over %0d domains: %0.4f accepted and %0.4f sent a cycle", domains,
+             request_rate, message_rate);
+    expect_that(request_rate >= 1.0 && message_rate >= 0.999,
+                $sformatf("4-byte posted writes over %0d domains accepted at %0.4f and sent at %0.4f a cycle, below 1.0",
+                          domains, request_rate, message_rate));
+    mix_phase(5, tx_bytes, request_rate, message_rate);
+    $display("16-byte reads over %0d domains: %0.4f accepted and %0.4f sent a cycle", domains, request_rate,
+             message_rate);
+    expect_that(request_rate >= 1.0 && message_rate >= 0.999,
+                $sformatf("16-byte reads over %0d domains accepted at %0.4f and sent at %0.4f a cycle, below 1.0",
+                          domains, request_rate, message_rate));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1388,6 +1495,8 @@ module mha_tb;
     u_mesh.stall_percent = 0;
     wait_quiet();
 
+    packer_independence();
+
     // every credit is back
     wait_cycles(40);
     expect_that(u_mesh.credits == 8, $sformatf("mesh stop ends with %0d credits", u_mesh.credits));
@@ -1397,6 +1506,53 @@ module mha_tb;
     check_reg(REG_LINK_TX_CREDIT);
     check_reg(REG_STATUS);
     check_domains(8);
+  endtask
+
+  // A domain whose next message waits, for a transmit credit of its class or for a read-buffer
+  // line, holds back no message of another domain that can go (interface, Throughput: one flit
+  // a cycle whenever traffic and credits allow)
+  task automatic packer_independence();
+    bit [31:0] value;
+    int have;
+    int taken;
+
+    // domain 4's messages of one class wait for credits; domain 5's of the other class go
+    for (int starved = 0; starved < 2; starved++) begin
+      u_link.credit_hold[starved] = 1;
+      read_reg(REG_LINK_TX_CREDIT, value, 1);
+      have = (starved == 1) ? int'(value[15:8]) : int'(value[7:0]);
+      for (int i = 0; i < have + 8; i++)
+        send((starved == 1) ? gen.write_request(0, 4, 64 * (i % 64), 16, 0) : gen.read_request(4, 64 * (i % 64), 2));
+      wait_cycles(600);
+      taken = u_link.messages_taken;
+      for (int i = 0; i < 20; i++)
+        send((starved == 1) ? gen.read_request(5, 64 * i, 2) : gen.write_request(0, 5, 64 * i, 16, 0));
+      wait_cycles(300);
+      $display("class %0d credits held: %0d of 20 messages of another domain taken", starved,
+               u_link.messages_taken - taken);
+      expect_that(u_link.messages_taken - taken == 20,
+                  $sformatf("with class %0d credits used up by domain 4, %0d of 20 class %0d messages of domain 5 went out",
+                            starved, u_link.messages_taken - taken, 1 - starved));
+      u_link.credit_hold[starved] = 0;
+      wait_quiet();
+    end
+
+    // domain 6's reads wait for read-buffer lines while the mesh takes no response; domain 7's
+    // writes go
+    u_mesh.block_responses = 1;
+    for (int i = 0; i < 150; i++)
+      send(gen.read_request(6, 64 * (i % 64), 16));
+    wait_cycles(1000);
+    taken = u_link.messages_taken;
+    for (int i = 0; i < 20; i++)
+      send(gen.write_request(0, 7, 64 * i, 16, 0));
+    wait_cycles(300);
+    $display("reads waiting for lines: %0d of 20 writes of another domain taken", u_link.messages_taken - taken);
+    expect_that(u_link.messages_taken - taken == 20,
+                $sformatf("with domain 6's reads waiting for read-buffer lines, %0d of 20 writes of domain 7 went out",
+                          u_link.messages_taken - taken));
+    u_mesh.block_responses = 0;
+    wait_quiet();
   endtask
 
   // --------------------------------------------------------------------------
