@@ -209,7 +209,8 @@ one 64-byte line. Beat *h* carries half *h* of the line (bytes ``32h`` to
 belong to byte ``32h+i``. A write has one beat for each half that its words
 touch, lower half first, so a write has two beats exactly when ``w0 < 8`` and
 ``w1 >= 8``. A read has one beat, whose data and byte enables are ignored.
-``mesh_req_last`` marks the last beat.
+``mesh_req_last`` marks the last beat. The beats of a request need not come
+in consecutive cycles.
 
 Checks
 ~~~~~~
@@ -245,7 +246,8 @@ Domains
 ~~~~~~~
 
 Domain *d* covers the 4 KiB pages ``base_d`` to ``limit_d`` inclusive
-(``address[47:12]``), when it is enabled. Where enabled ranges overlap, the
+(``address[47:12]``), when it is enabled. A range whose base is above its
+limit covers no page and overlaps nothing. Where enabled ranges overlap, the
 lowest domain number wins. The number of domains is the parameter
 ``DOMAINS`` (16 to 48, 32 as planned), which register ``ID`` reports.
 
@@ -285,7 +287,8 @@ beat unchanged.
      - ``w0`` of the request
    * - 37:30
      - ``poison``
-     - read data: one bit for each 8 bytes of the line, from the link
+     - read data: one bit for each 8 bytes of the line, from the link, 0 when
+       ``has_data`` is clear
    * - 63:38
      - reserved
      - 0
@@ -406,7 +409,7 @@ receiver finds the number of data slots from the header alone.
      - the request's domain number
    * - 60:53
      - ``poison``
-     - one bit for each 8 bytes of the line
+     - one bit for each 8 bytes of the line, 0 in a message without data
    * - 108:61
      - ``address``
      - byte address of the first word, bits 1:0 zero
@@ -449,7 +452,8 @@ Transmit: the agent holds one counter a class, 0 after core reset. A write to
 register ``LINK_TX_CREDIT`` adds the credits that the link granted at
 start-up, and each cycle with ``link_tx_credit[c]`` high adds one. The agent
 sends a message header of class *c* only while that counter is above zero,
-and each header takes one. Counters never exceed 255.
+and each header takes one. Counters never exceed 255, and an add beyond 255
+leaves the counter at 255.
 
 Receive: the link controller holds ``link_tx_ready`` low while it is in its
 own reset. After the core reset ends, and once the agent has seen
@@ -486,17 +490,20 @@ The agent's side:
   it and rewinds the domain: the agent sends again, in order, the retried
   request and every later request of that domain, with the new epoch.
   Answers whose epoch no longer matches (stale) are dropped.
-* A request that has been sent ``RETRY_LIMIT`` + 1 times and is retried
-  again gets a cancel (class 0, its entry under the domain's new epoch) in
-  place of another attempt, and the requests after it are sent again as usual. When the
-  cancel completes, the request completes to the mesh with status cancelled
+* A request gets a cancel (class 0, its entry under the domain's new epoch)
+  in place of another attempt at its (``RETRY_LIMIT`` + 1)-th retry under its
+  domain's current epoch, and resends after another request's retry do not
+  count. The requests after it are sent again as usual. When the cancel
+  completes, the request completes to the mesh with status cancelled
   (or, for an early-acknowledged posted write, sets ``POSTED_ERROR``), and
   ``CANCELLED`` is set in ``STATUS``.
 * A completion of status error completes the request with status device
   error.
 * Every answer carries the ``transaction`` of its request, and the link
   copies the request's ``domain``, ``address`` and ``length`` into it. The
-  agent takes the domain from its own record of the entry. An answer is
+  agent reads an answer's ``opcode``, ``transaction``, ``status``,
+  ``poison``, ``length`` and ``address[5:2]``, and ignores its other fields,
+  so it takes the domain from its own record of the entry. An answer is
   taken only when its entry is live and carries that domain's current
   epoch. Otherwise it is dropped, and an answer with no live entry sets
   ``UNEXPECTED`` in ``STATUS``.
@@ -513,11 +520,19 @@ with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held steady; the agent
 performs the access and raises ``reg_ack``, with ``reg_rdata`` and
 ``reg_error`` valid while ``reg_ack`` is high; the host then lowers
 ``reg_req``, and the agent lowers ``reg_ack``. The host raises ``reg_req``
-again only after ``reg_ack`` is low. With the core out of reset, ``reg_ack``
-rises at the third ``reg_clk`` edge after the edge that first samples
-``reg_req`` high (the fourth for a ``CONTROL`` write with more than 24
-domains), and falls at the first edge that samples ``reg_req`` low. A write that returns ``reg_error`` has
+again only after ``reg_ack`` is low. A write that returns ``reg_error`` has
 changed nothing. Reads of write-only bits return 0.
+
+``reg_ack`` rises at the third ``reg_clk`` edge after the edge that first
+samples ``reg_req`` high, when that edge is the fourth or a later one after
+the last edge that samples ``rst_n`` or ``reg_rst_n`` low. An access that
+starts earlier, or is held through a core reset, waits for the reset
+handshake of the crossing (Ulithi-MHA specification, Resets) and gets
+``reg_ack`` at the sixth or seventh edge after that last low edge. A
+``CONTROL`` write of an existing domain takes one edge more when ``DOMAINS``
+is above 24, and may take one more from 17 to 24 domains, depending on the
+phase of the clocks. ``reg_ack`` falls at the first edge that samples
+``reg_req`` low.
 
 ``reg_addr`` is a word address. An address that names no register, or a
 domain at or above ``DOMAINS``, answers with ``reg_error`` and read data 0,
@@ -542,7 +557,8 @@ and so does a write to a read-only register.
    * - 0x002
      - ``RETRY_LIMIT``
      - RW
-     - [3:0] attempts beyond the first before a cancel (3)
+     - [3:0] the retry limit of a request, as under What the agent sends and
+       expects (3)
    * - 0x003
      - ``LINK_TX_CREDIT``
      - RW
@@ -608,14 +624,16 @@ shadow registers: they take effect when ``CONTROL`` is written.
      - RO
      - [0] busy, [15:8] early-acknowledged writes outstanding
 
-Reads of base, limit and target return the shadow values. A domain is busy
-while it holds a request that the agent has accepted and not yet completed to
-the mesh, counted from the cycle in which the request's domain is decoded. A commit of domain *d* is refused, with ``reg_error`` and
-``COMMIT_REFUSED``, when *d* is busy and its active base, limit, target or
-enable would change, or when *d* would be enabled with a range that overlaps
-the active range of another enabled domain that is busy. Traffic to one
-address therefore never changes domain while older requests to it are in
-flight.
+Reads of base, limit and target return the shadow values. Bits outside the
+listed fields read 0 and ignore writes. A domain is busy while it holds a
+request that the agent has accepted and not yet completed to the mesh (an
+early-acknowledged posted write until the link completes it), counted from
+the cycle in which the request's domain is decoded. A commit of domain *d*
+is refused, with ``reg_error`` and ``COMMIT_REFUSED``, when *d* is busy and
+its active base, limit, target or enable would change, or when *d* would be
+enabled with a range that overlaps the active range of another enabled domain
+that is busy. Traffic to one address therefore never changes domain while
+older requests to it are in flight.
 
 Resets
 ------
