@@ -348,13 +348,13 @@ write waits in the ingress and the mesh credits stop. Such writes are rare.
 
 A write keeps its slot through every Retry, because each resend reads the
 slot again. Four gapped writes of a domain that the link keeps answering with
-Retry therefore hold all four slots. A gapped write of any domain then waits
-in the allocation stage, the requests behind it wait in the ingress queue, and
-acceptance stops for every domain. It resumes when the link performs the
-first held write, or completes the Cancel that the agent sends for it after
-``RETRY_LIMIT`` + 1 attempts, because either one retires the entry and frees
+Retry therefore hold all four slots. A gapped write of any domain then waits in
+the allocation stage, the requests behind it wait in the ingress queue, and
+acceptance stops for every domain. It resumes when the link performs the first
+held write, or completes the Cancel that the agent sends for it at its
+(``RETRY_LIMIT`` + 1)-th Retry, because either one retires the entry and frees
 its line and slot. The held writes need nothing from the ingress to go on, so
-the wait cannot deadlock, and it lasts at most ``RETRY_LIMIT`` + 1 attempts of
+the wait cannot deadlock, and it lasts at most ``RETRY_LIMIT`` + 1 Retries of
 that write. A resend of another held write may meet the waiting write as it
 takes the freed slot, and each keeps its own slot.
 
@@ -402,15 +402,16 @@ not pass an earlier stale Retry either, because it could retire its entry and
 let another domain reuse the entry before the stale Retry is compared, and that
 Retry could then match the new owner.
 
-The order record counts the Retries of its entry. A request that has been sent
-``RETRY_LIMIT`` + 1 times and is retried again is not dropped silently. The
-Retry rewinds the domain as usual, and the packer sends a Cancel in place of
-the request, with its entry under the new epoch so that the answer matches. The
-link completes the Cancel without performing the request and leaves its Retry
-state, and the later requests of the domain follow as usual. The request then
+The order record counts the Retries of its entry. A request gets a Cancel in
+place of another attempt at its (``RETRY_LIMIT`` + 1)-th Retry under its
+domain's current epoch, and resends after another request's Retry do not count.
+That Retry rewinds the domain as usual, and the packer sends the Cancel with
+the request's entry under the new epoch so that the answer matches. The link
+completes the Cancel without performing the request and leaves its Retry state,
+and the later requests of the domain follow as usual. The request then
 completes as cancelled (status and acknowledge as in the Ulithi-MHA interface,
-section What the agent sends and expects). With the reset limit of 3, a
-request is sent four times and the fourth Retry produces the Cancel.
+section What the agent sends and expects). With the reset limit of 3, the
+fourth Retry of a request produces its Cancel.
 
 A range change must not reorder traffic to one address. Base, limit and target
 of a domain are shadow registers that take effect when ``CONTROL`` is written,
@@ -1046,7 +1047,7 @@ Writing the two Murphi models forced these choices, which the RTL follows.
   that the domain's current Retry named.
 * A Retry past the limit steps the epoch and rewinds like any matching Retry,
   and the Cancel goes out in the request's place under the new epoch. Only
-  current-epoch Retries count, so a request is sent at most
+  current-epoch Retries count, so a request is retried at most
   ``RETRY_LIMIT`` + 1 times. The cancelled entry stays live until the
   Cancel's completion arrives.
 * A stale answer is always a Retry. It is dropped with its credit returned,
