@@ -309,6 +309,8 @@ module mha #(
   logic [8:0]   alloc_entry;
   logic [8:0]   alloc_next;
   logic         issue_enable;
+  logic [2:0]   issue_open;
+  logic [2:0]   issue_wait;
   logic         issue_valid;
   logic [127:0] issue_record;
   logic [8:0]   issue_entry;
@@ -347,6 +349,8 @@ module mha #(
     .alloc_entry  (alloc_entry),
     .alloc_next   (alloc_next),
     .issue_enable (issue_enable),
+    .issue_open   (issue_open),
+    .issue_wait   (issue_wait),
     .issue_valid  (issue_valid),
     .issue_record (issue_record),
     .issue_entry  (issue_entry),
@@ -419,6 +423,8 @@ module mha #(
     .rst_n                    (rst_n),
     .core_rst_n               (core_rst_n),
     .issue_enable             (issue_enable),
+    .issue_open               (issue_open),
+    .issue_wait               (issue_wait),
     .issue_valid              (issue_valid),
     .issue_record             (issue_record),
     .issue_entry              (issue_entry),

@@ -1,11 +1,11 @@
-// Link packer. Records issued by the tracker wait in a four-message queue.
-// The head message puts its header slot into an eight-slot queue once its
-// class has a transmit credit (and, for a read, a read-buffer line is
-// reserved), then reads its write data one beat a cycle and adds the 16-byte
-// chunks that the message covers. A write with a gap between its first and
-// last word sends its 64 line enables in one more slot right after the
-// header. Each flit takes the next two slots, so messages run on from one
-// flit into the next without gaps.
+// Link packer. Records issued by the tracker wait in an eight-message queue,
+// and each one enters it holding a transmit credit of its class (and, for a
+// read, a read-buffer line), so the head never waits for them. The head puts
+// its header slot into an eight-slot queue, then reads its write data one
+// beat a cycle and adds the 16-byte chunks that the message covers. A write
+// with a gap between its first and last word sends its 64 line enables in
+// one more slot right after the header. Each flit takes the next two slots,
+// so messages run on from one flit into the next without gaps.
 module mha_link_packer #(
   parameter int DOMAINS = 32
 ) (
@@ -15,6 +15,8 @@ module mha_link_packer #(
 
   // issue from the tracker
   output logic                    issue_enable,
+  output logic [2:0]              issue_open,
+  output logic [2:0]              issue_wait,
   input  logic                    issue_valid,
   input  logic [127:0]            issue_record,
   input  logic [8:0]              issue_entry,
@@ -65,27 +67,51 @@ module mha_link_packer #(
   logic [MESSAGE_BITS-1:0] message_in;
   logic [MESSAGE_BITS-1:0] message;
   logic [MESSAGE_BITS-1:0] message_second;
+  logic [MESSAGE_BITS-1:0] message_third;
+  logic                    pair_pop;
   logic                    message_valid;
   logic                    message_pop;
-  logic [2:0]              message_count;
+  logic [3:0]              message_count;
+
+  logic                    message_push;
 
   assign message_in = {issue_record[118:116], issue_cancel, issue_epoch, issue_entry, issue_record[105:84], issue_record[65:0]};
+  assign message_push = issue_valid & (issue_wait == 3'd0);
 
-  mha_fifo #(.WIDTH(MESSAGE_BITS), .DEPTH(4)) u_messages (
+  mha_fifo #(.WIDTH(MESSAGE_BITS), .DEPTH(8)) u_messages (
     .clk        (clk),
     .rst_n      (rst_n),
     .core_rst_n (core_rst_n),
-    .push       (issue_valid),
+    .push       (message_push),
     .push_data  (message_in),
     .pop        (message_pop),
+    .pop_second (pair_pop),
     .head       (message),
     .head_valid (message_valid),
     .second     (message_second),
+    .third      (message_third),
     .count      (message_count)
   );
 
-  // A read issued now lands one cycle later, so two places are kept free.
-  assign issue_enable = message_count <= 3'd2;
+  // A read issued now lands one cycle later, so a place is kept free for it
+  // and for the record that lands now.
+  assign issue_enable = (message_count <= 4'd6) | ((message_count == 4'd7) & ~issue_valid);
+
+  // Admission. Each queued message already holds a credit of its class and,
+  // for a read, a read-buffer line, so the head never waits for them and one
+  // domain's wait cannot stop another domain's messages. An offered record
+  // whose class or line is used up is refused, and the tracker offers that
+  // domain again once issue_open shows the resource back.
+  logic       offer_has_data;
+  logic       offer_is_read;
+  logic [2:0] offer_needs;
+  logic [1:0][7:0] queued_class;
+  logic [7:0]      queued_reads;
+
+  assign offer_has_data = ~issue_cancel & (issue_record[1:0] != 2'd0);
+  assign offer_is_read = ~issue_cancel & (issue_record[1:0] == 2'd0);
+  assign offer_needs = {offer_is_read, offer_has_data, ~offer_has_data};
+  assign issue_wait = issue_valid ? (offer_needs & ~issue_open) : 3'd0;
 
   // Head message fields
   logic [1:0]  request_opcode;
@@ -173,6 +199,29 @@ module mha_link_packer #(
     header[111] = byte_mask;
   end
 
+  // Header of the second message, used when it has no data
+  logic         second_plain;
+  logic         second_is_read;
+  logic [127:0] second_header;
+
+  assign second_plain = (message_count >= 4'd2) & (message_second[100] | (message_second[1:0] == 2'd0));
+  assign second_is_read = ~message_second[100] & (message_second[1:0] == 2'd0);
+
+  always_comb begin
+    second_header = '0;
+    second_header[3:0] = message_second[100] ? 4'd4 : 4'd1;
+    second_header[9:4] = target_view[message_second[79:74]];
+    second_header[15:10] = agent_id;
+    second_header[27:16] = message_second[99:88];
+    second_header[32:28] = {1'b0, message_second[11:8]} + 5'd1;
+    second_header[36:33] = message_second[61:58];
+    second_header[40:37] = message_second[65:62];
+    second_header[42:41] = message_second[3:2];
+    second_header[46:43] = message_second[7:4];
+    second_header[52:47] = message_second[79:74];
+    second_header[108:61] = {message_second[57:12], 2'b00};
+  end
+
   // Slot queue state; each slot carries a flag that its message goes on
   logic [128:0] slot_store [SLOT_DEPTH];
   logic [2:0]   slot_read;
@@ -206,12 +255,34 @@ module mha_link_packer #(
   assign header_allowed = class_credit & (~is_read | (reservations != 8'd0));
   assign room_needed = 5'(slot_count) + 5'(pending_slots) + (header_done ? 5'd2 : (has_data ? 5'd3 + 5'(byte_mask) : 5'd1));
 
+  // Room counts the slots that leave in this cycle. link_tx_ready arrives
+  // late, so both outcomes are compared early and it only picks one.
+  logic       flit_load;
+  logic       flit_possible;
+  logic [1:0] flit_slots;
+  logic       room_without_flit;
+  logic       room_with_flit;
+  logic       room;
+
+  assign room_without_flit = room_needed <= 5'(SLOT_DEPTH);
+  assign room_with_flit = room_needed <= 5'(SLOT_DEPTH) + 5'(flit_slots);
+  assign room = flit_load ? room_with_flit : room_without_flit;
+
+  // Messages without data add one slot each against the two that a flit
+  // takes, so two of them in a row put their headers in together.
+  logic push_pair;
+  logic pair_room;
+
+  assign pair_room = flit_load ? (room_needed < 5'(SLOT_DEPTH) + 5'(flit_slots)) : (room_needed < 5'(SLOT_DEPTH));
+  assign push_pair = push_header & ~has_data & second_plain & (pending_slots <= 2'd1) & pair_room;
+  assign pair_pop = push_pair;
+
   // A header with a mask slot waits for a cycle without data of the previous
   // message, so that at most three slots enter the queue in one cycle.
-  assign push_header = message_valid & ~header_done & header_allowed & (room_needed <= 5'(SLOT_DEPTH))
+  assign push_header = message_valid & ~header_done & header_allowed & room
                      & ~(byte_mask & pending_valid);
   assign read_beat = header_done ? next_beat : first_chunk[1];
-  assign read_now = message_valid & has_data & (header_done | push_header) & (room_needed <= 5'(SLOT_DEPTH))
+  assign read_now = message_valid & has_data & (header_done | push_header) & room
                   & claim & (claim_pair == (read_beat ^ line[0]));
   assign last_read = read_beat == last_chunk[1];
 
@@ -253,12 +324,15 @@ module mha_link_packer #(
       next_message = message;
       next_valid = 1'b1;
       next_header_done = header_done | push_header;
-    end else if ((message_count >= 3'd2) & message_pop) begin
+    end else if ((message_count >= 4'd2) & message_pop & ~pair_pop) begin
       next_message = message_second;
+      next_valid = 1'b1;
+    end else if ((message_count >= 4'd3) & pair_pop) begin
+      next_message = message_third;
       next_valid = 1'b1;
     end else begin
       next_message = message_in;
-      next_valid = issue_valid;
+      next_valid = message_push;
     end
   end
 
@@ -330,19 +404,24 @@ module mha_link_packer #(
       slot_in[1] = {1'b1, 64'd0, mask_enables};
       slot_in_count = 2'd2;
     end
+    if (push_pair) begin
+      slot_in[slot_in_count] = {1'b0, second_header};
+      slot_in_count = slot_in_count + 2'd1;
+    end
   end
 
   assign mask_read = push_header & byte_mask;
 
   // Flit output. A lone slot goes out only when it ends its message,
   // because the receiver takes the slots after a header as its data.
-  logic       flit_load;
   logic [1:0] slot_out_count;
   logic       lone_slot_ends;
 
   assign lone_slot_ends = ~slot_store[slot_read][128];
-  assign flit_load = (~link_tx_valid | link_tx_ready) & ((slot_count >= 4'd2) | ((slot_count == 4'd1) & lone_slot_ends));
-  assign slot_out_count = flit_load ? ((slot_count >= 4'd2) ? 2'd2 : 2'd1) : 2'd0;
+  assign flit_possible = (slot_count >= 4'd2) | ((slot_count == 4'd1) & lone_slot_ends);
+  assign flit_slots = (slot_count >= 4'd2) ? 2'd2 : 2'd1;
+  assign flit_load = (~link_tx_valid | link_tx_ready) & flit_possible;
+  assign slot_out_count = flit_load ? flit_slots : 2'd0;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 3; j++) begin
@@ -392,9 +471,9 @@ module mha_link_packer #(
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_credit
-    logic used;
+    logic [1:0] used;
 
-    assign used = push_header & (has_data == 1'(c));
+    assign used = 2'(push_header & (has_data == 1'(c))) + 2'(push_pair & (c == 0));
     assign credit_sum[c] = 10'(credit_count[c]) + (credit_add_valid ? 10'(credit_add[c]) : 10'd0) + 10'(credit_pin[c]) - 10'(used);
 
     always_ff @(posedge clk) begin
@@ -411,9 +490,36 @@ module mha_link_packer #(
     if (!core_rst_n) begin
       reservations <= 8'd128;
     end else begin
-      reservations <= reservations - 8'(push_header & is_read) + 8'(reserve_release_response) + 8'(reserve_release_buffer);
+      reservations <= reservations - 8'(push_header & is_read) - 8'(push_pair & second_is_read)
+                    + 8'(reserve_release_response) + 8'(reserve_release_buffer);
     end
   end
+
+  // Queued messages not yet sent, by class and reads
+  logic [1:0] offer_class;
+  logic [1:0] sent_class;
+
+  assign offer_class = {message_push & offer_has_data, message_push & ~offer_has_data};
+  assign sent_class = {push_header & has_data, push_header & ~has_data};
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      queued_class <= '0;
+      queued_reads <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        queued_class[c] <= queued_class[c] + 8'(offer_class[c]) - 8'(sent_class[c]) - 8'(push_pair & (c == 0));
+      end
+      queued_reads <= queued_reads + 8'(message_push & offer_is_read) - 8'(push_header & is_read) - 8'(push_pair & second_is_read);
+    end
+  end
+
+  assign issue_open = {reservations > queued_reads, credit_count[1] > queued_class[1], credit_count[0] > queued_class[0]};
+
+  head_holds_its_credit : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    !message_valid || header_done || header_allowed);
+  credits_cover_queue : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    (credit_count[0] >= queued_class[0]) && (credit_count[1] >= queued_class[1]) && (reservations >= queued_reads));
 
   read_within_claim : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !read_now || data_claim);

@@ -117,7 +117,9 @@ module mha_read_buffer (
     .pop        (head_pop & ~use_plain),
     .head       (data_head),
     .head_valid (data_valid),
+    .pop_second (1'b0),
     .second     (),
+    .third      (),
     .count      (data_count)
   );
 
@@ -130,7 +132,9 @@ module mha_read_buffer (
     .pop        (head_pop & use_plain),
     .head       (plain_head),
     .head_valid (plain_valid),
+    .pop_second (1'b0),
     .second     (),
+    .third      (),
     .count      (plain_count)
   );
 

@@ -94,7 +94,9 @@ module mha_response #(
     .pop        (error_pop),
     .head       (error_head),
     .head_valid (error_head_valid),
+    .pop_second (1'b0),
     .second     (),
+    .third      (),
     .count      (error_count)
   );
 

@@ -25,6 +25,8 @@ module mha_tracker #(
 
   // issue to the packer
   input  logic         issue_enable,
+  input  logic [2:0]   issue_open,
+  input  logic [2:0]   issue_wait,
   output logic         issue_valid,
   output logic [127:0] issue_record,
   output logic [8:0]   issue_entry,
@@ -200,6 +202,13 @@ module mha_tracker #(
   assign stream_next = stream_data[NEXT_LOW +: 9];
   assign stream_live = stream_valid & ~stream_kill;
 
+  // The packer refuses a record whose credit or read-buffer line is used up.
+  // The domain then keeps its pointer, and waits until that resource is back.
+  logic               refused;
+  logic [DOMAINS-1:0] waiting;
+
+  assign refused = issue_wait != 3'd0;
+
   // Domains with entries to send. The flag is registered from the next
   // pointers, and domains being read now or chosen to start are left out.
   logic [DOMAINS-1:0] work;
@@ -213,7 +222,7 @@ module mha_tracker #(
   logic               start_cancel;
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_work
-    assign has_work[d] = work[d]
+    assign has_work[d] = work[d] & ~waiting[d]
                        & ~(stream_valid & (stream_domain == 6'(d)))
                        & ~(start_valid & (start_domain == 6'(d)));
   end
@@ -335,7 +344,7 @@ module mha_tracker #(
       stream_burst <= '0;
     end else begin
       stream_valid <= issue_read;
-      stream_kill <= rewind_now & (rewind_domain == read_domain);
+      stream_kill <= (rewind_now & (rewind_domain == read_domain)) | (refused & stream_continue);
       stream_burst <= stream_continue ? stream_burst + 4'(stream_burst != 4'hF) : 4'd0;
     end
   end
@@ -529,7 +538,12 @@ module mha_tracker #(
     logic       pointer_behind;
 
     assign rewind_here = rewind_now & (rewind_domain == 6'(d));
-    assign stream_here = stream_live & (stream_domain == 6'(d));
+    logic       refused_here;
+    logic [2:0] needs;
+
+    assign stream_here = stream_live & ~refused & (stream_domain == 6'(d));
+    assign refused_here = refused & (stream_domain == 6'(d));
+    assign waiting[d] = (needs & ~issue_open) != 3'd0;
     assign reserved_next = (alloc_valid & (alloc_domain == 6'(d))) ? alloc_next : reserved[d];
     assign rewind_work = r1_entry != reserved_next;
     assign stream_work = stream_next != reserved_next;
@@ -541,6 +555,7 @@ module mha_tracker #(
         reserved[d] <= 9'(d);
         issue_pointer[d] <= 9'(d);
         work[d] <= 1'b0;
+        needs <= '0;
         epoch[d] <= '0;
         cancel_pending[d] <= 1'b0;
       end else begin
@@ -559,8 +574,15 @@ module mha_tracker #(
         end
         if (rewind_here) begin
           cancel_pending[d] <= rewind_cancel;
+        end else if (refused_here & stream_cancel) begin
+          cancel_pending[d] <= 1'b1;
         end else if (start_go & (start_domain == 6'(d))) begin
           cancel_pending[d] <= 1'b0;
+        end
+        if (rewind_here | stream_here) begin
+          needs <= '0;
+        end else if (refused_here) begin
+          needs <= issue_wait;
         end
       end
     end
