@@ -141,9 +141,10 @@ tracker.
        directly, so the next record comes out in cycle I+2. The record is
        registered for the message builder.
    * - I+2 on
-     - The message is built, checked against the transmit credit of its
-       class, and packed into slots. The flit leaves through the link port
-       register.
+     - The record enters the message queue if its class has a transmit
+       credit and, for a read, a read-buffer line is left (Memories). The
+       message is built and packed into slots, and the flit leaves through
+       the link port register.
 
 On the receive side, a flit taken into the link port registers in cycle C is
 unpacked in cycle C+1. Its answers go into the completion queue, and any read
@@ -196,8 +197,8 @@ are instantiated only through wrappers (``mha_sram_128x64``,
        four slots tagged with their write-buffer line
    * - link packer
      - ``mha_link_packer``
-     - issue scheduler over the domains, message build, flit packing,
-       transmit credits
+     - message queue with admission by transmit credit and read-buffer
+       line, message build, flit packing, transmit credits
    * - link receiver
      - ``mha_link_rx``
      - flit unpack, the 32-message completion queue, receive credits per
@@ -308,7 +309,7 @@ beat therefore waits for the claim at most one cycle, and the second beat of
 the write behind it not at all. The read buffer allocator works
 the same way against the macro that the mesh response reads. A read line is
 taken when the data arrives, and the completion queue entry carries its
-number. A read is sent to the link only while a line is left for it, counting
+number. A read enters the packer only while a line is left for it, counting
 the lines that earlier reads still hold, so arriving data always finds a line.
 With a 24-cycle round trip and one read a cycle, about 24 lines are in use
 plus those waiting for the mesh, well inside the 128.
@@ -357,6 +358,29 @@ its line and slot. The held writes need nothing from the ingress to go on, so
 the wait cannot deadlock, and it lasts at most ``RETRY_LIMIT`` + 1 Retries of
 that write. A resend of another held write may meet the waiting write as it
 takes the freed slot, and each keeps its own slot.
+
+The packer keeps up to eight issued messages in order, and an eight-slot
+queue in front of the link port register. A message enters the message queue
+only with a transmit credit of its class and, for a read, a read-buffer line,
+counted against the messages already queued. The packer tells the tracker
+which of the three are used up, and a domain whose next message needs one of
+them keeps its place and is left out of the issue choice until it is back.
+The head therefore never waits for a credit or a line, and a domain that
+waits does not hold up the messages of other domains, while each domain's
+messages still leave in order. The tracker refills the message queue while
+it holds six or fewer, which covers the cycles in which a stopped issue
+stream starts again.
+
+The slot queue takes up to three slots a cycle: the two data slots of the
+beat read in the cycle before, and a header, or two headers of messages
+without data in a row. A header goes in, with the first beat read of a write,
+only while the slots queued and arriving and the two that its read will bring
+fit in eight, counting the slots that a flit takes in that cycle.
+``link_tx_ready`` arrives late, so both outcomes are compared early and it
+picks one. A 64-byte write adds five slots in two cycles against four that
+leave, so the queue fills during writes and covers the cycles in which the
+claim is off or a header waits. Reads add one slot each, so two in a row go
+in together.
 
 The completion queue holds 32 messages of about 40 bits (opcode, transaction
 ID, status, poison and read-buffer line), with 16 receive credits for each
@@ -1100,7 +1124,12 @@ seconds together.
        cycle in the second, at least 32) and ``FIGURE
        link_rx_bytes_per_cycle`` (flit bytes taken a cycle in the third, at
        least 32). One Retry is injected in the first phase, and the rate must
-       hold. The run also gives the activity for power.
+       hold. The run also gives the activity for power. Six phases of mixed
+       traffic follow: 64-byte and 32-byte writes, writes with one 8-byte
+       read in three, writes with ``link_tx_ready`` low in one cycle of ten
+       and writes with one in sixteen gapped must keep a flit in every ready
+       cycle, and 4-byte writes and 16-byte reads, each to a random domain,
+       must be taken at one a cycle and sent at 0.999 a cycle.
    * - ``order_retry``
      - Ordering and Retry per domain. The link model retries the oldest of
        four in flight, sends two Retries in one flit, and counts how often
@@ -1126,7 +1155,10 @@ seconds together.
        both directions, and a stalled mesh response. With every answer held,
        the tracker and the write buffer must take exactly the numbers given
        under Memories. Responses of both kinds wait behind a stalled
-       ``mesh_rsp`` and must then take turns.
+       ``mesh_rsp`` and must then take turns. While one domain's messages
+       wait for credits of one class, or its reads for read-buffer lines,
+       20 messages of another domain must reach the link within 300
+       cycles.
    * - ``errors``
      - Range misses, byte-enable and length errors, the reserved opcode, device
        errors from the link and answers for no live entry. Writes with gaps
