@@ -2,10 +2,11 @@
 // banks (entry bits [1:0]), written once at allocation through a two-entry
 // write buffer per bank. Every domain keeps its entries as a list in
 // acceptance order and always holds one reserved free entry, so a new record
-// is written with its successor already in it. The packer's issue read
-// follows those next fields straight from the bank outputs to the address
-// pins; the response unit's read takes any bank that the issue leaves free
-// and is compared with the domain's replay epoch in the same cycle.
+// is written with its successor already in it. The issue read starts a domain
+// from one of four registered candidates, one a bank, and only a lone domain
+// follows the next fields straight from the bank outputs to the address pins.
+// The response unit's read takes a bank that the issue leaves free and is
+// compared with the domain's replay epoch in the same cycle.
 module mha_tracker #(
   parameter int DOMAINS = 32
 ) (
@@ -164,9 +165,9 @@ module mha_tracker #(
   assign alloc_entry = reserved_view[alloc_domain];
   assign alloc_bank = alloc_entry[1:0];
   assign alloc_next = {candidate_free_index[successor_bank], successor_bank};
-  // A full bank buffer is not checked here. Neither read may take that bank,
-  // so its head drains in the same cycle as the push, and the early
-  // acknowledge keeps its cycle.
+  // A full bank buffer is not checked here. Neither read may take that bank
+  // in a cycle that pushes into it, so its head drains in the same cycle as
+  // the push, and the early acknowledge keeps its cycle.
   assign alloc_ready = bank_eligible != 4'd0;
 
   always_comb begin
@@ -191,7 +192,6 @@ module mha_tracker #(
   logic         stream_cancel;
   logic         stream_bypass;
   logic [127:0] stream_bypass_data;
-  logic [3:0]   stream_burst;
 
   logic [127:0] stream_data;
   logic [8:0]   stream_next;
@@ -210,92 +210,248 @@ module mha_tracker #(
   assign refused = issue_wait != 3'd0;
 
   // Domains with entries to send. The flag is registered from the next
-  // pointers, and domains being read now or chosen to start are left out.
+  // pointers. The domain being read and the one starting now are left out,
+  // because their pointers catch up only at the end of the read. The
+  // candidates are compared with every domain ahead, so the start decision
+  // only selects.
   logic [DOMAINS-1:0] work;
   logic [DOMAINS-1:0] has_work;
-  logic               other_work;
-
-  logic               start_valid;
-  logic [5:0]         start_domain;
-  logic [8:0]         start_address;
-  logic [2:0]         start_epoch;
-  logic               start_cancel;
+  logic [3:0]         start_taken;
+  logic [3:0]         start_valid;
+  logic [3:0][5:0]    start_domain;
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_work
+    logic [3:0] candidate_here;
+
+    for (genvar b = 0; b < 4; b++) begin : g_match
+      assign candidate_here[b] = start_valid[b] & (start_domain[b] == 6'(d));
+    end
+
     assign has_work[d] = work[d] & ~waiting[d]
                        & ~(stream_valid & (stream_domain == 6'(d)))
-                       & ~(start_valid & (start_domain == 6'(d)));
+                       & ((candidate_here & start_taken) == 4'd0);
   end
 
-  assign other_work = (has_work != '0) | start_valid;
+  // A full bank buffer must write in a cycle that pushes into it, so
+  // neither reader may take its bank then.
+  logic [3:0] buffer_must;
 
-  // A stream yields after sixteen entries when another domain waits, and
-  // stops at a bank whose write buffer is full
-  assign stream_continue = stream_live
-                         & (stream_next != reserved_view[stream_domain])
-                         & issue_enable
-                         & ~buffer_full[stream_next[1:0]]
-                         & ((stream_burst != 4'hF) | ~other_work);
+  for (genvar b = 0; b < 4; b++) begin : g_must
+    assign buffer_must[b] = buffer_full[b] & alloc_valid & (alloc_bank == 2'(b));
+  end
 
-  // Start candidate, chosen round robin one cycle ahead so that its
-  // address comes from a register
+  // Completion reads. A Retry also waits while the order memory drains.
+  logic       resp0_open;
+  logic       resp1_open;
+  logic [1:0] resp0_bank;
+  logic [1:0] resp1_bank;
+  logic [3:0] completion_need;
+
+  assign resp0_bank = resp0_entry[1:0];
+  assign resp1_bank = resp1_entry[1:0];
+  assign resp0_open = resp0_valid & ~order_wait & ~buffer_must[resp0_bank];
+  assign resp1_open = resp1_valid & ~buffer_must[resp1_bank];
+
+  // Bank that the completion read has no way round
+  always_comb begin
+    completion_need = '0;
+    if (resp0_open & ~(resp1_open & (resp1_bank != resp0_bank))) begin
+      completion_need[resp0_bank] = 1'b1;
+    end else if (~resp0_open & resp1_open) begin
+      completion_need[resp1_bank] = 1'b1;
+    end
+  end
+
+  // Start candidates, one a bank, chosen a cycle ahead so that their
+  // addresses come from registers. All four search from one round-robin
+  // position. Their order is registered with them: the bank with more
+  // domains waiting (counted up to three) first, then round robin.
   localparam int DW = $clog2(DOMAINS);
+  localparam int SPAN = 1 << DW;
 
-  logic [DOMAINS-1:0] upper_mask;
-  logic [DOMAINS-1:0] upper_work;
-  logic               upper_found;
-  logic [DW-1:0]      upper_index;
-  logic               any_found;
-  logic [DW-1:0]      any_index;
-  logic [5:0]         start_rotor;
-  logic [5:0]         candidate_domain;
-  logic [8:0]         candidate_address;
-  logic               start_go;
+  logic [3:0][6:0] start_row;
+  logic [3:0][2:0] start_epoch;
+  logic [3:0]      start_cancel;
+  logic [3:0][3:0] start_before;
+  logic [5:0]      start_rotor;
+  logic [3:0]      bank_found;
+  logic [3:0][5:0] bank_choice;
+  logic [3:0][8:0] bank_rank;
 
-  for (genvar d = 0; d < DOMAINS; d++) begin : g_mask
-    assign upper_mask[d] = 6'(d) >= start_rotor;
+  for (genvar b = 0; b < 4; b++) begin : g_candidate
+    logic [DOMAINS-1:0] bank_work;
+    logic [DOMAINS-1:0] upper_work;
+    logic               upper_found;
+    logic [DW-1:0]      upper_index;
+    logic [DW-1:0]      any_index;
+    logic [1:0]         load [2 * SPAN - 1];
+
+    for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
+      assign bank_work[d] = has_work[d] & (issue_pointer[d][1:0] == 2'(b));
+      assign upper_work[d] = bank_work[d] & (6'(d) >= start_rotor);
+    end
+
+    mha_find_first #(.WIDTH(DOMAINS)) u_find_upper (
+      .bits  (upper_work),
+      .found (upper_found),
+      .index (upper_index)
+    );
+
+    mha_find_first #(.WIDTH(DOMAINS)) u_find_any (
+      .bits  (bank_work),
+      .found (bank_found[b]),
+      .index (any_index)
+    );
+
+    // Load as a tree of two-bit sums that stop at three
+    for (genvar n = 0; n < SPAN; n++) begin : g_leaf
+      if (n < DOMAINS) begin : g_used
+        assign load[SPAN - 1 + n] = {1'b0, bank_work[n]};
+      end else begin : g_spare
+        assign load[SPAN - 1 + n] = 2'd0;
+      end
+    end
+
+    for (genvar n = 0; n < SPAN - 1; n++) begin : g_node
+      logic [2:0] sum;
+
+      assign sum = 3'(load[2 * n + 1]) + 3'(load[2 * n + 2]);
+      assign load[n] = (sum > 3'd3) ? 2'd3 : sum[1:0];
+    end
+
+    // Domains from the position on come first, then those below it. A
+    // lower rank goes first.
+    assign bank_choice[b] = upper_found ? 6'(upper_index) : 6'(any_index);
+    assign bank_rank[b] = {~load[0], ~upper_found, bank_choice[b]};
+
+    // A rewind of the chosen domain in this cycle makes it stale.
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        start_valid[b] <= 1'b0;
+      end else begin
+        start_valid[b] <= bank_found[b] & ~(rewind_now & (rewind_domain == bank_choice[b]));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (bank_found[b]) begin
+        start_domain[b] <= bank_choice[b];
+        start_row[b] <= issue_pointer[bank_choice[b][DW-1:0]][8:2];
+        start_epoch[b] <= epoch[bank_choice[b][DW-1:0]];
+        start_cancel[b] <= cancel_pending[bank_choice[b][DW-1:0]];
+      end
+    end
+
+    for (genvar j = 0; j < 4; j++) begin : g_order
+      always_ff @(posedge clk) begin
+        start_before[b][j] <= (j == b) || (bank_rank[b] < bank_rank[j]);
+      end
+    end
+
+    start_not_being_read : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+      !(start_valid[b] && stream_valid && (start_domain[b] == stream_domain)));
   end
 
-  assign upper_work = has_work & upper_mask;
+  // Start bank. A candidate waits while its bank buffer must write. A start
+  // stays out of the bank that the completion read needs and out of full
+  // buffers while another candidate can go. Within those rules the
+  // registered order decides. The choice is made for each bank that the
+  // completion may need and each bank that an allocation may push into,
+  // and the late terms only select among the results.
+  function automatic logic [2:0] first_of(input logic [3:0] members, input logic [3:0][3:0] order);
+    first_of = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (members[b] && ((members & ~order[b]) == 4'd0)) begin
+        first_of = {1'b1, 2'(b)};
+      end
+    end
+  endfunction
 
-  mha_find_first #(.WIDTH(DOMAINS)) u_find_upper (
-    .bits  (upper_work),
-    .found (upper_found),
-    .index (upper_index)
-  );
+  logic [4:0][2:0] clear_first;
+  logic [4:0][2:0] ready_first;
+  logic [2:0]      clear_pick;
+  logic [2:0]      ready_pick;
+  logic [3:0]      push_bank;
+  logic            start_any;
+  logic [1:0]      start_bank;
+  logic [8:0]      start_address;
+  logic [5:0]      start_pick;
+  logic            start_go;
 
-  mha_find_first #(.WIDTH(DOMAINS)) u_find_any (
-    .bits  (has_work),
-    .found (any_found),
-    .index (any_index)
-  );
+  // Case 4 is the one without a needed bank or a push.
+  for (genvar c = 0; c < 5; c++) begin : g_case
+    logic [3:0] one;
 
-  assign candidate_domain = upper_found ? 6'(upper_index) : 6'(any_index);
-  assign candidate_address = issue_pointer[candidate_domain[DW-1:0]];
+    assign one = (c < 4) ? 4'(1 << c) : 4'd0;
+    assign clear_first[c] = first_of(start_valid & ~buffer_full & ~one, start_before);
+    assign ready_first[c] = first_of(start_valid & ~(buffer_full & one), start_before);
+  end
 
-  // A rewind of the candidate's domain in this cycle makes it stale.
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      start_valid <= 1'b0;
-      start_rotor <= '0;
-    end else begin
-      start_valid <= any_found & ~(rewind_now & (rewind_domain == candidate_domain));
-      if (any_found) begin
-        start_rotor <= (candidate_domain == 6'(DOMAINS - 1)) ? 6'd0 : candidate_domain + 6'd1;
+  for (genvar b = 0; b < 4; b++) begin : g_push
+    assign push_bank[b] = alloc_valid & (alloc_bank == 2'(b));
+  end
+
+  always_comb begin
+    clear_pick = clear_first[4];
+    ready_pick = ready_first[4];
+    for (int b = 0; b < 4; b++) begin
+      if (completion_need[b]) begin
+        clear_pick = clear_first[b];
+      end
+      if (push_bank[b]) begin
+        ready_pick = ready_first[b];
+      end
+    end
+  end
+
+  assign start_any = ready_pick[2];
+  assign start_bank = clear_pick[2] ? clear_pick[1:0] : ready_pick[1:0];
+  assign start_address = {start_row[start_bank], start_bank};
+  assign start_pick = start_domain[start_bank];
+  assign start_go = start_any & issue_enable;
+
+  for (genvar b = 0; b < 4; b++) begin : g_taken
+    assign start_taken[b] = start_go & (start_bank == 2'(b));
+  end
+
+  // The round-robin position moves past the first candidate in turn order
+  logic [5:0] first_choice;
+  logic [3:0] first_bank;
+
+  for (genvar b = 0; b < 4; b++) begin : g_first
+    logic [3:0] ahead;
+
+    for (genvar j = 0; j < 4; j++) begin : g_ahead
+      assign ahead[j] = (j != b) & bank_found[j] & (bank_rank[j][6:0] < bank_rank[b][6:0]);
+    end
+
+    assign first_bank[b] = bank_found[b] & (ahead == 4'd0);
+  end
+
+  always_comb begin
+    first_choice = bank_choice[0];
+    for (int b = 3; b >= 0; b--) begin
+      if (first_bank[b]) begin
+        first_choice = bank_choice[b];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (any_found) begin
-      start_domain <= candidate_domain;
-      start_address <= candidate_address;
-      start_epoch <= epoch[candidate_domain[DW-1:0]];
-      start_cancel <= cancel_pending[candidate_domain[DW-1:0]];
+    if (!core_rst_n) begin
+      start_rotor <= '0;
+    end else if (bank_found != 4'd0) begin
+      start_rotor <= (first_choice == 6'(DOMAINS - 1)) ? 6'd0 : first_choice + 6'd1;
     end
   end
 
-  assign start_go = ~stream_continue & start_valid & issue_enable & ~buffer_full[start_address[1:0]];
+  // A stream goes on only while no other domain can start, and stops at a
+  // bank whose buffer must write. Every start is therefore decided on early
+  // terms, and the late next field steers only a lone domain's stream.
+  assign stream_continue = stream_live & ~start_any
+                         & (stream_next != reserved_view[stream_domain])
+                         & issue_enable
+                         & ~buffer_must[stream_next[1:0]];
 
   // Issue read
   logic       issue_read;
@@ -306,46 +462,50 @@ module mha_tracker #(
   assign issue_read = stream_continue | start_go;
   assign issue_address = stream_continue ? stream_next : start_address;
   assign issue_bank = issue_address[1:0];
-  assign read_domain = stream_continue ? stream_domain : start_domain;
+  assign read_domain = stream_continue ? stream_domain : start_pick;
 
   // Buffered records that a read must take instead of the bank, looked up
-  // separately for the two address sources to keep the late one short
+  // separately for the two address sources to keep the late one short. The
+  // four candidates are looked up ahead of the start choice.
   logic         next_hit;
   logic [127:0] next_hit_data;
   logic [1:0]   next_bank;
+  logic [3:0]   candidate_hit;
+  logic [3:0]   candidate_slot;
   logic         start_hit;
   logic [127:0] start_hit_data;
-  logic [1:0]   start_bank;
 
   assign next_bank = stream_next[1:0];
-  assign start_bank = start_address[1:0];
 
   always_comb begin
     next_hit = 1'b0;
     next_hit_data = buffer_data[next_bank][0];
-    start_hit = 1'b0;
-    start_hit_data = buffer_data[start_bank][0];
+    candidate_hit = '0;
+    candidate_slot = '0;
     for (int s = 0; s < 2; s++) begin
       if (buffer_valid[next_bank][s] & (buffer_address[next_bank][s] == stream_next[8:2])) begin
         next_hit = 1'b1;
         next_hit_data = buffer_data[next_bank][s];
       end
-      if (buffer_valid[start_bank][s] & (buffer_address[start_bank][s] == start_address[8:2])) begin
-        start_hit = 1'b1;
-        start_hit_data = buffer_data[start_bank][s];
+      for (int b = 0; b < 4; b++) begin
+        if (buffer_valid[b][s] & (buffer_address[b][s] == start_row[b])) begin
+          candidate_hit[b] = 1'b1;
+          candidate_slot[b] = 1'(s);
+        end
       end
     end
   end
+
+  assign start_hit = candidate_hit[start_bank];
+  assign start_hit_data = buffer_data[start_bank][candidate_slot[start_bank]];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       stream_valid <= 1'b0;
       stream_kill <= 1'b0;
-      stream_burst <= '0;
     end else begin
       stream_valid <= issue_read;
       stream_kill <= (rewind_now & (rewind_domain == read_domain)) | (refused & stream_continue);
-      stream_burst <= stream_continue ? stream_burst + 4'(stream_burst != 4'hF) : 4'd0;
     end
   end
 
@@ -353,8 +513,8 @@ module mha_tracker #(
     if (issue_read) begin
       stream_domain <= read_domain;
       stream_entry <= issue_address;
-      stream_epoch <= stream_continue ? stream_epoch : start_epoch;
-      stream_cancel <= stream_continue ? 1'b0 : start_cancel;
+      stream_epoch <= stream_continue ? stream_epoch : start_epoch[start_bank];
+      stream_cancel <= stream_continue ? 1'b0 : start_cancel[start_bank];
       stream_bypass <= stream_continue ? next_hit : start_hit;
       stream_bypass_data <= stream_continue ? next_hit_data : start_hit_data;
     end
@@ -366,16 +526,18 @@ module mha_tracker #(
   assign issue_epoch = stream_epoch;
   assign issue_cancel = stream_cancel;
 
-  // Completion read arbitration. The issue read has the bank first, and a
-  // bank whose write buffer is full is left to its write by both readers.
-  // A Retry also waits while the order memory drains.
-  logic       resp0_open;
-  logic       resp1_open;
+  // Completion grants. The issue read has the bank first. A start's bank
+  // is known early, so beside a start the second completion keeps its bank
+  // from a waiting allocation write only when it will be read there. Beside
+  // a stream it keeps the bank whenever it waits.
+  logic resp1_hold;
 
-  assign resp0_open = resp0_valid & ~order_wait & ~buffer_full[resp0_entry[1:0]];
-  assign resp1_open = resp1_valid & ~buffer_full[resp1_entry[1:0]];
-  assign resp0_grant = resp0_open & ~(issue_read & (issue_bank == resp0_entry[1:0]));
-  assign resp1_grant = ~resp0_grant & resp1_open & ~(issue_read & (issue_bank == resp1_entry[1:0]));
+  assign resp1_hold = resp1_open & (~start_any | ~resp0_open | (issue_enable & (start_bank == resp0_bank)));
+  assign resp0_grant = resp0_open & ~(issue_read & (issue_bank == resp0_bank));
+  assign resp1_grant = ~resp0_grant & resp1_open & ~(issue_read & (issue_bank == resp1_bank));
+
+  second_grant_holds_bank : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    !resp1_grant || resp1_hold);
 
   logic [1:0]   resp_bank;
   logic         resp0_hit;
@@ -426,13 +588,13 @@ module mha_tracker #(
     logic [127:0] write_word;
 
     assign issue_here = issue_read & (issue_bank == 2'(b));
-    assign candidate0_here = resp0_open & (resp0_entry[1:0] == 2'(b));
-    assign candidate1_here = resp1_open & (resp1_entry[1:0] == 2'(b));
+    assign candidate0_here = resp0_open & (resp0_bank == 2'(b));
+    assign candidate1_here = resp1_hold & (resp1_bank == 2'(b));
     assign resp_here = (resp0_grant & candidate0_here) | (resp1_grant & candidate1_here);
 
-    // A waiting completion keeps the bank's address, so the buffered write
-    // waits too; this keeps the late issue decision to one mux level. A full
-    // buffer shuts the completions out of its bank instead, on early terms.
+    // A completion that may be read keeps the bank's address, so the
+    // buffered write waits. The hold comes from early terms, which keeps the
+    // late issue decision to one mux level.
     assign write_here = (buffer_count[b] != 2'd0) & ~issue_here & ~candidate0_here & ~candidate1_here;
     assign other_address = candidate0_here ? resp0_entry[8:2] : (candidate1_here ? resp1_entry[8:2] : buffer_address[b][buffer_head[b]]);
     assign bank_address = issue_here ? issue_address[8:2] : other_address;
@@ -576,7 +738,7 @@ module mha_tracker #(
           cancel_pending[d] <= rewind_cancel;
         end else if (refused_here & stream_cancel) begin
           cancel_pending[d] <= 1'b1;
-        end else if (start_go & (start_domain == 6'(d))) begin
+        end else if (start_go & (start_pick == 6'(d))) begin
           cancel_pending[d] <= 1'b0;
         end
         if (rewind_here | stream_here) begin
