@@ -132,9 +132,11 @@ tracker.
      - work
    * - I
      - The scheduler picks a domain and drives the entry number to its bank.
-       It comes from the domain registers when the issue pointer has caught up
-       with the tail, and otherwise from the next field of the record read in
-       the cycle before.
+       Each bank offers one start candidate, chosen in the cycle before from
+       the domains whose next entry lies in that bank, so a start address
+       comes from registers. When no other domain can start, a domain that
+       is being read goes on with the next field of the record read in the
+       cycle before.
    * - I+1
      - The record comes out of the bank, through the bank mux and the
        write-buffer bypass. Its next field drives the bank address inputs
@@ -263,26 +265,23 @@ completion. The issue read has priority. The response unit takes from its
 queue the oldest answer whose bank is free, within the order rule given under
 Ordering and replay. An allocation write waits in a two-entry buffer per bank,
 and both readers look in that buffer first. The buffer drains in any cycle in
-which neither reader takes its bank. A full buffer keeps both readers out of
-its bank, so its head always drains in the next cycle, and an allocation into
-it is taken in that same cycle. Allocation therefore never waits for a bank,
-and the early acknowledge keeps cycle 3. The bank mux and the compare of the
-completion read sit in the channel between the tracker macros, because they
-must finish within the SRAM read cycle.
+which neither read takes its bank. A full buffer into which an allocation
+pushes keeps both readers out of its bank in that cycle, so its head drains
+then and the allocation is taken. Allocation therefore never waits for a
+bank, and the early acknowledge keeps cycle 3. The bank mux and the compare
+of the completion read sit in the channel between the tracker macros,
+because they must finish within the SRAM read cycle.
 
-The issue stream stops at a bank whose buffer is full, and its domain starts
-again through the round robin, as after a yield. The full flags come from
-registers, so the issue path gains only a select by the bank bits of the next
-entry. A bank stays full only while allocations push into it in consecutive
-cycles. Each of them uses a reserved entry in that bank and reserves its
-successor from the banks in turn, so only about one in four puts a new
-reserved entry there. Even with every domain's reserved entry in one bank,
-the issue read is kept out of it for at most about 4/3 × ``DOMAINS`` cycles
-(43 at 32 domains), and only the records of that bank wait. In the RTL of
-commit 5985480 the issue read kept a full bank and the allocation waited
-instead, for as long as a list in that bank was being read. The bench's
-``early_ack`` run on that RTL saw acknowledges up to 43 cycles after
-acceptance with the ingress queue empty.
+The issue read starts a domain from one of four registered candidates, one
+for each bank, so with requests spread over the domains it reads a record
+every cycle. The start keeps out of a full buffer's bank and out of the bank
+that the completion read needs while another candidate can go, so the
+buffers drain. Among the rest, the bank with more domains waiting goes
+first, and then the round robin. A domain that is being read goes on with
+the next field of its record only while no other domain can start, so a
+single domain still gets a record a cycle. The choice is made from registers
+for each bank that the completion read or an allocation may take, and the
+late terms only select among the results.
 
 The order record holds a copy of the next entry, the retry count and a backoff
 time. It is written at allocation and otherwise read and rewritten only for
