@@ -210,26 +210,16 @@ module mha_tracker #(
   assign refused = issue_wait != 3'd0;
 
   // Domains with entries to send. The flag is registered from the next
-  // pointers. The domain being read and the one starting now are left out,
-  // because their pointers catch up only at the end of the read. The
-  // candidates are compared with every domain ahead, so the start decision
-  // only selects.
+  // pointers, and the domain being read is left out because its pointer
+  // catches up only at the end of the read.
   logic [DOMAINS-1:0] work;
   logic [DOMAINS-1:0] has_work;
-  logic [3:0]         start_taken;
   logic [3:0]         start_valid;
   logic [3:0][5:0]    start_domain;
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_work
-    logic [3:0] candidate_here;
-
-    for (genvar b = 0; b < 4; b++) begin : g_match
-      assign candidate_here[b] = start_valid[b] & (start_domain[b] == 6'(d));
-    end
-
     assign has_work[d] = work[d] & ~waiting[d]
-                       & ~(stream_valid & (stream_domain == 6'(d)))
-                       & ((candidate_here & start_taken) == 4'd0);
+                       & ~(stream_valid & (stream_domain == 6'(d)));
   end
 
   // A full bank buffer must write in a cycle that pushes into it, so
@@ -280,15 +270,21 @@ module mha_tracker #(
 
   for (genvar b = 0; b < 4; b++) begin : g_candidate
     logic [DOMAINS-1:0] bank_work;
+    logic [DOMAINS-1:0] other_work;
+    logic [DOMAINS-1:0] choice_work;
     logic [DOMAINS-1:0] upper_work;
     logic               upper_found;
     logic [DW-1:0]      upper_index;
     logic [DW-1:0]      any_index;
     logic [1:0]         load [2 * SPAN - 1];
 
+    // The current candidate is chosen again only when no other domain of
+    // the bank has work, since it may be starting now.
     for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
       assign bank_work[d] = has_work[d] & (issue_pointer[d][1:0] == 2'(b));
-      assign upper_work[d] = bank_work[d] & (6'(d) >= start_rotor);
+      assign other_work[d] = bank_work[d] & ~(start_valid[b] & (start_domain[b] == 6'(d)));
+      assign choice_work[d] = (other_work != '0) ? other_work[d] : bank_work[d];
+      assign upper_work[d] = choice_work[d] & (6'(d) >= start_rotor);
     end
 
     mha_find_first #(.WIDTH(DOMAINS)) u_find_upper (
@@ -298,7 +294,7 @@ module mha_tracker #(
     );
 
     mha_find_first #(.WIDTH(DOMAINS)) u_find_any (
-      .bits  (bank_work),
+      .bits  (choice_work),
       .found (bank_found[b]),
       .index (any_index)
     );
@@ -344,12 +340,9 @@ module mha_tracker #(
 
     for (genvar j = 0; j < 4; j++) begin : g_order
       always_ff @(posedge clk) begin
-        start_before[b][j] <= (j == b) || (bank_rank[b] < bank_rank[j]);
+        start_before[b][j] <= (j == b) || (bank_rank[b] < bank_rank[j]) || ((bank_rank[b] == bank_rank[j]) && (b < j));
       end
     end
-
-    start_not_being_read : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
-      !(start_valid[b] && stream_valid && (start_domain[b] == stream_domain)));
   end
 
   // Start bank. A candidate waits while its bank buffer must write. A start
@@ -378,13 +371,21 @@ module mha_tracker #(
   logic [5:0]      start_pick;
   logic            start_go;
 
+  // A candidate chosen in the cycle in which its domain started waits,
+  // because its pointer catches up only at the end of that read.
+  logic [3:0] start_open;
+
+  for (genvar b = 0; b < 4; b++) begin : g_open
+    assign start_open[b] = start_valid[b] & ~(stream_valid & (start_domain[b] == stream_domain));
+  end
+
   // Case 4 is the one without a needed bank or a push.
   for (genvar c = 0; c < 5; c++) begin : g_case
     logic [3:0] one;
 
     assign one = (c < 4) ? 4'(1 << c) : 4'd0;
-    assign clear_first[c] = first_of(start_valid & ~buffer_full & ~one, start_before);
-    assign ready_first[c] = first_of(start_valid & ~(buffer_full & one), start_before);
+    assign clear_first[c] = first_of(start_open & ~buffer_full & ~one, start_before);
+    assign ready_first[c] = first_of(start_open & ~(buffer_full & one), start_before);
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_push
@@ -410,9 +411,8 @@ module mha_tracker #(
   assign start_pick = start_domain[start_bank];
   assign start_go = start_any & issue_enable;
 
-  for (genvar b = 0; b < 4; b++) begin : g_taken
-    assign start_taken[b] = start_go & (start_bank == 2'(b));
-  end
+  start_not_being_read : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    !(start_go && stream_valid && (start_pick == stream_domain)));
 
   // The round-robin position moves past the first candidate in turn order
   logic [5:0] first_choice;
