@@ -1,0 +1,191 @@
+Link and issue rates after release 2.0
+======================================
+
+The testbench's ``workload`` run gained six phases of mixed traffic, and its
+``credits`` run a phase in which one domain's messages wait while another
+domain's must go out. On the RTL of release 2.0 nine of them missed their
+marks. The mainline now mends the three causes in the packer and the
+tracker. Two of the marks are met at 16 domains, one is still missed by two
+messages in 2,000, and the layout of the new RTL is not closed. Bench figures
+are from the Verilator bench at 16 domains unless a row says otherwise, and
+the layout figures from the flow of commit 823255f on the RTL of commit
+0328dfc.
+
+Causes and fixes
+----------------
+
+The packer's slot queue ran at three to five of its eight slots, because its
+room test counted the slots queued and arriving but not the two that a flit
+takes in the same cycle. Every read cycle lost to the claim, or to a header
+waiting for room, then left the link idle. The room test now compares both
+outcomes from registers and lets ``link_tx_ready`` pick one late in the
+cycle. That alone brought three of the four write mixes to a flit in every
+ready cycle. The fourth, writes with one 8-byte read in three, still lost
+cycles where reads came in a row: a read adds one slot against the two that
+leave, and the four-message queue was refilled only at two or fewer, so it
+ran dry while a stopped issue stream started again. Two messages without
+data now put their headers in together, and the message queue holds eight,
+refilled at six (commit 0e91be7). A cycle trace with the room test mended
+and before the other two changes::
+
+  cycle  slots  arriving  messages  head
+  25388      3         0         1  write, header and first read
+  25389      2         2         2  write, second read
+  25390      2         2         2  read, header
+  25391      3         0         2  read, header
+  25392      2         0         2  write, header and first read
+  25393      1         2         3  write, second read
+  25394   no flit: one slot that does not end its message
+
+Only the head of the in-order message queue could push a header, and it
+waited there for a transmit credit of its class or a read-buffer line, so one
+domain's wait stopped every other domain's messages. A record now enters the
+queue only with its credit and line, counted against those already queued.
+The packer refuses the rest (``issue_wait``) and shows the tracker which
+resources are back (``issue_open``). The tracker keeps the refused domain's
+pointer, kills the read its stream had started behind it, restores a refused
+Cancel and leaves the domain out of the start choice until the resource is
+back.
+
+The tracker chose one start candidate a cycle ahead from work flags that
+left out the domain being read and the candidate itself, so with one
+request a domain the start pipeline gave empty cycles, and a start gave up
+its cycle when the candidate's bank buffer was full. In a 3,000-cycle window
+of 4-byte writes over 16 domains the issue read was idle in 584 cycles, 329
+without a candidate and 231 with the candidate's buffer full. Each bank now
+offers a registered candidate, ranked by the domains waiting in it; the
+start takes the first whose bank is free and keeps out of the completion
+read's bank while another can go; a stream goes on only while no other
+domain can start; and a full buffer keeps the readers out only when an
+allocation must push into it (commit 8fdc058). That version left a candidate
+out of the next choice only when it started, which put the start decision in
+front of the whole choice: synthesis estimated the clock missed by 126 ps.
+Commit 0328dfc instead has each bank choose its current candidate again only
+when no other domain of the bank has work, and lets a candidate whose domain
+is being read wait a cycle. Synthesis then estimates +20 ps.
+
+Bench, before and after
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - phase
+     - mark
+     - release 2.0 RTL
+     - commit 0328dfc
+   * - 64-byte and 32-byte posted writes
+     - 32
+     - 31.07
+     - 32.000
+   * - 64-byte writes, one 8-byte read in three
+     - 32
+     - 30.85
+     - 32.000
+   * - 64-byte writes, ``link_tx_ready`` low one cycle in ten
+     - 32 a ready cycle
+     - 31.16
+     - 32.000
+   * - 64-byte writes, one in sixteen gapped
+     - 32
+     - 31.20
+     - 32.000
+   * - 4-byte writes over 16 domains, taken and sent
+     - 1.0 and 0.999
+     - 0.8905 and 0.8955
+     - 1.0000 and 0.9990
+   * - 16-byte reads over 16 domains, taken and sent
+     - 1.0 and 0.999
+     - 1.0000 and 0.8495
+     - 1.0000 and 0.9980 (missed)
+   * - messages of another domain while one waits for class 0, class 1
+       credits, read-buffer lines
+     - 20, 20, 20
+     - 0, 0, 0
+     - 20, 20, 20
+
+The other eleven runs pass, and the claim rule's proof passes. The reads
+phase loses its messages where every domain with work has its next record in
+one tracker bank whose full allocation buffer must write in that cycle. The
+version of commit 8fdc058 reached 0.9990 there and 0.9995 for the writes,
+but only with the start decision on the choice path. A trial that let a
+start take its record from the bank's write buffer without the SRAM lowered
+the reads to 0.9700 and was dropped, and the reason was not traced.
+
+The signoff run of the lock, bench, coverage and mutant checks on commit
+0328dfc lists the miss as open; coverage and the mutants need every run to
+pass, so they did not run::
+
+  OPEN  bench        15 of 16 items passed
+  OPEN  coverage     1 of 2 items passed
+  OPEN  mutants      0 of 1 items passed
+
+At 48 domains (the top's default changed in a copy, not in CI) the four
+write mixes and the credit-wait phases pass, the phases over every domain
+give 1.0000 and 0.9980 for the writes and 1.0000 and 0.9930 for the reads,
+and the earlier phase of 8-byte writes after ``link_tx_ready`` stalls takes
+0.9970 a cycle against 1.0000 on release 2.0's RTL at 48 domains. All three
+are misses at 48 domains.
+
+Layout of commit 0328dfc
+------------------------
+
+The flow of commit 823255f ran to a filled GDS in about 35 minutes. Its
+own figures and a signoff run of the size, placement, slack, electrical and
+goals checks::
+
+  global_route: SS_aged  setup worst  -50.0 ps
+  detail_route: SS_aged  setup worst  +23.9 ps
+  route_eco:    SS_aged  setup worst   +7.0 ps, FF hold +14.3 ps, shift_FF hold +13.0 ps
+  PASS  slack        33 of 33 items passed
+  FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS_aged: 1 pins over; worst slew_eco52076/A 0.09226 ns (at most 0.09)
+  FAIL  goals        6 of 14 items passed
+          fail cell_area_um2: 15098 (at most 14480)
+          fail placed_cells: 1.0828e+05 (at most 1e+05)
+          fail setup_slack_func_SS_aged_ns: 0.016043 (at least 0.02)
+
+The goals without a figure were those of checks that this run left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.0
+     - commit 0328dfc
+   * - synthesized cells
+     - 68,455
+     - 73,309
+   * - routed logic cells
+     - 93,192
+     - 108,284
+   * - cell area
+     - 13,636.7 um2
+     - 15,097.8 um2
+   * - setup at SS_aged, sign-off
+     - +33.2 ps
+     - +16.0 ps
+   * - hold at FF, sign-off
+     - +11.0 ps
+     - +12.6 ps
+   * - rebuffering cells
+     - 5,195
+     - 13,098
+
+The worst paths at every stage run from the link receiver's port registers
+to the write-data pins of the read buffer's SRAMs, as in release 2.0, but at
+global route they read -50 ps against release 2.0's met paths, and the
+global-route repair added 7,894 rebuffering cells on them. The synthesis
+growth (4,854 cells: the eight-message queue, the queue counters, the second
+header and the four start candidates) moved the placement. Why these paths
+got longer was not traced. The route ECO stage's slew buffers took 17 ps
+from the worst path and left one of their own inputs at 92.3 ps in sign-off.
+
+What was not run
+----------------
+
+No power, IR, routing, DRC, LVS, equivalence or whole sign-off run was made
+on this layout, and no release run. ``runs/signoff.csv`` still holds release
+2.0's figures, since a new layout that meets its goals is needed first.
