@@ -131,16 +131,15 @@ tracker.
    * - cycle
      - work
    * - I
-     - The scheduler picks a start candidate and drives its entry number to
-       its bank. Each bank offers one candidate, chosen in the cycle before
-       from the domains whose next entry lies in that bank, so a start
-       address comes from registers. A candidate whose record is still in
-       the bank's write buffer copies it from there and leaves the bank
-       alone. When no candidate can start, a domain that is being read goes
-       on with the next field of the record read in the cycle before.
+     - The scheduler picks a domain and drives the entry number to its bank.
+       Each bank offers one start candidate, chosen in the cycle before from
+       the domains whose next entry lies in that bank, so a start address
+       comes from registers. When no other domain can start, a domain that
+       is being read goes on with the next field of the record read in the
+       cycle before.
    * - I+1
-     - The record comes out of the bank through the bank mux, or from the
-       write buffer. Its next field drives the bank address inputs
+     - The record comes out of the bank, through the bank mux and the
+       write-buffer bypass. Its next field drives the bank address inputs
        directly, so the next record comes out in cycle I+2. The record is
        registered for the message builder.
    * - I+2 on
@@ -264,50 +263,25 @@ byte-mask flag with the 2-bit number of its mask slot to 119 of the 128.
 The packer reads the record at issue and the response unit reads it at
 completion. The issue read has priority. The response unit takes from its
 queue the oldest answer whose bank is free, within the order rule given under
-Ordering and replay. An allocation write waits in a three-slot buffer per
-bank, and both readers look in that buffer first. The buffer writes its
-oldest slot to the bank in any cycle in which the issue read does not take
-the bank and no completion holds its address. The response unit offers its
-oldest completion and the one behind it. The oldest holds its bank whenever
-it may be read in that cycle. When a candidate can start, the one behind it
-holds its bank only when it can be read there, because the start's bank is
-known early. Otherwise a stream may take a bank that is known only late, so
-the one behind holds its bank whenever it waits. A full buffer into which an
-allocation pushes keeps both readers out of its bank in that cycle, so its
-oldest slot is written then and the allocation is taken. Allocation
-therefore never waits for a bank, and the early acknowledge keeps cycle 3.
-The bank mux and the compare of the completion read sit in the channel
-between the tracker macros, because they must finish within the SRAM read
-cycle.
+Ordering and replay. An allocation write waits in a two-entry buffer per bank,
+and both readers look in that buffer first. The buffer drains in any cycle in
+which neither read takes its bank. A full buffer into which an allocation
+pushes keeps both readers out of its bank in that cycle, so its head drains
+then and the allocation is taken. Allocation therefore never waits for a
+bank, and the early acknowledge keeps cycle 3. The bank mux and the compare
+of the completion read sit in the channel between the tracker macros,
+because they must finish within the SRAM read cycle.
 
 The issue read starts a domain from one of four registered candidates, one
 for each bank, so with requests spread over the domains it reads a record
-every cycle. Each bank searches its waiting domains twice in every cycle,
-with and without its current candidate, and when that candidate starts the
-bank registers the result without it. The start therefore only selects
-between two finished searches, and a domain is never offered while it is
-being read. A candidate whose record is still in its bank's write buffer
-reads it from there and leaves the bank to the buffer and the completions.
-The other candidates prefer a bank with an empty buffer, then a bank whose
-buffer is not full, both outside the bank that the completion read needs.
-Only when neither kind is left does a start take the needed bank or a full
-buffer's bank, and it never reads a full bank that an allocation pushes into.
-Among candidates of one kind, the bank with more domains waiting (counted up
-to three) goes first, then a domain at or after the round-robin position,
-then the lower domain number. The position moves past the first of the
-cycle's new candidates in round robin, whether it starts or not. The choice
-is made from registers for each bank that the completion read may need and
-each bank that an allocation may push into, and the late terms only select
-among the results.
-
-A domain that is being read goes on with the next field of its record only
-while no candidate can start, so a single domain still gets a record a
-cycle. Its stream also stops at the end of its list and at a bank whose full
-buffer an allocation pushes into. After such a stop the domain starts again
-from its bank's candidate, two cycles later at the earliest. A stream always
-reads its bank. When the next record is still buffered, the stream takes it
-from the slot found for it, which cannot be written to the bank while the
-stream holds that bank.
+every cycle. The start keeps out of a full buffer's bank and out of the bank
+that the completion read needs while another candidate can go, so the
+buffers drain. Among the rest, the bank with more domains waiting goes
+first, and then the round robin. A domain that is being read goes on with
+the next field of its record only while no other domain can start, so a
+single domain still gets a record a cycle. The choice is made from registers
+for each bank that the completion read or an allocation may take, and the
+late terms only select among the results.
 
 The order record holds a copy of the next entry, the retry count and a backoff
 time. It is written at allocation and otherwise read and rewritten only for
@@ -1006,9 +980,9 @@ asserted or not. The macros are accessed in 25% (order), 37% (tracker), 27%
 the flops, 11,221 have an enable and no gate. The largest such groups are
 the configuration registers (2,858 flops, 2.93 mW, written only by register
 commands and commits), the packer's slot store (1,032 flops, 1.05 mW), the
-tracker's allocation buffer data (1,024 flops with two slots, 1.02 mW), the
-read buffer's waiting beats (512 flops, 0.52 mW) and the stores of the three
-wide FIFOs (1,248 flops, 1.26 mW).
+tracker's allocation buffer data (1,024 flops, 1.02 mW), the read buffer's
+waiting beats (512 flops, 0.52 mW) and the stores of the three wide FIFOs
+(1,248 flops, 1.26 mW).
 
 Release 2.0 keeps the function and targets 86.9 mW, 10% below 1.1. The
 changes and the saving that each should give, from those figures:
@@ -1048,12 +1022,6 @@ fell 28.89 mW (43.85 to 14.96); flops and clock tree together 5.30 mW
 (18.56 to 13.26); the hold buffers on scan hops went to 18 (1.4 um2). Power
 is 61.61 mW and cell area 13,636.7 um2.
 
-Every power figure in this section is release 1.1's measurement or comes
-from release 2.0's layout, and both releases had two allocation-buffer slots
-per tracker bank. The third slot brings the buffer data to 1,536 flops, each
-slot behind its own clock gate as before, and power has not been measured on
-the RTL with it.
-
 RTL freeze
 ----------
 
@@ -1067,13 +1035,12 @@ and the outline moves only with it.
 One change followed the freeze. The ``early_ack`` run found early
 acknowledges up to 43 cycles late while a tracker bank drained its
 allocation buffer with the ingress queue empty, against the five-cycle bound
-of the mesh, so from commit d2713c6 the issue read stayed out of a bank
-whose buffer was full. It now stays out only of a full bank that an
-allocation pushes into (Memories). Synthesis of the changed RTL gives 72,686
-cells at 16 domains, 468 more. Measured at 56% utilization it would be one
-site wider (255.312 um). The floorplan keeps the frozen outline instead, and
-the netlist, taps and macros fill 56.07% of it (floorplan check on the flow
-of commit ea9685e).
+of the mesh, so the issue read now stays out of a bank whose buffer is full
+(Memories, commit d2713c6). Synthesis of the changed RTL gives 72,686 cells at 16 domains,
+468 more. Measured at 56% utilization it would be one site wider (255.312
+um). The floorplan keeps the frozen outline instead, and the netlist, taps
+and macros fill 56.07% of it (floorplan check on the flow of commit
+ea9685e).
 
 Release 2.0 changes the RTL for power (Power, and the register-port fix of
 the design review's DR30). Its synthesis gives 68,473 cells, 4,657 fewer
@@ -1117,15 +1084,9 @@ Writing the two Murphi models forced these choices, which the RTL follows.
   update of a same-cycle issue of that domain, whose request then goes out
   under the old epoch and is dropped as stale. After a rewind the domain
   issues nothing for one cycle.
-* Both tracker readers take any slot of the bank's write buffer that matches
-  the entry, and the RTL asserts that no entry waits in two slots of one
-  buffer (``entry_buffered_once`` in ``mha_tracker``). Here the RTL departs
-  from the pipeline model, which takes the youngest matching slot of a
-  two-slot buffer because a retired record and the new record of the same
-  entry can wait there together. The RTL bounds the wait of a record only
-  while its buffer is full, and no proof covers the rule. A completion read
-  in cycle t retires in t + 1, and the entry can be allocated again from
-  t + 2.
+* Both tracker readers take the youngest matching slot of the bank's write
+  buffer. A completion read in cycle t retires in t + 1, and the entry can be
+  allocated again from t + 2.
 * The early-acknowledge check uses the count at the start of the cycle, and
   the update is count plus increment minus decrement in one step, so a
   same-cycle retirement helps only the next request.

@@ -1,5 +1,5 @@
 // Home tracker. Each of the 512 entries has a 128-bit record in one of four
-// banks (entry bits [1:0]), written once at allocation through a three-entry
+// banks (entry bits [1:0]), written once at allocation through a two-entry
 // write buffer per bank. Every domain keeps its entries as a list in
 // acceptance order and always holds one reserved free entry, so a new record
 // is written with its successor already in it. The issue read starts a domain
@@ -86,18 +86,16 @@ module mha_tracker #(
   logic [511:0] live_map;
 
   // Bank write buffers
-  localparam int SLOTS = 3;
-
-  logic [3:0][SLOTS-1:0]         buffer_valid;
-  logic [3:0][SLOTS-1:0][6:0]    buffer_address;
-  logic [3:0][SLOTS-1:0][127:0]  buffer_data;
-  logic [3:0][1:0]               buffer_head;
-  logic [3:0][1:0]               buffer_count;
-  logic [3:0][127:0]             bank_rdata;
-  logic [3:0]                    buffer_full;
+  logic [3:0][1:0]         buffer_valid;
+  logic [3:0][1:0][6:0]    buffer_address;
+  logic [3:0][1:0][127:0]  buffer_data;
+  logic [3:0]              buffer_head;
+  logic [3:0][1:0]         buffer_count;
+  logic [3:0][127:0]       bank_rdata;
+  logic [3:0]              buffer_full;
 
   for (genvar b = 0; b < 4; b++) begin : g_full
-    assign buffer_full[b] = buffer_count[b] == 2'(SLOTS);
+    assign buffer_full[b] = buffer_count[b] == 2'd2;
   end
 
   // Replay step from the completion compare
@@ -193,8 +191,6 @@ module mha_tracker #(
   logic [2:0]   stream_epoch;
   logic         stream_cancel;
   logic         stream_bypass;
-  logic         stream_held;
-  logic [1:0]   stream_slot;
   logic [127:0] stream_bypass_data;
 
   logic [127:0] stream_data;
@@ -202,10 +198,7 @@ module mha_tracker #(
   logic         stream_live;
   logic         stream_continue;
 
-  // A buffered record comes from the start's copy or, behind a stream, from
-  // its slot, which cannot drain while the stream reads that bank.
-  assign stream_data = ~stream_bypass ? bank_rdata[stream_entry[1:0]]
-                     : (stream_held ? stream_bypass_data : buffer_data[stream_entry[1:0]][stream_slot]);
+  assign stream_data = stream_bypass ? stream_bypass_data : bank_rdata[stream_entry[1:0]];
   assign stream_next = stream_data[NEXT_LOW +: 9];
   assign stream_live = stream_valid & ~stream_kill;
 
@@ -217,26 +210,24 @@ module mha_tracker #(
   assign refused = issue_wait != 3'd0;
 
   // Domains with entries to send. The flag is registered from the next
-  // pointers. The domain being read is left out, because its pointer
+  // pointers, and the domain being read is left out because its pointer
   // catches up only at the end of the read.
   logic [DOMAINS-1:0] work;
   logic [DOMAINS-1:0] has_work;
-  logic [3:0]         start_taken;
   logic [3:0]         start_valid;
   logic [3:0][5:0]    start_domain;
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_work
-    assign has_work[d] = work[d] & ~waiting[d] & ~(stream_valid & (stream_domain == 6'(d)));
+    assign has_work[d] = work[d] & ~waiting[d]
+                       & ~(stream_valid & (stream_domain == 6'(d)));
   end
 
   // A full bank buffer must write in a cycle that pushes into it, so
   // neither reader may take its bank then.
-  logic [3:0] push_bank;
   logic [3:0] buffer_must;
 
   for (genvar b = 0; b < 4; b++) begin : g_must
-    assign push_bank[b] = alloc_valid & (alloc_bank == 2'(b));
-    assign buffer_must[b] = buffer_full[b] & push_bank[b];
+    assign buffer_must[b] = buffer_full[b] & alloc_valid & (alloc_bank == 2'(b));
   end
 
   // Completion reads. A Retry also waits while the order memory drains.
@@ -263,9 +254,8 @@ module mha_tracker #(
 
   // Start candidates, one a bank, chosen a cycle ahead so that their
   // addresses come from registers. All four search from one round-robin
-  // position. Their order is registered with them, so that a bank with more
-  // domains waiting (counted up to three) comes first and round robin
-  // decides between equals.
+  // position. Their order is registered with them: the bank with more
+  // domains waiting (counted up to three) first, then round robin.
   localparam int DW = $clog2(DOMAINS);
   localparam int SPAN = 1 << DW;
 
@@ -280,53 +270,39 @@ module mha_tracker #(
 
   for (genvar b = 0; b < 4; b++) begin : g_candidate
     logic [DOMAINS-1:0] bank_work;
-    logic [DOMAINS-1:0] held_work;
-    logic [DOMAINS-1:0] rest_work;
-    logic [1:0]         upper_found;
-    logic [1:0]         any_found;
-    logic [1:0][DW-1:0] upper_index;
-    logic [1:0][DW-1:0] any_index;
+    logic [DOMAINS-1:0] other_work;
+    logic [DOMAINS-1:0] choice_work;
+    logic [DOMAINS-1:0] upper_work;
+    logic               upper_found;
+    logic [DW-1:0]      upper_index;
+    logic [DW-1:0]      any_index;
     logic [1:0]         load [2 * SPAN - 1];
-    logic [2:0]         load_sum;
-    logic [1:0]         bank_load;
-    logic               taken;
 
+    // The current candidate is chosen again only when no other domain of
+    // the bank has work, since it may be starting now.
     for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
       assign bank_work[d] = has_work[d] & (issue_pointer[d][1:0] == 2'(b));
-      assign held_work[d] = bank_work[d] & start_valid[b] & (start_domain[b] == 6'(d));
+      assign other_work[d] = bank_work[d] & ~(start_valid[b] & (start_domain[b] == 6'(d)));
+      assign choice_work[d] = (other_work != '0) ? other_work[d] : bank_work[d];
+      assign upper_work[d] = choice_work[d] & (6'(d) >= start_rotor);
     end
 
-    assign rest_work = bank_work & ~held_work;
+    mha_find_first #(.WIDTH(DOMAINS)) u_find_upper (
+      .bits  (upper_work),
+      .found (upper_found),
+      .index (upper_index)
+    );
 
-    // Search with and without this bank's candidate. A start from the bank
-    // in this cycle takes the second result.
-    for (genvar k = 0; k < 2; k++) begin : g_search
-      logic [DOMAINS-1:0] search_work;
-      logic [DOMAINS-1:0] upper_work;
+    mha_find_first #(.WIDTH(DOMAINS)) u_find_any (
+      .bits  (choice_work),
+      .found (bank_found[b]),
+      .index (any_index)
+    );
 
-      assign search_work = (k == 0) ? bank_work : rest_work;
-
-      for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
-        assign upper_work[d] = search_work[d] & (6'(d) >= start_rotor);
-      end
-
-      mha_find_first #(.WIDTH(DOMAINS)) u_find_upper (
-        .bits  (upper_work),
-        .found (upper_found[k]),
-        .index (upper_index[k])
-      );
-
-      mha_find_first #(.WIDTH(DOMAINS)) u_find_any (
-        .bits  (search_work),
-        .found (any_found[k]),
-        .index (any_index[k])
-      );
-    end
-
-    // Load without the candidate, counted up to three
+    // Load as a tree of two-bit sums that stop at three
     for (genvar n = 0; n < SPAN; n++) begin : g_leaf
       if (n < DOMAINS) begin : g_used
-        assign load[SPAN - 1 + n] = {1'b0, rest_work[n]};
+        assign load[SPAN - 1 + n] = {1'b0, bank_work[n]};
       end else begin : g_spare
         assign load[SPAN - 1 + n] = 2'd0;
       end
@@ -339,15 +315,10 @@ module mha_tracker #(
       assign load[n] = (sum > 3'd3) ? 2'd3 : sum[1:0];
     end
 
-    assign taken = start_taken[b];
-    assign load_sum = 3'(load[0]) + {2'b00, ~taken & (held_work != '0)};
-    assign bank_load = (load_sum > 3'd3) ? 2'd3 : load_sum[1:0];
-
-    // Domains from the position on come first, then those below it, and a
+    // Domains from the position on come first, then those below it. A
     // lower rank goes first.
-    assign bank_found[b] = any_found[taken];
-    assign bank_choice[b] = upper_found[taken] ? 6'(upper_index[taken]) : 6'(any_index[taken]);
-    assign bank_rank[b] = {~bank_load, ~upper_found[taken], bank_choice[b]};
+    assign bank_choice[b] = upper_found ? 6'(upper_index) : 6'(any_index);
+    assign bank_rank[b] = {~load[0], ~upper_found, bank_choice[b]};
 
     // A rewind of the chosen domain in this cycle makes it stale.
     always_ff @(posedge clk) begin
@@ -369,21 +340,17 @@ module mha_tracker #(
 
     for (genvar j = 0; j < 4; j++) begin : g_order
       always_ff @(posedge clk) begin
-        start_before[b][j] <= (j == b) || (bank_rank[b] < bank_rank[j]);
+        start_before[b][j] <= (j == b) || (bank_rank[b] < bank_rank[j]) || ((bank_rank[b] == bank_rank[j]) && (b < j));
       end
     end
-
-    start_not_being_read : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
-      !(start_valid[b] && stream_valid && (start_domain[b] == stream_domain)));
   end
 
-  // Start bank. A candidate whose record is still in the write buffer takes
-  // it from there and leaves its bank alone. The others prefer a bank with an
-  // empty buffer, then one that is not full, both outside the bank that the
-  // completion read needs, and take any bank whose buffer need not write
-  // only as a last resort. The choice is made ahead for every bank that the
-  // completion may need and every bank that an allocation may push into, so
-  // those late terms only select.
+  // Start bank. A candidate waits while its bank buffer must write. A start
+  // stays out of the bank that the completion read needs and out of full
+  // buffers while another candidate can go. Within those rules the
+  // registered order decides. The choice is made for each bank that the
+  // completion may need and each bank that an allocation may push into,
+  // and the late terms only select among the results.
   function automatic logic [2:0] first_of(input logic [3:0] members, input logic [3:0][3:0] order);
     first_of = '0;
     for (int b = 0; b < 4; b++) begin
@@ -397,29 +364,32 @@ module mha_tracker #(
   logic [4:0][2:0] ready_first;
   logic [2:0]      clear_pick;
   logic [2:0]      ready_pick;
+  logic [3:0]      push_bank;
   logic            start_any;
   logic [1:0]      start_bank;
   logic [8:0]      start_address;
   logic [5:0]      start_pick;
   logic            start_go;
-  logic [3:0]      candidate_hit;
-  logic [3:0]      buffer_empty;
 
-  for (genvar b = 0; b < 4; b++) begin : g_empty
-    assign buffer_empty[b] = buffer_count[b] == 2'd0;
+  // A candidate chosen in the cycle in which its domain started waits,
+  // because its pointer catches up only at the end of that read.
+  logic [3:0] start_open;
+
+  for (genvar b = 0; b < 4; b++) begin : g_open
+    assign start_open[b] = start_valid[b] & ~(stream_valid & (start_domain[b] == stream_domain));
   end
 
   // Case 4 is the one without a needed bank or a push.
   for (genvar c = 0; c < 5; c++) begin : g_case
     logic [3:0] one;
-    logic [2:0] calm_first;
-    logic [2:0] open_first;
 
     assign one = (c < 4) ? 4'(1 << c) : 4'd0;
-    assign calm_first = first_of(start_valid & (candidate_hit | (buffer_empty & ~one)), start_before);
-    assign open_first = first_of(start_valid & (candidate_hit | (~buffer_full & ~one)), start_before);
-    assign clear_first[c] = calm_first[2] ? calm_first : open_first;
-    assign ready_first[c] = first_of(start_valid & ~(buffer_full & one & ~candidate_hit), start_before);
+    assign clear_first[c] = first_of(start_open & ~buffer_full & ~one, start_before);
+    assign ready_first[c] = first_of(start_open & ~(buffer_full & one), start_before);
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_push
+    assign push_bank[b] = alloc_valid & (alloc_bank == 2'(b));
   end
 
   always_comb begin
@@ -441,25 +411,27 @@ module mha_tracker #(
   assign start_pick = start_domain[start_bank];
   assign start_go = start_any & issue_enable;
 
-  for (genvar b = 0; b < 4; b++) begin : g_taken
-    assign start_taken[b] = start_go & (start_bank == 2'(b));
-  end
+  start_not_being_read : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    !(start_go && stream_valid && (start_pick == stream_domain)));
 
-  // The position moves past the first of this cycle's candidates in round
-  // robin, whether it starts or not.
+  // The round-robin position moves past the first candidate in turn order
   logic [5:0] first_choice;
+  logic [3:0] first_bank;
+
+  for (genvar b = 0; b < 4; b++) begin : g_first
+    logic [3:0] ahead;
+
+    for (genvar j = 0; j < 4; j++) begin : g_ahead
+      assign ahead[j] = (j != b) & bank_found[j] & (bank_rank[j][6:0] < bank_rank[b][6:0]);
+    end
+
+    assign first_bank[b] = bank_found[b] & (ahead == 4'd0);
+  end
 
   always_comb begin
     first_choice = bank_choice[0];
     for (int b = 3; b >= 0; b--) begin
-      logic first;
-      first = bank_found[b];
-      for (int j = 0; j < 4; j++) begin
-        if ((j != b) && bank_found[j] && (bank_rank[j][6:0] < bank_rank[b][6:0])) begin
-          first = 1'b0;
-        end
-      end
-      if (first) begin
+      if (first_bank[b]) begin
         first_choice = bank_choice[b];
       end
     end
@@ -481,53 +453,49 @@ module mha_tracker #(
                          & issue_enable
                          & ~buffer_must[stream_next[1:0]];
 
-  // Issue read. A start served by the write buffer leaves its bank alone.
+  // Issue read
   logic       issue_read;
-  logic       issue_access;
   logic [8:0] issue_address;
   logic [1:0] issue_bank;
   logic [5:0] read_domain;
 
   assign issue_read = stream_continue | start_go;
-  assign issue_access = stream_continue | (start_go & ~candidate_hit[start_bank]);
   assign issue_address = stream_continue ? stream_next : start_address;
   assign issue_bank = issue_address[1:0];
   assign read_domain = stream_continue ? stream_domain : start_pick;
 
   // Buffered records that a read must take instead of the bank, looked up
   // separately for the two address sources to keep the late one short. The
-  // next field is compared with every slot of every bank before its bank
-  // bits select, and only the slot number is registered. The four
-  // candidates are looked up ahead of the start choice.
-  logic [3:0]      next_match;
-  logic [3:0][1:0] next_match_slot;
-  logic            next_hit;
-  logic [1:0]      next_slot;
-  logic [3:0][1:0] candidate_slot;
-  logic            start_hit;
-  logic [127:0]    start_hit_data;
+  // four candidates are looked up ahead of the start choice.
+  logic         next_hit;
+  logic [127:0] next_hit_data;
+  logic [1:0]   next_bank;
+  logic [3:0]   candidate_hit;
+  logic [3:0]   candidate_slot;
+  logic         start_hit;
+  logic [127:0] start_hit_data;
+
+  assign next_bank = stream_next[1:0];
 
   always_comb begin
-    next_match = '0;
-    next_match_slot = '0;
+    next_hit = 1'b0;
+    next_hit_data = buffer_data[next_bank][0];
     candidate_hit = '0;
     candidate_slot = '0;
-    for (int s = 0; s < SLOTS; s++) begin
+    for (int s = 0; s < 2; s++) begin
+      if (buffer_valid[next_bank][s] & (buffer_address[next_bank][s] == stream_next[8:2])) begin
+        next_hit = 1'b1;
+        next_hit_data = buffer_data[next_bank][s];
+      end
       for (int b = 0; b < 4; b++) begin
-        if (buffer_valid[b][s] & (buffer_address[b][s] == stream_next[8:2])) begin
-          next_match[b] = 1'b1;
-          next_match_slot[b] = 2'(s);
-        end
         if (buffer_valid[b][s] & (buffer_address[b][s] == start_row[b])) begin
           candidate_hit[b] = 1'b1;
-          candidate_slot[b] = 2'(s);
+          candidate_slot[b] = 1'(s);
         end
       end
     end
   end
 
-  assign next_hit = next_match[stream_next[1:0]];
-  assign next_slot = next_match_slot[stream_next[1:0]];
   assign start_hit = candidate_hit[start_bank];
   assign start_hit_data = buffer_data[start_bank][candidate_slot[start_bank]];
 
@@ -548,14 +516,7 @@ module mha_tracker #(
       stream_epoch <= stream_continue ? stream_epoch : start_epoch[start_bank];
       stream_cancel <= stream_continue ? 1'b0 : start_cancel[start_bank];
       stream_bypass <= stream_continue ? next_hit : start_hit;
-      stream_held <= ~stream_continue;
-      stream_slot <= next_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start_go) begin
-      stream_bypass_data <= start_hit_data;
+      stream_bypass_data <= stream_continue ? next_hit_data : start_hit_data;
     end
   end
 
@@ -571,10 +532,9 @@ module mha_tracker #(
   // a stream it keeps the bank whenever it waits.
   logic resp1_hold;
 
-  assign resp1_hold = resp1_open
-                    & (~start_any | ~resp0_open | (issue_enable & ~candidate_hit[start_bank] & (start_bank == resp0_bank)));
-  assign resp0_grant = resp0_open & ~(issue_access & (issue_bank == resp0_bank));
-  assign resp1_grant = ~resp0_grant & resp1_open & ~(issue_access & (issue_bank == resp1_bank));
+  assign resp1_hold = resp1_open & (~start_any | ~resp0_open | (issue_enable & (start_bank == resp0_bank)));
+  assign resp0_grant = resp0_open & ~(issue_read & (issue_bank == resp0_bank));
+  assign resp1_grant = ~resp0_grant & resp1_open & ~(issue_read & (issue_bank == resp1_bank));
 
   second_grant_holds_bank : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !resp1_grant || resp1_hold);
@@ -592,7 +552,7 @@ module mha_tracker #(
     resp1_hit = 1'b0;
     resp0_hit_data = buffer_data[resp0_entry[1:0]][0];
     resp1_hit_data = buffer_data[resp1_entry[1:0]][0];
-    for (int s = 0; s < SLOTS; s++) begin
+    for (int s = 0; s < 2; s++) begin
       if (buffer_valid[resp0_entry[1:0]][s] & (buffer_address[resp0_entry[1:0]][s] == resp0_entry[8:2])) begin
         resp0_hit = 1'b1;
         resp0_hit_data = buffer_data[resp0_entry[1:0]][s];
@@ -627,7 +587,7 @@ module mha_tracker #(
     logic [6:0] bank_address;
     logic [127:0] write_word;
 
-    assign issue_here = issue_access & (issue_bank == 2'(b));
+    assign issue_here = issue_read & (issue_bank == 2'(b));
     assign candidate0_here = resp0_open & (resp0_bank == 2'(b));
     assign candidate1_here = resp1_hold & (resp1_bank == 2'(b));
     assign resp_here = (resp0_grant & candidate0_here) | (resp1_grant & candidate1_here);
@@ -664,20 +624,20 @@ module mha_tracker #(
 
     // Write buffer of this bank
     logic push_here;
-    logic [1:0] tail;
+    logic tail;
 
-    assign push_here = push_bank[b];
-    assign tail = 2'((3'(buffer_head[b]) + 3'(buffer_count[b])) % 3'(SLOTS));
+    assign push_here = alloc_valid & (alloc_bank == 2'(b));
+    assign tail = buffer_head[b] ^ (buffer_count[b] == 2'd1);
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         buffer_valid[b] <= '0;
-        buffer_head[b] <= 2'd0;
+        buffer_head[b] <= 1'b0;
         buffer_count[b] <= '0;
       end else begin
         if (write_here) begin
           buffer_valid[b][buffer_head[b]] <= 1'b0;
-          buffer_head[b] <= (buffer_head[b] == 2'(SLOTS - 1)) ? 2'd0 : buffer_head[b] + 2'd1;
+          buffer_head[b] <= ~buffer_head[b];
         end
         if (push_here) begin
           buffer_valid[b][tail] <= 1'b1;
@@ -687,14 +647,14 @@ module mha_tracker #(
     end
 
     // Buffer slots, each behind its own clock gate
-    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    for (genvar s = 0; s < 2; s++) begin : g_slot
       logic         slot_clock;
       logic [6:0]   address;
       logic [127:0] data;
 
       mha_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push_here & (tail == 2'(s))),
+        .enable    (push_here & (tail == 1'(s))),
         .test_mode (test_mode),
         .gated_clk (slot_clock)
       );
@@ -711,16 +671,7 @@ module mha_tracker #(
     // Assertions watch the pin reset too, because the synchronized reset
     // holds a random value until the pin has reached it.
     buffer_within_depth : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
-      !push_here || (buffer_count[b] != 2'(SLOTS)) || write_here);
-
-    // The readers take any matching slot, so an entry must never wait in
-    // two slots at once.
-    for (genvar s = 0; s < SLOTS; s++) begin : g_unique
-      for (genvar t = s + 1; t < SLOTS; t++) begin : g_pair
-        entry_buffered_once : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
-          !(buffer_valid[b][s] && buffer_valid[b][t] && (buffer_address[b][s] == buffer_address[b][t])));
-      end
-    end
+      !push_here || (buffer_count[b] != 2'd2) || write_here);
   end
 
   // Completion compare

@@ -183,56 +183,25 @@ header and the four start candidates) moved the placement. Why these paths
 got longer was not traced. The route ECO stage's slew buffers took 17 ps
 from the worst path and left one of their own inputs at 92.3 ps in sign-off.
 
-Layout of commit aa42cc3
-------------------------
+A third allocation-buffer slot, taken back
+------------------------------------------
 
-The tracker of commit aa42cc3 (a third allocation-buffer slot per bank)
-brings 16-byte reads over every domain to 1.0000 taken and 0.9990 sent a
-cycle, and the function checks of sign-off pass on it (``--only
-lock,design,bench,coverage,mutants``: bench 16 of 16, coverage 3 of 3,
-mutants 2 of 2 with survivors 2, 6, 11, 20, 94 and 108 listed by the run and
-not yet read). The flow of commit 823255f laid it out to a filled GDS.
-Setup at SS_aged, worst endpoint, through the stages:
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - setup
-   * - after the tree and its repair
-     - +46.6 ps
-   * - global route, before its repair
-     - -69.1 ps
-   * - global route, after its repair
-     - -37.9 ps
-   * - detailed route
-     - +0.3 ps
-   * - route ECO
-     - -5.6 ps
-
-Sign-off with ``--only size,placement,slack,electrical,goals``::
-
-  FAIL  slack        32 of 33 items passed
-          fail setup/func/SS_aged: -0.004277 ns (at least 0), u_link_rx.chunk[1]$_DFFE_PP_/QN to u_read_buffer.g_macro[1].u_macro.u_macro/wd_in[84]; 1 of 19899 endpoints miss
-          fail slew/func/SS_aged: 61 pins over; worst load_slew38623/A 0.1541 ns (at most 0.09), slew_eco43704/A 0.1439 ns (at most 0.09)
-          fail cell_area_um2: 15032 (at most 14480)
-          fail placed_cells: 1.041e+05 (at most 1e+05)
-  figures: synth_cells=74158 cell_area_um2=15032 setup_slack_ns=-0.004277 hold_slack_ns=0.011892
-
-The worst path is the same as on commit 0328dfc: a link_rx chunk register
-through the read buffer's write-data select to one macro's ``wd_in``. Of
-its 967 ps from clock pin to macro pin, 490 ps lie after the select, in a
-chain of slew buffers along about 300 um of wire, so the select cell stands
-far from the macro that it feeds. The route ECO stage's slew buffers cost
-6 ps on it and leave 61 inputs of their own above the 90 ps limit. The
-goals item also errs on the bench and power figures, which a run limited
-to these checks does not measure. Setup misses by 4.3 ps (24.3 ps short of
-the +20 ps margin), and area and cell count stay above release 2.0's goals.
-No cause was mended on this layout.
+The tracker of commit aa42cc3 added a third allocation-buffer slot per bank.
+At 16 domains it met both marks over every domain (writes 1.0000 and
+0.9995, reads 1.0000 and 0.9990 a cycle), and sign-off's function checks
+passed on it (bench 16 of 16, coverage 3 of 3, mutants 2 of 2). Its layout,
+with the flow of commit 823255f, missed setup by 4.3 ps at one endpoint (the
+link receiver to a read-buffer macro's ``wd_in``), had 61 route ECO buffer
+inputs above 90 ps (worst 154.1 ps), and came to 15,032 um2 and 104,100
+cells. On a clean clone, CI then failed twice: the floorplan check read the
+netlist, taps and macros at 57.34 % of the frozen core against 56 +/- 1 %,
+and the equivalence run gave no answer within its budget (944 s). The
+tracker, its specification text and this record went back to commit
+a882866's content, so the 16-byte read phase stays a listed miss.
 
 What was not run
 ----------------
 
 No power, IR, routing, DRC, LVS, equivalence or whole sign-off run was made
-on either layout, and no release run. ``runs/signoff.csv`` still holds release
+on this layout, and no release run. ``runs/signoff.csv`` still holds release
 2.0's figures, since a new layout that meets its goals is needed first.
