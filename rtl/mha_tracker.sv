@@ -5,6 +5,8 @@
 // is written with its successor already in it. The issue read starts a domain
 // from one of four registered candidates, one a bank, and only a lone domain
 // follows the next fields straight from the bank outputs to the address pins.
+// A start whose record still waits in the bank buffer is read from the slot
+// and leaves the SRAM to the buffer.
 // The response unit's read takes a bank that the issue leaves free and is
 // compared with the domain's replay epoch in the same cycle.
 module mha_tracker #(
@@ -345,12 +347,14 @@ module mha_tracker #(
     end
   end
 
-  // Start bank. A candidate waits while its bank buffer must write. A start
-  // stays out of the bank that the completion read needs and out of full
-  // buffers while another candidate can go. Within those rules the
-  // registered order decides. The choice is made for each bank that the
-  // completion may need and each bank that an allocation may push into,
-  // and the late terms only select among the results.
+  // Start bank. A candidate whose record is still buffered takes no SRAM
+  // read, so it may go in any bank. Any other candidate
+  // waits while its bank buffer must write. A start stays out of the bank
+  // that the completion read needs and out of full buffers while another
+  // candidate can go. Within those rules the registered order decides.
+  // The choice is made for each bank that the completion may need and each
+  // bank that an allocation may push into, and the late terms only select
+  // among the results.
   function automatic logic [2:0] first_of(input logic [3:0] members, input logic [3:0][3:0] order);
     first_of = '0;
     for (int b = 0; b < 4; b++) begin
@@ -374,6 +378,7 @@ module mha_tracker #(
   // A candidate chosen in the cycle in which its domain started waits,
   // because its pointer catches up only at the end of that read.
   logic [3:0] start_open;
+  logic [3:0] candidate_hit;
 
   for (genvar b = 0; b < 4; b++) begin : g_open
     assign start_open[b] = start_valid[b] & ~(stream_valid & (start_domain[b] == stream_domain));
@@ -384,8 +389,8 @@ module mha_tracker #(
     logic [3:0] one;
 
     assign one = (c < 4) ? 4'(1 << c) : 4'd0;
-    assign clear_first[c] = first_of(start_open & ~buffer_full & ~one, start_before);
-    assign ready_first[c] = first_of(start_open & ~(buffer_full & one), start_before);
+    assign clear_first[c] = first_of(start_open & (candidate_hit | (~buffer_full & ~one)), start_before);
+    assign ready_first[c] = first_of(start_open & ~(buffer_full & one & ~candidate_hit), start_before);
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_push
@@ -456,13 +461,18 @@ module mha_tracker #(
   // Issue read
   logic       issue_read;
   logic [8:0] issue_address;
-  logic [1:0] issue_bank;
   logic [5:0] read_domain;
+  logic [3:0] issue_take;
 
   assign issue_read = stream_continue | start_go;
   assign issue_address = stream_continue ? stream_next : start_address;
-  assign issue_bank = issue_address[1:0];
   assign read_domain = stream_continue ? stream_domain : start_pick;
+
+  // SRAM reads of the issue, by bank
+  for (genvar b = 0; b < 4; b++) begin : g_take
+    assign issue_take[b] = (stream_continue & (stream_next[1:0] == 2'(b)))
+                         | (start_go & (start_bank == 2'(b)) & ~candidate_hit[b]);
+  end
 
   // Buffered records that a read must take instead of the bank, looked up
   // separately for the two address sources to keep the late one short. The
@@ -470,7 +480,6 @@ module mha_tracker #(
   logic         next_hit;
   logic [127:0] next_hit_data;
   logic [1:0]   next_bank;
-  logic [3:0]   candidate_hit;
   logic [3:0]   candidate_slot;
   logic         start_hit;
   logic [127:0] start_hit_data;
@@ -526,15 +535,16 @@ module mha_tracker #(
   assign issue_epoch = stream_epoch;
   assign issue_cancel = stream_cancel;
 
-  // Completion grants. The issue read has the bank first. A start's bank
-  // is known early, so beside a start the second completion keeps its bank
-  // from a waiting allocation write only when it will be read there. Beside
-  // a stream it keeps the bank whenever it waits.
+  // Completion grants. The issue read has the bank first, unless its start
+  // is served by the buffer. A start's bank is known early, so beside a
+  // start the second completion keeps its bank from a waiting allocation
+  // write only when the start lies in the first completion's bank. Beside a
+  // stream it keeps the bank whenever it waits.
   logic resp1_hold;
 
   assign resp1_hold = resp1_open & (~start_any | ~resp0_open | (issue_enable & (start_bank == resp0_bank)));
-  assign resp0_grant = resp0_open & ~(issue_read & (issue_bank == resp0_bank));
-  assign resp1_grant = ~resp0_grant & resp1_open & ~(issue_read & (issue_bank == resp1_bank));
+  assign resp0_grant = resp0_open & ~issue_take[resp0_bank];
+  assign resp1_grant = ~resp0_grant & resp1_open & ~issue_take[resp1_bank];
 
   second_grant_holds_bank : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !resp1_grant || resp1_hold);
@@ -587,7 +597,7 @@ module mha_tracker #(
     logic [6:0] bank_address;
     logic [127:0] write_word;
 
-    assign issue_here = issue_read & (issue_bank == 2'(b));
+    assign issue_here = issue_take[b];
     assign candidate0_here = resp0_open & (resp0_bank == 2'(b));
     assign candidate1_here = resp1_hold & (resp1_bank == 2'(b));
     assign resp_here = (resp0_grant & candidate0_here) | (resp1_grant & candidate1_here);
