@@ -131,7 +131,8 @@ tracker.
    * - cycle
      - work
    * - I
-     - The scheduler picks a domain and drives the entry number to its bank.
+     - The scheduler picks a domain and drives the entry number to its bank,
+       or takes the record from the bank's write buffer if it is still there.
        Each bank offers one start candidate, chosen in the cycle before from
        the domains whose next entry lies in that bank, so a start address
        comes from registers. When no other domain can start, a domain that
@@ -266,7 +267,7 @@ queue the oldest answer whose bank is free, within the order rule given under
 Ordering and replay. An allocation write waits in a two-entry buffer per bank,
 and both readers look in that buffer first. The buffer drains in any cycle in
 which neither read takes its bank. A full buffer into which an allocation
-pushes keeps both readers out of its bank in that cycle, so its head drains
+pushes keeps both readers out of its SRAM in that cycle, so its head drains
 then and the allocation is taken. Allocation therefore never waits for a
 bank, and the early acknowledge keeps cycle 3. The bank mux and the compare
 of the completion read sit in the channel between the tracker macros,
@@ -274,9 +275,12 @@ because they must finish within the SRAM read cycle.
 
 The issue read starts a domain from one of four registered candidates, one
 for each bank, so with requests spread over the domains it reads a record
-every cycle. The start keeps out of a full buffer's bank and out of the bank
-that the completion read needs while another candidate can go, so the
-buffers drain. Among the rest, the bank with more domains waiting goes
+every cycle. A start whose record is still in its bank's write buffer reads
+it from the slot and takes no SRAM read, so it can go in any bank, also in a
+cycle in which that buffer must write, and the completion read or the drain
+has the SRAM then. Any other start keeps out of a full buffer's bank and out
+of the bank that the completion read needs while another candidate can go,
+so the buffers drain. Among the rest, the bank with more domains waiting goes
 first, and then the round robin. A domain that is being read goes on with
 the next field of its record only while no other domain can start, so a
 single domain still gets a record a cycle. The choice is made from registers
