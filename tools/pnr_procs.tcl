@@ -6,6 +6,13 @@ proc route_nets_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
 
+# Wire estimates on placements and global routes from the extraction rules
+# that the repair on extracted parasitics reads, in place of the platform's
+# wire values alone
+proc estimate_by_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
 # Repair of setup, hold and the slew and load limits on extracted parasitics.
 # Each round is routed and extracted again, and a round that loses is undone.
 proc repair_on_extraction {setup_margin hold_margin slew_margin rules rounds} {
