@@ -83,6 +83,7 @@ proc apply_timing {} {
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance $m8_resistance
   set_layer_rc -layer M9 -resistance $m9_resistance
+  estimate_by_extraction_rules $platform_dir/rcx_patterns.rules
   read_sdc $::env(FUNC_SDC)
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

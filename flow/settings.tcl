@@ -103,7 +103,12 @@ set cts_setup_margin 30
 set hold_margin 12
 
 # routing repair
-set route_setup_margin 20
+# Global-route estimates of setup read well below extraction after detailed
+# routing. On the layout of commit 0328dfc the routes that the global-route
+# repair left read -12.0 ps by the extraction rules (-48.0 by the platform's
+# wire values), and +52.2 ps once detailed routed and extracted. That repair
+# aims at -40 ps, and the repair on extracted parasitics keeps the margin.
+set route_setup_margin -40
 set route_repair_rounds 3
 set routed_setup_margin 20
 set port_buffer BUFx4_ASAP7_75t_R
