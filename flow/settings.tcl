@@ -109,7 +109,9 @@ set hold_margin 12
 # wire values), and +52.2 ps once detailed routed and extracted. That repair
 # aims at -40 ps, and the repair on extracted parasitics keeps the margin.
 set route_setup_margin -40
-set route_repair_rounds 3
+# One round: each full reroute moved the estimate (-65, -90, -61 and -104 ps
+# after rounds of 800 to 2,000 buffers) while extraction then read -45 ps
+set route_repair_rounds 1
 set routed_setup_margin 20
 set port_buffer BUFx4_ASAP7_75t_R
 
