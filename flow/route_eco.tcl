@@ -30,7 +30,10 @@ set rules $platform_dir/rcx_patterns.rules
 # (94.4 against 85.2 ps on one net of an earlier layout), so 90 ps less 11%.
 set routed_slew_aim 80
 set routed_slew_wire 15
-set routed_slew_buffer BUFx12f_ASAP7_75t_R
+# A small buffer finds room near its point: on the layout of commit 4e6e34e,
+# 16 of 41 BUFx12f buffers found none within 12 rows, one was put 39.4 um
+# away, and the nets it left long read up to 157 ps.
+set routed_slew_buffer BUFx6f_ASAP7_75t_R
 
 proc read_extracted {name} {
   global pnr_dir rules
@@ -218,6 +221,7 @@ foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
 set new_buffers {}
+set aimed {}
 if {[dict size $by_net] > 0} {
   global_route -start_incremental
   dict for {net_name pins} $by_net {
@@ -243,6 +247,7 @@ if {[dict size $by_net] > 0} {
     set buffer [insert_buffer -buffer_cell $routed_slew_buffer -load_pins $pins -location [list $x $y] \
       -buffer_name slew_eco -net_name slew_eco_net]
     lappend new_buffers [get_full_name $buffer]
+    dict set aimed [get_full_name $buffer] [list $x $y]
     puts $report [format "net %-30s %d load(s), route %.1f um: %s at (%.1f, %.1f)" $net_name $count \
       [microns $route_length] [get_full_name $buffer] $x $y]
   }
@@ -254,6 +259,12 @@ if {[dict size $by_net] > 0} {
   }
   detailed_placement
   check_placement -verbose
+  foreach name $new_buffers {
+    lassign [[$block findInst $name] getLocation] lx ly
+    lassign [dict get $aimed $name] x y
+    puts $report [format "moved %-20s %.1f um from its point" $name \
+      [expr {abs([microns $lx] - $x) + abs([microns $ly] - $y)}]]
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_status $name] && [dict get $start_status $name] eq "PLACED"} {
