@@ -30,10 +30,9 @@ set rules $platform_dir/rcx_patterns.rules
 # (94.4 against 85.2 ps on one net of an earlier layout), so 90 ps less 11%.
 set routed_slew_aim 80
 set routed_slew_wire 15
-# A small buffer finds room near its point: on the layout of commit 4e6e34e,
-# 16 of 41 BUFx12f buffers found none within 12 rows, one was put 39.4 um
-# away, and the nets it left long read up to 157 ps.
 set routed_slew_buffer BUFx6f_ASAP7_75t_R
+set eco_move_limit 3.0
+set eco_shares {0.5 0.35 0.65 0.25 0.75}
 
 proc read_extracted {name} {
   global pnr_dir rules
@@ -118,10 +117,10 @@ proc wire_segments {wire} {
   return $segments
 }
 
-# The point halfway along the routed path from one place to another: the
+# The point at a share of the routed path from one place to another: the
 # shortest path through the wire's segments, from the wire point nearest the
 # first place to the one nearest the second. Empty when the wire has none.
-proc route_midpoint {wire from to} {
+proc route_point {wire from to share} {
   set graph {}
   foreach segment [wire_segments $wire] {
     lassign $segment x1 y1 x2 y2
@@ -182,7 +181,7 @@ proc route_midpoint {wire from to} {
   while {[lindex $path 0] ne $start} {
     set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
   }
-  set half [expr {[dict get $distance $goal] / 2.0}]
+  set half [expr {[dict get $distance $goal] * $share}]
   set walked 0.0
   for {set i 1} {$i < [llength $path]} {incr i} {
     lassign [lindex $path [expr {$i - 1}]] x1 y1
@@ -222,8 +221,10 @@ foreach inst [$block getInsts] {
 }
 set new_buffers {}
 set aimed {}
+set taken_back {}
 if {[dict size $by_net] > 0} {
-  global_route -start_incremental
+  # Points first, since a buffer put in takes the wire of its net away
+  set points {}
   dict for {net_name pins} $by_net {
     set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
     set driver_box [[sta::sta_to_db_pin $driver] getBBox]
@@ -236,34 +237,83 @@ if {[dict size $by_net] > 0} {
     }
     set count [llength $pins]
     set loads [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
-    set middle [route_midpoint [[$block findNet $net_name] getWire] \
-      [list [$driver_box xCenter] [$driver_box yCenter]] $loads]
-    if {$middle eq ""} {
-      error "net $net_name has no routed path from its driver to its loads"
+    set wire [[$block findNet $net_name] getWire]
+    set driver_place [list [$driver_box xCenter] [$driver_box yCenter]]
+    set net_points {}
+    foreach share $eco_shares {
+      set point [route_point $wire $driver_place $loads $share]
+      if {$point eq ""} {
+        error "net $net_name has no routed path from its driver to its loads"
+      }
+      lappend net_points $point
     }
-    lassign $middle mx my route_length
-    set x [microns $mx]
-    set y [microns $my]
-    set buffer [insert_buffer -buffer_cell $routed_slew_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name slew_eco -net_name slew_eco_net]
-    lappend new_buffers [get_full_name $buffer]
-    dict set aimed [get_full_name $buffer] [list $x $y]
-    puts $report [format "net %-30s %d load(s), route %.1f um: %s at (%.1f, %.1f)" $net_name $count \
-      [microns $route_length] [get_full_name $buffer] $x $y]
+    dict set points $net_name $net_points
   }
-  # Only the new buffers may move while they are legalized.
-  foreach inst [$block getInsts] {
-    if {[$inst getName] ni $new_buffers && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+
+  # Each pass puts a buffer at the next point of each net still without one.
+  # A buffer that found no place near its point is taken back, and its
+  # loads return to the net they came from. Put further off, it lengthened
+  # the driver's wire: on a layout of commit 1c55626, 17 of 79 buffers at
+  # the midpoints went 3 to 22.6 um away, and the ECO left pins at up to
+  # 176 ps where the detailed route had one at 100.9 ps.
+  global_route -start_incremental
+  set waiting [dict keys $by_net]
+  for {set pass 0} {$pass < [llength $eco_shares] && [llength $waiting] > 0} {incr pass} {
+    set pass_buffers {}
+    foreach net_name $waiting {
+      set pins [dict get $by_net $net_name]
+      lassign [lindex [dict get $points $net_name] $pass] mx my route_length
+      set x [microns $mx]
+      set y [microns $my]
+      set buffer [insert_buffer -buffer_cell $routed_slew_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name slew_eco -net_name slew_eco_net]
+      lappend pass_buffers [get_full_name $buffer]
+      dict set aimed [get_full_name $buffer] [list $x $y $net_name]
+      puts $report [format "net %-30s %d load(s), route %.1f um: %s at (%.1f, %.1f), %.2f of the route" \
+        $net_name [llength $pins] [microns $route_length] [get_full_name $buffer] $x $y [lindex $eco_shares $pass]]
+    }
+    # Only this pass's buffers may move while they are legalized.
+    foreach inst [$block getInsts] {
+      if {[$inst getName] ni $pass_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    check_placement -verbose
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $start_status $name] && [dict get $start_status $name] eq "PLACED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    set waiting {}
+    foreach name $pass_buffers {
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] lx ly
+      lassign [dict get $aimed $name] x y net_name
+      set distance [expr {abs([microns $lx] - $x) + abs([microns $ly] - $y)}]
+      if {$distance <= $eco_move_limit} {
+        lappend new_buffers $name
+        puts $report [format "kept %-20s %.1f um from its point" $name $distance]
+        continue
+      }
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      lappend waiting $net_name
+      puts $report [format "taken back %-20s %.1f um from its point" $name $distance]
     }
   }
-  detailed_placement
-  check_placement -verbose
-  foreach name $new_buffers {
-    lassign [[$block findInst $name] getLocation] lx ly
-    lassign [dict get $aimed $name] x y
-    puts $report [format "moved %-20s %.1f um from its point" $name \
-      [expr {abs([microns $lx] - $x) + abs([microns $ly] - $y)}]]
+  set taken_back $waiting
+  foreach net_name $taken_back {
+    puts $report [format "net %-30s no place near any point: listed" $net_name]
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -285,11 +335,18 @@ if {[dict size $by_net] > 0} {
       }
     }
   }
+  foreach net_name $taken_back {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
   assign_clock_layers
   global_route -end_incremental -congestion_report_file [file join $reports route_eco_congestion.rpt]
   detailed_route -output_drc [file join $reports route_eco_drc_first.rpt] \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
-  puts "route_eco: [llength $new_buffers] buffers, $rerouted net ends routed again"
+  puts "route_eco: [llength $new_buffers] buffers, [llength $taken_back] taken back, $rerouted net ends routed again"
 } else {
   puts "route_eco: no pin above the aim with a wire part over $routed_slew_wire ps; the layout is kept"
 }
