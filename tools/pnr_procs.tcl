@@ -13,6 +13,11 @@ proc estimate_by_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }
 
+# Price of speed in area for the repairs, also near the target
+proc price_repairs {area_per_period} {
+  set_opt_config -area_per_period $area_per_period
+}
+
 # Repair of setup, hold and the slew and load limits on extracted parasitics.
 # Each round is routed and extracted again, and a round that loses is undone.
 proc repair_on_extraction {setup_margin hold_margin slew_margin rules rounds} {
