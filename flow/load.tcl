@@ -138,7 +138,7 @@ proc repair_setup {margin} {
 }
 
 proc open_stage {stage {corners slow}} {
-  global pnr_dir signal_layers dont_use_cells
+  global pnr_dir signal_layers dont_use_cells repair_area_per_period
   if {$corners eq "both"} {
     read_corner_views
   } else {
@@ -146,6 +146,7 @@ proc open_stage {stage {corners slow}} {
   }
   read_db [file join $pnr_dir $stage.odb]
   apply_timing
+  price_repairs $repair_area_per_period
   set_dont_use $dont_use_cells
   if {$stage ne "setup"} {
     set_routing_layers -signal [join $signal_layers -]

@@ -91,6 +91,11 @@ set place_density 0.60
 set setup_margin 0
 # Slew limit of the setup repair alone, which buffers to about two thirds of it
 set setup_repair_slew 135
+# Area that every repair may pay for 1 % of the period, also for a near miss.
+# At the router's own price the repair behind the tree resized 30,654 cells
+# (6,532 up) to close near misses, and took the block from 13,307.6 to
+# 14,740.0 um2; at this price it left 14,241.0 um2.
+set repair_area_per_period 2
 
 # clock tree and the repair behind it
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
