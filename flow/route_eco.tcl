@@ -32,6 +32,7 @@ set routed_slew_aim 80
 set routed_slew_wire 15
 set routed_slew_buffer BUFx6f_ASAP7_75t_R
 set eco_move_limit 3.0
+set eco_rounds 2
 set eco_shares {0.5 0.35 0.65 0.25 0.75}
 
 proc read_extracted {name} {
@@ -204,151 +205,161 @@ foreach scene [sta::scenes] {
 
 set report [open [file join $reports route_eco.rpt] w]
 puts $report "# load pin, slew and its driver's slew at $slow_corner (ps), action; aim $routed_slew_aim ps, wire part at least $routed_slew_wire ps"
-set by_net {}
-foreach entry [pins_over_aim $routed_slew_aim] {
-  lassign $entry pin slew driver_slew
-  if {$slew - $driver_slew >= $routed_slew_wire} {
-    dict lappend by_net [get_name [get_nets -of_objects $pin]] $pin
-    puts $report [format "%-50s %6.1f %6.1f buffered" [get_full_name $pin] $slew $driver_slew]
-  } else {
-    puts $report [format "%-50s %6.1f %6.1f listed: the driver's own slew" [get_full_name $pin] $slew $driver_slew]
+# The ECO runs a second round on the extraction of the first, for pins
+# that the first round's routes pushed over the aim: on a layout of commit
+# 1c55626 one SRAM address pin went from under the aim to 114.8 ps.
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+  if {$eco_round > 1} {
+    read_extracted route_eco_round
+    puts $report "# round $eco_round"
   }
-}
-
-set start_status {}
-foreach inst [$block getInsts] {
-  dict set start_status [$inst getName] [$inst getPlacementStatus]
-}
-set new_buffers {}
-set aimed {}
-set taken_back {}
-if {[dict size $by_net] > 0} {
-  # Points first, since a buffer put in takes the wire of its net away
-  set points {}
-  dict for {net_name pins} $by_net {
-    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
-    set driver_box [[sta::sta_to_db_pin $driver] getBBox]
-    set sx 0.0
-    set sy 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set sx [expr {$sx + [$box xCenter]}]
-      set sy [expr {$sy + [$box yCenter]}]
+  set by_net {}
+  foreach entry [pins_over_aim $routed_slew_aim] {
+    lassign $entry pin slew driver_slew
+    if {$slew - $driver_slew >= $routed_slew_wire} {
+      dict lappend by_net [get_name [get_nets -of_objects $pin]] $pin
+      puts $report [format "%-50s %6.1f %6.1f buffered" [get_full_name $pin] $slew $driver_slew]
+    } else {
+      puts $report [format "%-50s %6.1f %6.1f listed: the driver's own slew" [get_full_name $pin] $slew $driver_slew]
     }
-    set count [llength $pins]
-    set loads [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
-    set wire [[$block findNet $net_name] getWire]
-    set driver_place [list [$driver_box xCenter] [$driver_box yCenter]]
-    set net_points {}
-    foreach share $eco_shares {
-      set point [route_point $wire $driver_place $loads $share]
-      if {$point eq ""} {
-        error "net $net_name has no routed path from its driver to its loads"
-      }
-      lappend net_points $point
-    }
-    dict set points $net_name $net_points
   }
 
-  # Each pass puts a buffer at the next point of each net still without one.
-  # A buffer that found no place near its point is taken back, and its
-  # loads return to the net they came from. Put further off, it lengthened
-  # the driver's wire: on a layout of commit 1c55626, 17 of 79 buffers at
-  # the midpoints went 3 to 22.6 um away, and the ECO left pins at up to
-  # 176 ps where the detailed route had one at 100.9 ps.
-  global_route -start_incremental
-  set waiting [dict keys $by_net]
-  for {set pass 0} {$pass < [llength $eco_shares] && [llength $waiting] > 0} {incr pass} {
-    set pass_buffers {}
-    foreach net_name $waiting {
-      set pins [dict get $by_net $net_name]
-      lassign [lindex [dict get $points $net_name] $pass] mx my route_length
-      set x [microns $mx]
-      set y [microns $my]
-      set buffer [insert_buffer -buffer_cell $routed_slew_buffer -load_pins $pins -location [list $x $y] \
-        -buffer_name slew_eco -net_name slew_eco_net]
-      lappend pass_buffers [get_full_name $buffer]
-      dict set aimed [get_full_name $buffer] [list $x $y $net_name]
-      puts $report [format "net %-30s %d load(s), route %.1f um: %s at (%.1f, %.1f), %.2f of the route" \
-        $net_name [llength $pins] [microns $route_length] [get_full_name $buffer] $x $y [lindex $eco_shares $pass]]
+  set start_status {}
+  foreach inst [$block getInsts] {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+  }
+  set new_buffers {}
+  set aimed {}
+  set taken_back {}
+  if {[dict size $by_net] > 0} {
+    # Points first, since a buffer put in takes the wire of its net away
+    set points {}
+    dict for {net_name pins} $by_net {
+      set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+      set driver_box [[sta::sta_to_db_pin $driver] getBBox]
+      set sx 0.0
+      set sy 0.0
+      foreach pin $pins {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set sx [expr {$sx + [$box xCenter]}]
+        set sy [expr {$sy + [$box yCenter]}]
+      }
+      set count [llength $pins]
+      set loads [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
+      set wire [[$block findNet $net_name] getWire]
+      set driver_place [list [$driver_box xCenter] [$driver_box yCenter]]
+      set net_points {}
+      foreach share $eco_shares {
+        set point [route_point $wire $driver_place $loads $share]
+        if {$point eq ""} {
+          error "net $net_name has no routed path from its driver to its loads"
+        }
+        lappend net_points $point
+      }
+      dict set points $net_name $net_points
     }
-    # Only this pass's buffers may move while they are legalized.
-    foreach inst [$block getInsts] {
-      if {[$inst getName] ni $pass_buffers && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+
+    # Each pass puts a buffer at the next point of each net still without one.
+    # A buffer that found no place near its point is taken back, and its
+    # loads return to the net they came from. Put further off, it lengthened
+    # the driver's wire: on a layout of commit 1c55626, 17 of 79 buffers at
+    # the midpoints went 3 to 22.6 um away, and the ECO left pins at up to
+    # 176 ps where the detailed route had one at 100.9 ps.
+    global_route -start_incremental
+    set waiting [dict keys $by_net]
+    for {set pass 0} {$pass < [llength $eco_shares] && [llength $waiting] > 0} {incr pass} {
+      set pass_buffers {}
+      foreach net_name $waiting {
+        set pins [dict get $by_net $net_name]
+        lassign [lindex [dict get $points $net_name] $pass] mx my route_length
+        set x [microns $mx]
+        set y [microns $my]
+        set buffer [insert_buffer -buffer_cell $routed_slew_buffer -load_pins $pins -location [list $x $y] \
+          -buffer_name slew_eco -net_name slew_eco_net]
+        lappend pass_buffers [get_full_name $buffer]
+        dict set aimed [get_full_name $buffer] [list $x $y $net_name]
+        puts $report [format "net %-30s %d load(s), route %.1f um: %s at (%.1f, %.1f), %.2f of the route" \
+          $net_name [llength $pins] [microns $route_length] [get_full_name $buffer] $x $y [lindex $eco_shares $pass]]
+      }
+      # Only this pass's buffers may move while they are legalized.
+      foreach inst [$block getInsts] {
+        if {[$inst getName] ni $pass_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      detailed_placement
+      check_placement -verbose
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_status $name] && [dict get $start_status $name] eq "PLACED"} {
+          $inst setPlacementStatus PLACED
+        }
+      }
+      set waiting {}
+      foreach name $pass_buffers {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] lx ly
+        lassign [dict get $aimed $name] x y net_name
+        set distance [expr {abs([microns $lx] - $x) + abs([microns $ly] - $y)}]
+        if {$distance <= $eco_move_limit} {
+          lappend new_buffers $name
+          puts $report [format "kept %-20s %.1f um from its point" $name $distance]
+          continue
+        }
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        foreach iterm [$output_net getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        lappend waiting $net_name
+        puts $report [format "taken back %-20s %.1f um from its point" $name $distance]
       }
     }
-    detailed_placement
-    check_placement -verbose
+    set taken_back $waiting
+    foreach net_name $taken_back {
+      puts $report [format "net %-30s no place near any point: listed" $net_name]
+    }
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $start_status $name] && [dict get $start_status $name] eq "PLACED"} {
         $inst setPlacementStatus PLACED
       }
     }
-    set waiting {}
-    foreach name $pass_buffers {
-      set inst [$block findInst $name]
-      lassign [$inst getLocation] lx ly
-      lassign [dict get $aimed $name] x y net_name
-      set distance [expr {abs([microns $lx] - $x) + abs([microns $ly] - $y)}]
-      if {$distance <= $eco_move_limit} {
-        lappend new_buffers $name
-        puts $report [format "kept %-20s %.1f um from its point" $name $distance]
-        continue
-      }
-      set input_net [[$inst findITerm A] getNet]
-      set output_net [[$inst findITerm Y] getNet]
-      foreach iterm [$output_net getITerms] {
-        if {[$iterm getInst] ne $inst} {
-          $iterm disconnect
-          $iterm connect $input_net
+    # The changed nets lose their wires and are routed again.
+    set rerouted 0
+    foreach name $new_buffers {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+          }
+          incr rerouted
         }
       }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output_net
-      lappend waiting $net_name
-      puts $report [format "taken back %-20s %.1f um from its point" $name $distance]
     }
-  }
-  set taken_back $waiting
-  foreach net_name $taken_back {
-    puts $report [format "net %-30s no place near any point: listed" $net_name]
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name] && [dict get $start_status $name] eq "PLACED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  # The changed nets lose their wires and are routed again.
-  set rerouted 0
-  foreach name $new_buffers {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-        incr rerouted
+    foreach net_name $taken_back {
+      set wire [[$block findNet $net_name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
       }
+      incr rerouted
     }
+    assign_clock_layers
+    global_route -end_incremental -congestion_report_file [file join $reports route_eco_congestion.rpt]
+    detailed_route -output_drc [file join $reports route_eco_drc_first.rpt] \
+      -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+    puts "route_eco: round $eco_round, [llength $new_buffers] buffers, [llength $taken_back] taken back, $rerouted net ends routed again"
+  } else {
+    puts "route_eco: round $eco_round, no pin above the aim with a wire part over $routed_slew_wire ps"
+    break
   }
-  foreach net_name $taken_back {
-    set wire [[$block findNet $net_name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-  assign_clock_layers
-  global_route -end_incremental -congestion_report_file [file join $reports route_eco_congestion.rpt]
-  detailed_route -output_drc [file join $reports route_eco_drc_first.rpt] \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
-  puts "route_eco: [llength $new_buffers] buffers, [llength $taken_back] taken back, $rerouted net ends routed again"
-} else {
-  puts "route_eco: no pin above the aim with a wire part over $routed_slew_wire ps; the layout is kept"
 }
 
 # Clock trunk wire off M6 and M7
