@@ -5,11 +5,12 @@ The testbench's ``workload`` run gained six phases of mixed traffic, and its
 ``credits`` run a phase in which one domain's messages wait while another
 domain's must go out. On the RTL of release 2.0 nine of them missed their
 marks. The mainline now mends the three causes in the packer and the
-tracker. Two of the marks are met at 16 domains, one is still missed by two
-messages in 2,000, and the layout of the new RTL is not closed. Bench figures
-are from the Verilator bench at 16 domains unless a row says otherwise, and
-the layout figures from the flow of commit 823255f on the RTL of commit
-0328dfc.
+tracker, and every mark is met at 16 domains (commit 1c55626), the reads over
+every domain exactly at it. The layout of that RTL (flow of commit 6126e73)
+meets timing, slew, power and IR drop in sign-off but misses the cell area
+and cell count goals. Bench figures are from the Verilator bench at 16
+domains unless a row says otherwise. Layout figures name the RTL and flow
+commits that made them.
 
 Causes and fixes
 ----------------
@@ -199,9 +200,204 @@ and the equivalence run gave no answer within its budget (944 s). The
 tracker, its specification text and this record went back to commit
 a882866's content, so the 16-byte read phase stays a listed miss.
 
+The read mark, commit 1c55626
+-----------------------------
+
+In the read phase over 16 domains the issue read of commit 0328dfc was idle
+in 4 cycles of the 2,000-cycle window. In each, the only open start candidate
+lay in a bank whose full allocation buffer took a push and so had to write,
+and in 2 of the 4 that candidate's record was still in the buffer. Such a
+start already read its record from the buffer slot, but it still counted as
+a read of the bank's SRAM and was kept out. Commit 1c55626 lets a buffered
+start go in any bank, also while that buffer must write, and gives the SRAM
+to the completion read or the drain in that cycle. Each bank checks only its
+own buffer hit: written with the hit selected by the start bank, the same
+logic was estimated 92 ps short of the clock in synthesis. The trial of that
+idea recorded above (0.9700) was a different version and is not traced
+further.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - mark
+     - commit 0328dfc
+     - commit 1c55626
+   * - 4-byte writes over 16 domains, taken and sent
+     - 1.0 and 0.999
+     - 1.0000 and 0.9990
+     - 1.0000 and 0.9990
+   * - 16-byte reads over 16 domains, taken and sent
+     - 1.0 and 0.999
+     - 1.0000 and 0.9980
+     - 1.0000 and 0.9990
+   * - synthesized standard-cell area
+     -
+     - 10,833.1 um2
+     - 10,810.7 um2
+   * - synthesis estimate of the clock
+     - met
+     - +20 ps
+     - +33 ps
+
+The signoff run of the lock, design, bench, coverage and mutant checks on
+commit 1c55626 passed all five: bench 16 of 16, coverage 99.50 % of lines
+and 98.38 % of branches, mutants 26 of 30 over all modules (the bar) and 18
+of 20 in control logic. The survivors are in the register port, the read
+buffer's find-first, two SRAM wrappers' scan gates, the tracker's reset value
+of ``cancel_pending`` and its ``refused_here`` term for domain 6. None lies in
+the changed lines, and the locked bench has no test that kills them.
+
+The read phase meets its mark exactly, with no margin. In a copy of the
+bench outside the repository with seeds 1 to 20, 6 seeds of the read phase
+and 10 of the write phase fell below 0.999 (18 and 14 on commit 0328dfc),
+where the three-slot tracker of commit aa42cc3 missed in 1 of 20 for each.
+At 48 domains, in a copy with the top's default changed, the read and write
+phases give 0.9980 and 0.9995 sent, and the phase of 8-byte writes after
+``link_tx_ready`` stalls 0.9970; the first and the last stay misses there.
+Equivalence of the placed netlist with the RTL passed in 15 s.
+
+Layout flow after commit 0328dfc
+--------------------------------
+
+The layout of commit 0328dfc missed cell area, cell count and the setup
+margin. Its global-route repair added about 11,800 cells against -128 ps
+that the estimate on global routes read. That estimate used the platform's
+wire values alone. On the routes that the repair left it read -48.0 ps,
+where the extraction after detailed routing read +52.2 ps on the same
+layout. With the kit's extraction rules read, the same routes read -12.0 ps
+and the placement +28.0 ps. The flow now changes four things, each from
+that cause or from what the next run showed:
+
+- every stage estimates wires with the extraction rules, the global-route
+  repair aims at -40 ps and the repair behind the clock tree at +10 ps, and
+  the repair on extracted parasitics after detailed routing keeps the
+  +20 ps margin;
+- the global-route repair runs one round, since each full reroute moved the
+  estimate by up to 40 ps while the round added 800 to 2,000 buffers;
+- every repair pays at most 2 % of area for 1 % of the period, also for a
+  near miss. Behind the clock tree the repair had resized 30,654 cells (6,532
+  up) to close near misses, and took the block from 13,307.6 to 14,740.0 um2;
+  now it leaves 14,241.0 um2;
+- the route ECO takes its points from the route before it splits the net,
+  puts a BUFx6f at the midpoint or, where no place is free within 3 um, at
+  0.35, 0.65, 0.25 or 0.75 of the route, takes back a buffer with no place
+  near any of them, and runs a second round on its own extraction. Its
+  midpoint buffers had gone up to 39.4 um off their route where no place was
+  free, lengthened their drivers' wires, and taken setup from +21.4 to
+  -2.0 ps with pins at up to 176 ps.
+
+Runs, all at 8 threads to a filled GDS, figures from the flow's own
+extraction after the route ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - RTL and flow
+     - setup
+     - cells
+     - cell area
+     - slew over 90 ps
+   * - 0328dfc, flow of commit 823255f
+     - +7.0 ps
+     - 108,284
+     - 15,097.8 um2
+     - 1
+   * - 0328dfc, extraction rules, margins, one round
+     - -9.8 ps
+     - 101,285
+     - 14,605.7 um2
+     - 20
+   * - 1c55626, the same with the reworked route ECO
+     - +21.5 ps
+     - 99,379
+     - 14,899.8 um2
+     - 1
+   * - 1c55626, the same at 2 % of area for 1 % of period
+     - +38.0 ps
+     - 101,308
+     - 14,652.1 um2
+     - 3, at 91.3 and 91.4 ps, each from its driver's own slew
+
+Cell area and cell count moved by up to 300 um2 and 2,000 cells between runs
+that changed only a margin, so neither goal is met by a margin that a run
+can hold. The options of the router that were tried and dropped are named
+in ``tools/README.rst``.
+
+Layout of commit 6126e73
+------------------------
+
+The RTL of commit 1c55626 with the flow of commit 6126e73 ran to a filled
+GDS in about 17 minutes at 8 threads, and gave the same netlist as the trial
+run of that flow. A signoff run of the size, placement, slack, electrical,
+power, IR and goals checks on it::
+
+  PASS  size         2 of 2 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        33 of 33 items passed
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  FAIL  goals        8 of 14 items passed
+          fail cell_area_um2: 14652 (at most 14480)
+          fail placed_cells: 1.0131e+05 (at most 1e+05)
+
+The goals without a figure were those of the bench, which this run left
+out. ``runs/layout_mainline.png`` is the routed layout (``make
+routed-picture``), with its 104 clock gates in red.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 2.0
+     - commit 0328dfc
+     - commit 6126e73
+   * - setup at SS_aged, sign-off
+     - +33.2 ps
+     - +16.0 ps
+     - +39.0 ps
+   * - hold at FF, sign-off (func, shift)
+     - +11.0, +11.0 ps
+     - +12.6 ps (func)
+     - +12.4, +11.5 ps
+   * - worst data slew at SS_aged
+     - 82.2 ps
+     - 92.3 ps
+     - 84.9 ps
+   * - power on the workload window (TT)
+     - 61.61 mW
+     - not run
+     - 64.95 mW
+   * - static IR drop
+     - 0.65 %
+     - not run
+     - 0.69 % (4.81 mV)
+   * - synthesized cells
+     - 68,455
+     - 73,309
+     - 73,041
+   * - routed logic cells
+     - 93,192
+     - 108,284
+     - 101,308
+   * - cell area
+     - 13,636.7 um2
+     - 15,097.8 um2
+     - 14,652.1 um2
+
 What was not run
 ----------------
 
-No power, IR, routing, DRC, LVS, equivalence or whole sign-off run was made
-on this layout, and no release run. ``runs/signoff.csv`` still holds release
-2.0's figures, since a new layout that meets its goals is needed first.
+On the layout of commit 6126e73 no routing, antenna, DRC, LVS, gate-level
+simulation, clock, corner or record check and no whole sign-off run was
+made, since the layout misses the area and cell goals; nor were the
+project's own checks after the layout (scan shift, four-state run, clock
+trunk layers, SLVT share, clock tree report, cell growth, views) or a
+release run. The equivalence of the placed netlist with the RTL passed in
+CI. ``runs/signoff.csv`` still holds release 2.0's figures, and the
+workload run's ``bench_cycles`` figure has changed since the last
+``--record`` run.
