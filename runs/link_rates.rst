@@ -392,9 +392,19 @@ routed-picture``), with its 104 clock gates in red.
 What was not run
 ----------------
 
-On the layout of commit 6126e73 no routing, antenna, DRC, LVS, gate-level
-simulation, clock, corner or record check and no whole sign-off run was
-made, since the layout misses the area and cell goals; nor were the
+A second signoff run on the same layout, of the routing, antenna, DRC, LVS,
+clocks, corners and parasitics checks, ran under a 50-minute limit::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  corners      13 of 13 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+
+The limit stopped it before the antenna and clock checks ended, so they
+have no verdict. No gate-level simulation or record check and no whole
+sign-off run was made, since the layout misses the area and cell goals; nor
+were the
 project's own checks after the layout (scan shift, four-state run, clock
 trunk layers, SLVT share, clock tree report, cell growth, views) or a
 release run. The equivalence of the placed netlist with the RTL passed in
