@@ -38,6 +38,7 @@ module mha_link_ctrl (
   int         retry_percent = 0;
   int         error_percent = 0;
   int         poison_percent = 0;
+  bit         any_domain_order = 0;
   bit         hold_retry[MAX_DOMAINS];
   bit         hold_answers[MAX_DOMAINS];
   byte        plan[MAX_DOMAINS][$];
@@ -330,10 +331,13 @@ module mha_link_ctrl (
     end
   endfunction
 
-  // Oldest answer that may go now, keeping each domain's answers in order
+  // Oldest answer that may go now, keeping each domain's answers in order. With
+  // any_domain_order the first ready answer of a domain drawn at random goes instead,
+  // since answers of different domains are unordered.
   function automatic int pick();
     bit blocked[MAX_DOMAINS];
     bit [1:0] waiting_credit = 2'b00;
+    int ready_heads[$];
     for (int d = 0; d < MAX_DOMAINS; d++)
       blocked[d] = 0;
     foreach (answers[i]) begin
@@ -346,12 +350,16 @@ module mha_link_ctrl (
       end
       if (blocked[d])
         continue;
-      if (answers[i].ready <= cycle && rx_held[c] > 0)
-        return i;
-      if (answers[i].ready <= cycle)
+      if (answers[i].ready <= cycle && rx_held[c] > 0) begin
+        if (!any_domain_order)
+          return i;
+        ready_heads.push_back(i);
+      end else if (answers[i].ready <= cycle)
         waiting_credit[c] = 1;
       blocked[d] = 1;
     end
+    if (ready_heads.size() > 0)
+      return ready_heads[rng.range(0, ready_heads.size() - 1)];
     for (int c = 0; c < 2; c++)
       if (waiting_credit[c])
         rx_credit_waits[c]++;

@@ -763,7 +763,7 @@ package mha_ref_pkg;
           rewind[d] = 1;
           rewind_position[d] = r.position;
           cancel_due[d] = r.matched_retries > int'(regs.retry_limit);
-          cancel_allowed[d] = r.sends >= int'(regs.retry_limit) + 1;
+          cancel_allowed[d] = cancel_due[d];
         end else
           retries_stale++;
         return;

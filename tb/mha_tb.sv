@@ -602,26 +602,32 @@ module mha_tb;
       // 4-byte posted writes, each to a domain drawn from all of them
       4: return gen.write_request(1, rng.range(0, domains - 1), (count % 1024) * 4, 1, 1);
       // 16-byte reads inside one chunk, each to a domain drawn from all of them
-      5: return gen.read_request(rng.range(0, domains - 1), (count % 256) * 16, 4);
+      5, 10: return gen.read_request(rng.range(0, domains - 1), (count % 256) * 16, 4);
+      // 8-byte posted writes, each to one of two, three or four domains drawn at random
+      6, 7, 8: return gen.write_request(1, rng.range(1, kind - 4), (count % 512) * 8, 2, 1);
+      // 16-byte reads inside one chunk, each to one of three domains
+      9: return gen.read_request(rng.range(1, 3), (count % 256) * 16, 4);
       // 64-byte writes
       default: return gen.write_request(1, 1, line, 16, 1);
     endcase
   endfunction
 
   // One phase at the mesh's full rate: link bytes in each cycle that link_tx_ready was
-  // high, and requests accepted a cycle
+  // high, requests accepted, messages sent and mesh responses taken a cycle
+  real mix_response_rate;
+
   task automatic mix_phase(int kind, output real tx_bytes, output real request_rate,
-                           output real message_rate);
+                           output real message_rate, input int window = 2000);
     int count = 0;
     int flits_start = 0;
     int messages_start = 0;
     int accepted_start = 0;
+    int responses_start = 0;
     int ready_cycles = 0;
     longint window_start = 0;
     localparam int WARM = 300;
-    localparam int WINDOW = 2000;
 
-    for (int c = 0; c < WARM + WINDOW + 1; c++) begin
+    for (int c = 0; c < WARM + window + 1; c++) begin
       @(negedge clk);
       while (u_mesh.pending.size() < 8) begin
         send(mix_request(kind, count));
@@ -631,11 +637,13 @@ module mha_tb;
         flits_start = u_link.flits_taken;
         messages_start = u_link.messages_taken;
         accepted_start = u_mesh.accepted_requests;
+        responses_start = u_mesh.response_beats_taken;
         window_start = cycle;
       end
-      if (c >= WARM && c < WARM + WINDOW && link_tx_ready)
+      if (c >= WARM && c < WARM + window && link_tx_ready)
         ready_cycles++;
     end
+    mix_response_rate = real'(u_mesh.response_beats_taken - responses_start) / real'(cycle - window_start);
     tx_bytes = 32.0 * real'(u_link.flits_taken - flits_start) / real'((ready_cycles > 0) ? ready_cycles : 1);
     request_rate = real'(u_mesh.accepted_requests - accepted_start) / real'(cycle - window_start);
     message_rate = real'(u_link.messages_taken - messages_start) / real'(cycle - window_start);
@@ -657,7 +665,7 @@ module mha_tb;
     $display("64-byte and 32-byte posted writes: %0.3f link bytes a cycle", tx_bytes);
     expect_that(tx_bytes >= 32.0,
                 $sformatf("64-byte and 32-byte posted writes move %0.3f link bytes a cycle, below 32", tx_bytes));
-    mix_phase(1, tx_bytes, request_rate, message_rate);
+    mix_phase(1, tx_bytes, request_rate, message_rate, 8000);
     $display("64-byte posted writes and 8-byte reads: %0.3f link bytes a cycle", tx_bytes);
     expect_that(tx_bytes >= 32.0,
                 $sformatf("64-byte posted writes and 8-byte reads move %0.3f link bytes a cycle, below 32", tx_bytes));
@@ -684,12 +692,36 @@ module mha_tb;
     expect_that(request_rate >= 1.0 && message_rate >= 0.999,
                 $sformatf("4-byte posted writes over %0d domains accepted at %0.4f and sent at %0.4f a cycle, below 1.0",
                           domains, request_rate, message_rate));
+    // each read is answered on mesh_rsp, so the responses count as well
     mix_phase(5, tx_bytes, request_rate, message_rate);
-    $display("16-byte reads over %0d domains: %0.4f accepted and %0.4f sent a cycle", domains, request_rate,
-             message_rate);
-    expect_that(request_rate >= 1.0 && message_rate >= 0.999,
-                $sformatf("16-byte reads over %0d domains accepted at %0.4f and sent at %0.4f a cycle, below 1.0",
-                          domains, request_rate, message_rate));
+    $display("16-byte reads over %0d domains: %0.4f accepted, %0.4f sent and %0.4f answered a cycle", domains,
+             request_rate, message_rate, mix_response_rate);
+    expect_that(request_rate >= 1.0 && message_rate >= 0.999 && mix_response_rate >= 0.999,
+                $sformatf("16-byte reads over %0d domains accepted at %0.4f, sent at %0.4f and answered at %0.4f a cycle, below 1.0",
+                          domains, request_rate, message_rate, mix_response_rate));
+
+    // a few domains, in random order
+    for (int kind = 6; kind <= 8; kind++) begin
+      mix_phase(kind, tx_bytes, request_rate, message_rate, 4000);
+      $display("8-byte posted writes over %0d domains: %0.4f accepted and %0.4f sent a cycle", kind - 4, request_rate,
+               message_rate);
+      expect_that(request_rate >= 1.0 && message_rate >= 0.999,
+                  $sformatf("8-byte posted writes over %0d domains accepted at %0.4f and sent at %0.4f a cycle, below 1.0",
+                            kind - 4, request_rate, message_rate));
+    end
+
+    // answers of different domains come back in any order
+    u_link.any_domain_order = 1;
+    for (int kind = 9; kind <= 10; kind++) begin
+      int over = (kind == 9) ? 3 : domains;
+      mix_phase(kind, tx_bytes, request_rate, message_rate, 4000);
+      $display("16-byte reads over %0d domains, answers in any domain order: %0.4f accepted, %0.4f sent and %0.4f answered a cycle",
+               over, request_rate, message_rate, mix_response_rate);
+      expect_that(request_rate >= 1.0 && message_rate >= 0.999 && mix_response_rate >= 0.999,
+                  $sformatf("16-byte reads over %0d domains, answers in any domain order, accepted at %0.4f, sent at %0.4f and answered at %0.4f a cycle, below 1.0",
+                            over, request_rate, message_rate, mix_response_rate));
+    end
+    u_link.any_domain_order = 0;
   endtask
 
   // --------------------------------------------------------------------------
