@@ -32,7 +32,7 @@ repair_design
 repair_setup $cts_setup_margin
 estimate_parasitics -placement
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

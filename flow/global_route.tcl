@@ -36,7 +36,7 @@ for {set round 1} {$round <= $route_repair_rounds && ($setup < $route_setup_marg
   repair_setup $route_setup_margin
   estimate_parasitics -global_routing
   repair_design
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   detailed_placement
   check_placement -verbose
   assign_clock_layers
@@ -108,7 +108,7 @@ repair_test_tree
 repair_setup $route_setup_margin
 estimate_parasitics -global_routing
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Ports that meet logic
 # Every port that switches must meet a buffer or an inverter first. After

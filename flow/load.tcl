@@ -137,6 +137,18 @@ proc repair_setup {margin} {
   }
 }
 
+# Hold repair with the kit's delay cells
+# The delay cells are barred with the other reduced-drive sizes, and are let
+# in for hold repair alone, where one of them stands for a chain of small
+# buffers. Slew and setup repairs never see them.
+proc repair_hold {margin} {
+  global hold_delay_cells
+  set delay_cells [get_lib_cells $hold_delay_cells]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
+
 proc open_stage {stage {corners slow}} {
   global pnr_dir signal_layers dont_use_cells repair_area_per_period
   if {$corners eq "both"} {

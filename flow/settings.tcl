@@ -108,6 +108,8 @@ set sram_leaf_reach 20
 # the layout of commit 0328dfc), so the repair behind the tree aims at 10 ps
 set cts_setup_margin 10
 set hold_margin 12
+# Delay cells for hold repair alone (RVT, the most delay for their area)
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_R}
 
 # routing repair
 # Global-route estimates of setup read well below extraction after detailed
