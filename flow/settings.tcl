@@ -121,7 +121,10 @@ set route_setup_margin -40
 # One round: each full reroute moved the estimate (-65, -90, -61 and -104 ps
 # after rounds of 800 to 2,000 buffers) while extraction then read -45 ps
 set route_repair_rounds 1
-set routed_setup_margin 20
+# The repair on extracted parasitics keeps 10 ps above the 20 ps margin for
+# the route ECO after it, whose slew buffers on long nets took a path from
+# +22.1 to +10.4 ps on the layout of commit 6d8e9f4.
+set routed_setup_margin 30
 set port_buffer BUFx4_ASAP7_75t_R
 
 # fill
