@@ -14,9 +14,10 @@
 # and a first version that put the buffer midway between the pins put it
 # inside the macro's outline; legalized away from the route, the buffers
 # drove their half of the wire at up to 124 ps. Every other cell stays where it is, and only the changed nets
-# are routed again. Pins above the aim whose slew comes from the driver
-# itself are listed, not changed. The stage ends with the extracted timing,
-# as the detailed-route stage does.
+# are routed again. A driver whose own slew is above routed_driver_aim
+# takes the next size of its function where that fits near its place;
+# other pins whose slew comes from the driver are listed. The stage ends
+# with the extracted timing, as the detailed-route stage does.
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 open_stage detail_route both
@@ -32,8 +33,11 @@ set routed_slew_aim 80
 set routed_slew_wire 15
 set routed_slew_buffer BUFx6f_ASAP7_75t_R
 set eco_move_limit 3.0
-set eco_rounds 2
+set eco_rounds 4
 set eco_shares {0.5 0.35 0.65 0.25 0.75}
+# A driver whose own slew lies above this gets the next size of its
+# function, where that fits within eco_move_limit of its place.
+set routed_driver_aim 86
 
 proc read_extracted {name} {
   global pnr_dir rules
@@ -198,6 +202,45 @@ proc route_point {wire from to share} {
   return [list {*}$goal [expr {round([dict get $distance $goal])}]]
 }
 
+# Next larger cell of the same function and threshold voltage, or empty.
+# The kit names a cell by its function, its drive after an x and its
+# threshold voltage (NAND2x1p5_ASAP7_75t_L), so the sizes of a function are
+# the cells that share the part before the drive and the last part.
+proc next_size {lib_cell} {
+  global dont_use_cells
+  set name [get_name $lib_cell]
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9][0-9a-zA-Z]*_ASAP7_75t_(R|L|SL)$} $name -> function flavour]} {
+    return ""
+  }
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP|TIE)} $function]} {
+    return ""
+  }
+  set area [get_property $lib_cell area]
+  set best ""
+  set best_area 0.0
+  foreach candidate [get_lib_cells -quiet */${function}x*_ASAP7_75t_$flavour] {
+    set candidate_name [get_name $candidate]
+    if {![regexp "^${function}x\\d" $candidate_name]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match [lindex [split $pattern /] end] $candidate_name]} {
+        set barred 1
+      }
+    }
+    set candidate_area [get_property $candidate area]
+    if {$barred || $candidate_area <= $area} {
+      continue
+    }
+    if {$best eq "" || $candidate_area < $best_area} {
+      set best $candidate
+      set best_area $candidate_area
+    }
+  }
+  return $best
+}
+
 # The detailed route's own parasitics
 foreach scene [sta::scenes] {
   read_spef -corner [$scene name] [file join $pnr_dir detail_route.spef]
@@ -205,17 +248,28 @@ foreach scene [sta::scenes] {
 
 set report [open [file join $reports route_eco.rpt] w]
 puts $report "# load pin, slew and its driver's slew at $slow_corner (ps), action; aim $routed_slew_aim ps, wire part at least $routed_slew_wire ps"
-# The ECO runs a second round on the extraction of the first, for pins
-# that the first round's routes pushed over the aim: on a layout of commit
-# 1c55626 one SRAM address pin went from under the aim to 114.8 ps.
+# Each round works on the extraction of the one before, until no pin is
+# left to change. On a layout of commit 1c55626 one SRAM address pin went
+# from under the aim to 114.8 ps in the first round's routes. On the
+# layout of commit aec8017 the second round resized seven drivers, whose
+# larger inputs took one driver before them to 112.5 ps, and the third
+# round resized that one.
 for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   if {$eco_round > 1} {
     read_extracted route_eco_round
     puts $report "# round $eco_round"
   }
   set by_net {}
+  set drivers {}
   foreach entry [pins_over_aim $routed_slew_aim] {
     lassign $entry pin slew driver_slew
+    if {$driver_slew > $routed_driver_aim} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set driver_inst [get_name [get_cells -of_objects $driver]]
+      if {![dict exists $drivers $driver_inst]} {
+        dict set drivers $driver_inst [get_full_name $pin]
+      }
+    }
     if {$slew - $driver_slew >= $routed_slew_wire} {
       dict lappend by_net [get_name [get_nets -of_objects $pin]] $pin
       puts $report [format "%-50s %6.1f %6.1f buffered" [get_full_name $pin] $slew $driver_slew]
@@ -231,6 +285,65 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   set new_buffers {}
   set aimed {}
   set taken_back {}
+  set resized {}
+  if {[dict size $by_net] == 0 && [dict size $drivers] == 0} {
+    puts "route_eco: round $eco_round, no pin above the aim with a wire part over $routed_slew_wire ps or a driver over $routed_driver_aim ps"
+    break
+  }
+  global_route -start_incremental
+  if {[dict size $drivers] > 0} {
+
+    # Drivers whose own slew is above their aim take the next size, one
+    # legalization for all; a driver that would move further than
+    # eco_move_limit keeps its size and place. The clock tree's cells and
+    # the flops stay as they are.
+    set sized {}
+    dict for {name pin} $drivers {
+      set inst [$block findInst $name]
+      set lib_cell [get_lib_cells -of_objects [get_cells $name]]
+      set larger [next_size $lib_cell]
+      if {$larger eq "" || [$inst isDoNotTouch] || [string match clkbuf* $name]
+          || [string match sram_clock_buffer* $name]} {
+        puts $report [format "driver %-30s %-26s of %s: no larger size here, listed" $name [get_name $lib_cell] $pin]
+        continue
+      }
+      lassign [$inst getLocation] x y
+      dict set sized $name [list [$inst getMaster] $x $y [$inst getOrient] $pin]
+      $inst swapMaster [[ord::get_db] findMaster [get_name $larger]]
+    }
+    if {[dict size $sized] > 0} {
+      foreach inst [$block getInsts] {
+        if {![dict exists $sized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      detailed_placement
+      check_placement -verbose
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_status $name] && [dict get $start_status $name] eq "PLACED"} {
+          $inst setPlacementStatus PLACED
+        }
+      }
+      dict for {name before} $sized {
+        lassign $before master x y orient pin
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] lx ly
+        set distance [microns [expr {abs($lx - $x) + abs($ly - $y)}]]
+        if {$distance <= $eco_move_limit} {
+          lappend resized $name
+          puts $report [format "driver %-30s %s to %s for %s, %.1f um from its place" \
+            $name [$master getName] [[$inst getMaster] getName] $pin $distance]
+        } else {
+          $inst swapMaster $master
+          $inst setLocation $x $y
+          $inst setOrient $orient
+          puts $report [format "driver %-30s back to %s for %s: the next size went %.1f um away" \
+            $name [$master getName] $pin $distance]
+        }
+      }
+    }
+  }
   if {[dict size $by_net] > 0} {
     # Points first, since a buffer put in takes the wire of its net away
     set points {}
@@ -265,7 +378,6 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # the driver's wire: on a layout of commit 1c55626, 17 of 79 buffers at
     # the midpoints went 3 to 22.6 um away, and the ECO left pins at up to
     # 176 ps where the detailed route had one at 100.9 ps.
-    global_route -start_incremental
     set waiting [dict keys $by_net]
     for {set pass 0} {$pass < [llength $eco_shares] && [llength $waiting] > 0} {incr pass} {
       set pass_buffers {}
@@ -330,36 +442,39 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         $inst setPlacementStatus PLACED
       }
     }
-    # The changed nets lose their wires and are routed again.
-    set rerouted 0
-    foreach name $new_buffers {
-      foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-          }
-          incr rerouted
-        }
-      }
-    }
-    foreach net_name $taken_back {
-      set wire [[$block findNet $net_name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-    assign_clock_layers
+  }
+  if {[llength $new_buffers] + [llength $taken_back] + [llength $resized] == 0} {
     global_route -end_incremental -congestion_report_file [file join $reports route_eco_congestion.rpt]
-    detailed_route -output_drc [file join $reports route_eco_drc_first.rpt] \
-      -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
-    puts "route_eco: round $eco_round, [llength $new_buffers] buffers, [llength $taken_back] taken back, $rerouted net ends routed again"
-  } else {
-    puts "route_eco: round $eco_round, no pin above the aim with a wire part over $routed_slew_wire ps"
+    puts "route_eco: round $eco_round, nothing could be changed"
     break
   }
+
+  # The changed nets lose their wires and are routed again.
+  set rerouted 0
+  foreach name [concat $new_buffers $resized] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr rerouted
+      }
+    }
+  }
+  foreach net_name $taken_back {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  assign_clock_layers
+  global_route -end_incremental -congestion_report_file [file join $reports route_eco_congestion.rpt]
+  detailed_route -output_drc [file join $reports route_eco_drc_first.rpt] \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+  puts "route_eco: round $eco_round, [llength $new_buffers] buffers, [llength $taken_back] taken back, [llength $resized] drivers resized, $rerouted net ends routed again"
 }
 
 # Clock trunk wire off M6 and M7
