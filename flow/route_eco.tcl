@@ -38,6 +38,14 @@ set eco_shares {0.5 0.35 0.65 0.25 0.75}
 # A driver whose own slew lies above this gets the next size of its
 # function, where that fits within eco_move_limit of its place.
 set routed_driver_aim 86
+# A slew buffer costs its path time: on the layout of commit 33621d8 one
+# on a 95.7 um net took a path to a read-buffer SRAM from +30.8 to
+# +10.6 ps. A net whose load has less setup slack than routed_eco_slack is
+# first routed again on the upper signal layers, whose wires have less
+# resistance, and gets a buffer in a later round only if its slew is then
+# still above routed_driver_aim; else it is listed.
+set routed_eco_slack 50
+set routed_eco_layers {M5 M7}
 
 proc read_extracted {name} {
   global pnr_dir rules
@@ -254,6 +262,7 @@ puts $report "# load pin, slew and its driver's slew at $slow_corner (ps), actio
 # layout of commit aec8017 the second round resized seven drivers, whose
 # larger inputs took one driver before them to 112.5 ps, and the third
 # round resized that one.
+set promoted {}
 for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   if {$eco_round > 1} {
     read_extracted route_eco_round
@@ -261,6 +270,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   }
   set by_net {}
   set drivers {}
+  set to_promote {}
   foreach entry [pins_over_aim $routed_slew_aim] {
     lassign $entry pin slew driver_slew
     if {$driver_slew > $routed_driver_aim} {
@@ -270,8 +280,15 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         dict set drivers $driver_inst [get_full_name $pin]
       }
     }
-    if {$slew - $driver_slew >= $routed_slew_wire} {
-      dict lappend by_net [get_name [get_nets -of_objects $pin]] $pin
+    set slack [get_property $pin slack_max]
+    set net_name [get_name [get_nets -of_objects $pin]]
+    if {$slew - $driver_slew >= $routed_slew_wire && $slack < $routed_eco_slack && ![dict exists $promoted $net_name]} {
+      dict set to_promote $net_name 1
+      puts $report [format "%-50s %6.1f %6.1f promoted: setup slack %.1f ps" [get_full_name $pin] $slew $driver_slew $slack]
+    } elseif {$slew - $driver_slew >= $routed_slew_wire && $slack < $routed_eco_slack && $slew <= $routed_driver_aim} {
+      puts $report [format "%-50s %6.1f %6.1f listed: setup slack %.1f ps, promoted before" [get_full_name $pin] $slew $driver_slew $slack]
+    } elseif {$slew - $driver_slew >= $routed_slew_wire} {
+      dict lappend by_net $net_name $pin
       puts $report [format "%-50s %6.1f %6.1f buffered" [get_full_name $pin] $slew $driver_slew]
     } else {
       puts $report [format "%-50s %6.1f %6.1f listed: the driver's own slew" [get_full_name $pin] $slew $driver_slew]
@@ -286,11 +303,17 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   set aimed {}
   set taken_back {}
   set resized {}
-  if {[dict size $by_net] == 0 && [dict size $drivers] == 0} {
+  if {[dict size $by_net] == 0 && [dict size $drivers] == 0 && [dict size $to_promote] == 0} {
     puts "route_eco: round $eco_round, no pin above the aim with a wire part over $routed_slew_wire ps or a driver over $routed_driver_aim ps"
     break
   }
   global_route -start_incremental
+  if {[dict size $to_promote] > 0} {
+    route_nets_on_layers [join $routed_eco_layers -] [dict keys $to_promote]
+    foreach net_name [dict keys $to_promote] {
+      dict set promoted $net_name 1
+    }
+  }
   if {[dict size $drivers] > 0} {
 
     # Drivers whose own slew is above their aim take the next size, one
@@ -443,7 +466,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
       }
     }
   }
-  if {[llength $new_buffers] + [llength $taken_back] + [llength $resized] == 0} {
+  if {[llength $new_buffers] + [llength $taken_back] + [llength $resized] + [dict size $to_promote] == 0} {
     global_route -end_incremental -congestion_report_file [file join $reports route_eco_congestion.rpt]
     puts "route_eco: round $eco_round, nothing could be changed"
     break
@@ -463,7 +486,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
       }
     }
   }
-  foreach net_name $taken_back {
+  foreach net_name [concat $taken_back [dict keys $to_promote]] {
     set wire [[$block findNet $net_name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -474,7 +497,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   global_route -end_incremental -congestion_report_file [file join $reports route_eco_congestion.rpt]
   detailed_route -output_drc [file join $reports route_eco_drc_first.rpt] \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
-  puts "route_eco: round $eco_round, [llength $new_buffers] buffers, [llength $taken_back] taken back, [llength $resized] drivers resized, $rerouted net ends routed again"
+  puts "route_eco: round $eco_round, [llength $new_buffers] buffers, [llength $taken_back] taken back, [llength $resized] drivers resized, [dict size $to_promote] nets promoted, $rerouted net ends routed again"
 }
 
 # Clock trunk wire off M6 and M7
