@@ -3,8 +3,9 @@
 // write buffer per bank. Every domain keeps its entries as a list in
 // acceptance order and always holds one reserved free entry, so a new record
 // is written with its successor already in it. The issue read starts a domain
-// from one of four registered candidates, one a bank, and only a lone domain
-// follows the next fields straight from the bank outputs to the address pins.
+// from one of four registered candidates, one a bank, or from the next entry
+// that a stream left when it gave way, and only a lone domain follows the
+// next fields straight from the bank outputs to the address pins.
 // A start whose record still waits in the bank buffer is read from the slot
 // and leaves the SRAM to the buffer.
 // The response unit's read takes a bank that the issue leaves free and is
@@ -200,6 +201,21 @@ module mha_tracker #(
   logic         stream_live;
   logic         stream_continue;
 
+  // A stream that gives way while its domain still has work leaves its next
+  // entry here, and the domain may start from it in the following cycle.
+  // No candidate of that domain can be ready by then, because the domain was
+  // left out of the choice while it was being read.
+  logic         resume_valid;
+  logic [5:0]   resume_domain;
+  logic [8:0]   resume_entry;
+  logic [2:0]   resume_epoch;
+  logic [1:0]   resume_bank;
+  logic         resume_hit;
+  logic         resume_slot;
+  logic         resume_open;
+  logic         resume_pick;
+
+  assign resume_bank = resume_entry[1:0];
   assign stream_data = stream_bypass ? stream_bypass_data : bank_rdata[stream_entry[1:0]];
   assign stream_next = stream_data[NEXT_LOW +: 9];
   assign stream_live = stream_valid & ~stream_kill;
@@ -374,6 +390,8 @@ module mha_tracker #(
   logic [8:0]      start_address;
   logic [5:0]      start_pick;
   logic            start_go;
+  logic            start_hit;
+  logic            start_slot;
 
   // A candidate chosen in the cycle in which its domain started waits,
   // because its pointer catches up only at the end of that read.
@@ -410,10 +428,17 @@ module mha_tracker #(
     end
   end
 
-  assign start_any = ready_pick[2];
-  assign start_bank = clear_pick[2] ? clear_pick[1:0] : ready_pick[1:0];
-  assign start_address = {start_row[start_bank], start_bank};
-  assign start_pick = start_domain[start_bank];
+  // The resumed domain goes only when no candidate can, and it waits like
+  // a candidate while its bank buffer must write.
+  assign resume_open = resume_valid & (resume_hit | ~buffer_must[resume_bank]);
+  assign resume_pick = ~ready_pick[2];
+
+  assign start_any = ready_pick[2] | resume_open;
+  assign start_bank = clear_pick[2] ? clear_pick[1:0] : (ready_pick[2] ? ready_pick[1:0] : resume_bank);
+  assign start_address = resume_pick ? resume_entry : {start_row[start_bank], start_bank};
+  assign start_pick = resume_pick ? resume_domain : start_domain[start_bank];
+  assign start_hit = resume_pick ? resume_hit : candidate_hit[start_bank];
+  assign start_slot = resume_pick ? resume_slot : candidate_slot[start_bank];
   assign start_go = start_any & issue_enable;
 
   start_not_being_read : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
@@ -471,17 +496,17 @@ module mha_tracker #(
   // SRAM reads of the issue, by bank
   for (genvar b = 0; b < 4; b++) begin : g_take
     assign issue_take[b] = (stream_continue & (stream_next[1:0] == 2'(b)))
-                         | (start_go & (start_bank == 2'(b)) & ~candidate_hit[b]);
+                         | (start_go & (start_bank == 2'(b)) & ~start_hit);
   end
 
   // Buffered records that a read must take instead of the bank, looked up
   // separately for the two address sources to keep the late one short. The
-  // four candidates are looked up ahead of the start choice.
+  // four candidates and the resumed entry are looked up ahead of the start
+  // choice.
   logic         next_hit;
   logic [127:0] next_hit_data;
   logic [1:0]   next_bank;
   logic [3:0]   candidate_slot;
-  logic         start_hit;
   logic [127:0] start_hit_data;
 
   assign next_bank = stream_next[1:0];
@@ -491,10 +516,16 @@ module mha_tracker #(
     next_hit_data = buffer_data[next_bank][0];
     candidate_hit = '0;
     candidate_slot = '0;
+    resume_hit = 1'b0;
+    resume_slot = 1'b0;
     for (int s = 0; s < 2; s++) begin
       if (buffer_valid[next_bank][s] & (buffer_address[next_bank][s] == stream_next[8:2])) begin
         next_hit = 1'b1;
         next_hit_data = buffer_data[next_bank][s];
+      end
+      if (buffer_valid[resume_bank][s] & (buffer_address[resume_bank][s] == resume_entry[8:2])) begin
+        resume_hit = 1'b1;
+        resume_slot = 1'(s);
       end
       for (int b = 0; b < 4; b++) begin
         if (buffer_valid[b][s] & (buffer_address[b][s] == start_row[b])) begin
@@ -505,8 +536,7 @@ module mha_tracker #(
     end
   end
 
-  assign start_hit = candidate_hit[start_bank];
-  assign start_hit_data = buffer_data[start_bank][candidate_slot[start_bank]];
+  assign start_hit_data = buffer_data[start_bank][start_slot];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -522,11 +552,30 @@ module mha_tracker #(
     if (issue_read) begin
       stream_domain <= read_domain;
       stream_entry <= issue_address;
-      stream_epoch <= stream_continue ? stream_epoch : start_epoch[start_bank];
-      stream_cancel <= stream_continue ? 1'b0 : start_cancel[start_bank];
+      stream_epoch <= stream_continue ? stream_epoch : (resume_pick ? resume_epoch : start_epoch[start_bank]);
+      stream_cancel <= ~stream_continue & ~resume_pick & start_cancel[start_bank];
       stream_bypass <= stream_continue ? next_hit : start_hit;
       stream_bypass_data <= stream_continue ? next_hit_data : start_hit_data;
     end
+  end
+
+  // The domain has work after this record when its next entry is not the
+  // reserved one or is being allocated now. A rewind or a refusal leaves its
+  // pointer elsewhere, so neither resumes.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      resume_valid <= 1'b0;
+    end else begin
+      resume_valid <= stream_live & ~stream_continue & ~refused
+                    & ((stream_next != reserved_view[stream_domain]) | (alloc_valid & (alloc_domain == stream_domain)))
+                    & ~(rewind_now & (rewind_domain == stream_domain));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    resume_domain <= stream_domain;
+    resume_entry <= stream_next;
+    resume_epoch <= stream_epoch;
   end
 
   assign issue_valid = stream_live;
