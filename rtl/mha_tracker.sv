@@ -213,7 +213,7 @@ module mha_tracker #(
   logic         resume_hit;
   logic         resume_slot;
   logic         resume_open;
-  logic         resume_pick;
+  logic         resume_go;
 
   assign resume_bank = resume_entry[1:0];
   assign stream_data = stream_bypass ? stream_bypass_data : bank_rdata[stream_entry[1:0]];
@@ -390,8 +390,6 @@ module mha_tracker #(
   logic [8:0]      start_address;
   logic [5:0]      start_pick;
   logic            start_go;
-  logic            start_hit;
-  logic            start_slot;
 
   // A candidate chosen in the cycle in which its domain started waits,
   // because its pointer catches up only at the end of that read.
@@ -428,21 +426,23 @@ module mha_tracker #(
     end
   end
 
-  // The resumed domain goes only when no candidate can, and it waits like
-  // a candidate while its bank buffer must write.
-  assign resume_open = resume_valid & (resume_hit | ~buffer_must[resume_bank]);
-  assign resume_pick = ~ready_pick[2];
-
-  assign start_any = ready_pick[2] | resume_open;
-  assign start_bank = clear_pick[2] ? clear_pick[1:0] : (ready_pick[2] ? ready_pick[1:0] : resume_bank);
-  assign start_address = resume_pick ? resume_entry : {start_row[start_bank], start_bank};
-  assign start_pick = resume_pick ? resume_domain : start_domain[start_bank];
-  assign start_hit = resume_pick ? resume_hit : candidate_hit[start_bank];
-  assign start_slot = resume_pick ? resume_slot : candidate_slot[start_bank];
+  assign start_any = ready_pick[2];
+  assign start_bank = clear_pick[2] ? clear_pick[1:0] : ready_pick[1:0];
+  assign start_address = {start_row[start_bank], start_bank};
+  assign start_pick = start_domain[start_bank];
   assign start_go = start_any & issue_enable;
 
   start_not_being_read : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
     !(start_go && stream_valid && (start_pick == stream_domain)));
+
+  // The resumed domain goes only when no candidate can, and it waits like a
+  // candidate while its bank buffer must write. It stays out of the start
+  // choice, so the bank terms of a start are no longer than before.
+  assign resume_open = resume_valid & (resume_hit | ~buffer_must[resume_bank]);
+  assign resume_go = resume_open & ~start_any & issue_enable;
+
+  resume_not_being_read : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    !(resume_go && stream_valid && (resume_domain == stream_domain)));
 
   // The round-robin position moves past the first candidate in turn order
   logic [5:0] first_choice;
@@ -478,7 +478,7 @@ module mha_tracker #(
   // A stream goes on only while no other domain can start, and stops at a
   // bank whose buffer must write. Every start is therefore decided on early
   // terms, and the late next field steers only a lone domain's stream.
-  assign stream_continue = stream_live & ~start_any
+  assign stream_continue = stream_live & ~start_any & ~resume_open
                          & (stream_next != reserved_view[stream_domain])
                          & issue_enable
                          & ~buffer_must[stream_next[1:0]];
@@ -489,14 +489,15 @@ module mha_tracker #(
   logic [5:0] read_domain;
   logic [3:0] issue_take;
 
-  assign issue_read = stream_continue | start_go;
-  assign issue_address = stream_continue ? stream_next : start_address;
-  assign read_domain = stream_continue ? stream_domain : start_pick;
+  assign issue_read = stream_continue | start_go | resume_go;
+  assign issue_address = stream_continue ? stream_next : (start_any ? start_address : resume_entry);
+  assign read_domain = stream_continue ? stream_domain : (start_any ? start_pick : resume_domain);
 
   // SRAM reads of the issue, by bank
   for (genvar b = 0; b < 4; b++) begin : g_take
     assign issue_take[b] = (stream_continue & (stream_next[1:0] == 2'(b)))
-                         | (start_go & (start_bank == 2'(b)) & ~start_hit);
+                         | (start_go & (start_bank == 2'(b)) & ~candidate_hit[b])
+                         | (resume_go & (resume_bank == 2'(b)) & ~resume_hit);
   end
 
   // Buffered records that a read must take instead of the bank, looked up
@@ -507,6 +508,7 @@ module mha_tracker #(
   logic [127:0] next_hit_data;
   logic [1:0]   next_bank;
   logic [3:0]   candidate_slot;
+  logic         start_hit;
   logic [127:0] start_hit_data;
 
   assign next_bank = stream_next[1:0];
@@ -536,7 +538,14 @@ module mha_tracker #(
     end
   end
 
-  assign start_hit_data = buffer_data[start_bank][start_slot];
+  // The start and the resume share the slot mux
+  logic [1:0] hit_bank;
+  logic       hit_slot;
+
+  assign start_hit = start_any ? candidate_hit[start_bank] : resume_hit;
+  assign hit_bank = start_any ? start_bank : resume_bank;
+  assign hit_slot = start_any ? candidate_slot[start_bank] : resume_slot;
+  assign start_hit_data = buffer_data[hit_bank][hit_slot];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -552,8 +561,8 @@ module mha_tracker #(
     if (issue_read) begin
       stream_domain <= read_domain;
       stream_entry <= issue_address;
-      stream_epoch <= stream_continue ? stream_epoch : (resume_pick ? resume_epoch : start_epoch[start_bank]);
-      stream_cancel <= ~stream_continue & ~resume_pick & start_cancel[start_bank];
+      stream_epoch <= stream_continue ? stream_epoch : (start_any ? start_epoch[start_bank] : resume_epoch);
+      stream_cancel <= ~stream_continue & start_any & start_cancel[start_bank];
       stream_bypass <= stream_continue ? next_hit : start_hit;
       stream_bypass_data <= stream_continue ? next_hit_data : start_hit_data;
     end
