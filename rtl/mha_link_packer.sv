@@ -5,7 +5,8 @@
 // beat a cycle and adds the 16-byte chunks that the message covers. A write
 // with a gap between its first and last word sends its 64 line enables in
 // one more slot right after the header. Each flit takes the next two slots,
-// so messages run on from one flit into the next without gaps.
+// from the queue or straight from the beat arriving, so messages run on from
+// one flit into the next without gaps.
 module mha_link_packer #(
   parameter int DOMAINS = 32
 ) (
@@ -413,13 +414,22 @@ module mha_link_packer #(
   assign mask_read = push_header & byte_mask;
 
   // Flit output. A lone slot goes out only when it ends its message,
-  // because the receiver takes the slots after a header as its data.
-  logic [1:0] slot_out_count;
-  logic       lone_slot_ends;
+  // because the receiver takes the slots after a header as its data. A flit
+  // that the queue cannot fill takes the data slots of the beat arriving now.
+  // The first of them goes beside a lone queued slot, and a whole beat goes
+  // out when the queue is empty.
+  logic [1:0]   slot_out_count;
+  logic         lone_slot_ends;
+  logic         slot_arriving;
+  logic         beat_arriving;
+  logic [127:0] arriving_first;
 
   assign lone_slot_ends = ~slot_store[slot_read][128];
-  assign flit_possible = (slot_count >= 4'd2) | ((slot_count == 4'd1) & lone_slot_ends);
-  assign flit_slots = (slot_count >= 4'd2) ? 2'd2 : 2'd1;
+  assign slot_arriving = (slot_count == 4'd1) & pending_valid;
+  assign beat_arriving = (slot_count == 4'd0) & (pending_slots == 2'd2);
+  assign arriving_first = pending_mask[0] ? data_beat[127:0] : data_beat[255:128];
+  assign flit_possible = (slot_count >= 4'd2) | ((slot_count == 4'd1) & (lone_slot_ends | pending_valid)) | beat_arriving;
+  assign flit_slots = ((slot_count >= 4'd2) | slot_arriving | beat_arriving) ? 2'd2 : 2'd1;
   assign flit_load = (~link_tx_valid | link_tx_ready) & flit_possible;
   assign slot_out_count = flit_load ? flit_slots : 2'd0;
 
@@ -451,8 +461,16 @@ module mha_link_packer #(
 
   always_ff @(posedge clk) begin
     if (flit_load) begin
-      link_tx_flit[127:0] <= slot_store[slot_read][127:0];
-      link_tx_flit[255:128] <= (slot_count >= 4'd2) ? slot_store[3'(slot_read + 3'd1)][127:0] : 128'd0;
+      link_tx_flit[127:0] <= (slot_count == 4'd0) ? data_beat[127:0] : slot_store[slot_read][127:0];
+      if (slot_count >= 4'd2) begin
+        link_tx_flit[255:128] <= slot_store[3'(slot_read + 3'd1)][127:0];
+      end else if (slot_count == 4'd0) begin
+        link_tx_flit[255:128] <= data_beat[255:128];
+      end else if (pending_valid) begin
+        link_tx_flit[255:128] <= arriving_first;
+      end else begin
+        link_tx_flit[255:128] <= 128'd0;
+      end
     end
   end
 
