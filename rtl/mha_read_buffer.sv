@@ -3,8 +3,8 @@
 // two beats of a line are in different macros and lines of one beat spread
 // over all four. The response sequencer reads a beat a cycle, or a whole line
 // when it has fallen behind, and a receiver write that meets its read waits
-// one cycle in a holding register. Read beats wait in two places in front of
-// the mesh_rsp port register.
+// in a holding register until its macro is free. Read beats wait in two places
+// in front of the mesh_rsp port register.
 module mha_read_buffer (
   input  logic              clk,
   input  logic              rst_n,
@@ -201,8 +201,10 @@ module mha_read_buffer (
     end
   end
 
-  // A receiver write that meets the sequencer's read is held back one cycle
-  // in a register, which then writes ahead of everything else on its macro.
+  // A receiver write that meets the sequencer's read is held back in a
+  // register. It writes in the next cycle in which the sequencer leaves its
+  // macro alone. It goes ahead of the sequencer when another write arrives
+  // for that macro, or when the sequencer wants the held line itself.
   logic         hold_valid;
   logic [1:0]   hold_macro;
   logic [5:0]   hold_address;
@@ -224,8 +226,17 @@ module mha_read_buffer (
                    & (waiting_valid == 2'd0)
                    & ~macro_written[macro] & ~macro_written[other_macro]
                    & ~hold_here[macro] & ~hold_here[other_macro];
+
+  // Reading around the held write
+  logic       hold_yield;
+  logic       hold_keep;
+  logic [3:0] hold_write;
+
+  assign hold_yield = ~macro_written[hold_macro] & (hold_address != head_line[6:1]);
   assign send = ~send_pair & head_valid & ~waiting_valid[1]
-              & (~head_data | (~hold_here[macro] & (~macro_written[macro] | can_defer)));
+              & (~head_data | ((~hold_here[macro] | hold_yield) & (~macro_written[macro] | can_defer)));
+  assign hold_keep = send & head_data & hold_here[macro];
+  assign hold_write = hold_keep ? 4'd0 : hold_here;
   assign head_pop = send_pair | (send & beat_last);
 
   assign defer_read = send & head_data & macro_written[macro];
@@ -237,7 +248,7 @@ module mha_read_buffer (
     if (!core_rst_n) begin
       hold_valid <= 1'b0;
     end else begin
-      hold_valid <= defer_read | defer_hold;
+      hold_valid <= defer_read | defer_hold | hold_keep;
     end
   end
 
@@ -277,15 +288,15 @@ module mha_read_buffer (
     assign deferred_here = (defer_read | defer_hold) & (defer_macro == 2'(m));
     assign write_here = (write0_here | write1_here) & ~deferred_here;
     assign read_here = ((send | send_pair) & head_data & (macro == 2'(m))) | (send_pair & (other_macro == 2'(m)));
-    assign address = hold_here[m] ? hold_address : (write_here ? (write0_here ? write_line[0][6:1] : write_line[1][6:1]) : head_line[6:1]);
-    assign data = hold_here[m] ? hold_data : (write0_here ? write_data[0] : write_data[1]);
+    assign address = hold_write[m] ? hold_address : (write_here ? (write0_here ? write_line[0][6:1] : write_line[1][6:1]) : head_line[6:1]);
+    assign data = hold_write[m] ? hold_data : (write0_here ? write_data[0] : write_data[1]);
 
     mha_sram_64x256 u_macro (
       .clk       (clk),
       .test_mode (test_mode),
       .scan_en   (scan_en),
-      .ce        (hold_here[m] | write_here | read_here),
-      .we        (hold_here[m] | write_here),
+      .ce        (hold_write[m] | write_here | read_here),
+      .we        (hold_write[m] | write_here),
       .addr      (address),
       .wdata     (data),
       .rdata     (macro_rdata[m])
@@ -294,7 +305,7 @@ module mha_read_buffer (
     one_write_per_macro : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       !(write0_here && write1_here));
     one_access_per_macro : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
-      32'(hold_here[m]) + 32'(write_here) + 32'(read_here) <= 1);
+      32'(hold_write[m]) + 32'(write_here) + 32'(read_here) <= 1);
   end
 
   // Waiting beats, oldest in place 0
