@@ -1,12 +1,14 @@
-// Response unit. In its first cycle it offers the tracker the oldest
-// completion and the one behind it, and the tracker grants whichever finds
-// its bank free; a Retry is only ever taken as the oldest, so it never passes
-// a completion of its own domain. The record comes back the next cycle
-// together with the live and epoch compare, and in the third cycle the
-// unit retires the entry and sends the mesh response or the early-acknowledge
-// release. A posted write that was not acknowledged early gets a response
-// without data. Errored requests from the ingress take the same path without
-// a tracker read.
+// Response unit. One answer taken from the completion queue waits parked
+// here, and in its first cycle the unit offers the tracker the parked answer
+// and whichever of the two queue heads lies in another bank, so that the
+// issue read seldom blocks both; the tracker grants whichever finds its bank
+// free. A Retry is never parked and is only ever taken as the oldest, so it
+// never passes a completion of its own domain. The record comes back the
+// next cycle together with the live and epoch compare, and in the third
+// cycle the unit retires the entry and sends the mesh response or the
+// early-acknowledge release. A posted write that was not acknowledged early
+// gets a response without data. Errored requests from the ingress take the
+// same path without a tracker read.
 module mha_response #(
   parameter int DOMAINS = 32
 ) (
@@ -103,23 +105,52 @@ module mha_response #(
   assign error_ready = error_count != 3'd4;
 
   // First cycle: choose
-  logic room;
-  logic head0_retry;
-  logic head1_retry;
+  logic        room;
+  logic        head0_retry;
+  logic        head1_retry;
+  logic        park_valid;
+  logic [32:0] park;
+  logic        park_load;
+  logic        use_head1;
+  logic [32:0] offer0;
+  logic [32:0] offer1;
 
   assign room = descriptor_room;
   assign head0_retry = head0[1:0] == KIND_RETRY;
   assign head1_retry = head1[1:0] == KIND_RETRY;
   assign error_pop = error_head_valid & room;
 
-  assign resp0_valid = head0_valid & room & ~error_pop;
-  assign resp0_entry = head0[10:2];
-  assign resp1_valid = head1_valid & room & ~error_pop & ~head0_retry & ~head1_retry;
-  assign resp1_entry = head1[10:2];
-  assign take0 = resp0_grant;
-  assign take1 = resp1_grant;
+  // Message bits [3:2] are the bank of the entry
+  assign use_head1 = park_valid & (head0[3:2] == park[3:2]) & head1_valid & ~head1_retry & (head1[3:2] != park[3:2]);
+  assign offer0 = park_valid ? park : head0;
+  assign offer1 = (park_valid & ~use_head1) ? head0 : head1;
 
-  assign order_read = resp0_valid & head0_retry;
+  assign resp0_valid = (park_valid | head0_valid) & room & ~error_pop;
+  assign resp0_entry = offer0[10:2];
+  assign resp1_valid = (park_valid ? head0_valid : head1_valid & ~head1_retry) & ~head0_retry & room & ~error_pop;
+  assign resp1_entry = offer1[10:2];
+
+  // Parking. The queue head moves into the register when the parked answer
+  // is read, and when the register is empty and the head is not read.
+  assign park_load = head0_valid & ~head0_retry & (park_valid ? resp0_grant : ~resp0_grant);
+  assign take0 = park_load | (park_valid ? resp1_grant & ~use_head1 : resp0_grant);
+  assign take1 = resp1_grant & (~park_valid | use_head1);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      park_valid <= 1'b0;
+    end else begin
+      park_valid <= park_load | (park_valid & ~resp0_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_load) begin
+      park <= head0;
+    end
+  end
+
+  assign order_read = resp0_valid & ~park_valid & head0_retry;
   assign order_entry = head0[10:2];
 
   // Second cycle: compare in the tracker
@@ -138,7 +169,7 @@ module mha_response #(
 
   always_ff @(posedge clk) begin
     s1_error <= error_pop;
-    s1_message <= resp0_grant ? head0 : head1;
+    s1_message <= resp0_grant ? offer0 : offer1;
     s1_error_info <= error_head;
   end
 
