@@ -254,6 +254,12 @@ module mha_tracker #(
     end
   end
 
+  // A start that reads its bank keeps out of the bank that the completion
+  // read needs, and waits if no other candidate can go. The issue side then
+  // builds a backlog of a few records, which gives it the choice of bank that
+  // the completion queue lacks.
+  logic [3:0] completion_claim;
+
   // Start candidates, one a bank, chosen a cycle ahead so that their
   // addresses come from registers. All four search from one round-robin
   // position. Their order is registered with them: the bank with more
@@ -410,7 +416,7 @@ module mha_tracker #(
     end
   end
 
-  assign start_any = ready_pick[2];
+  assign start_any = ready_pick[2] & (clear_pick[2] | ~completion_claim[ready_pick[1:0]]);
   assign start_bank = clear_pick[2] ? clear_pick[1:0] : ready_pick[1:0];
   assign start_address = {start_row[start_bank], start_bank};
   assign start_pick = start_domain[start_bank];
@@ -542,6 +548,7 @@ module mha_tracker #(
   // stream it keeps the bank whenever it waits.
   logic resp1_hold;
 
+  assign completion_claim = completion_need & ~candidate_hit;
   assign resp1_hold = resp1_open & (~start_any | ~resp0_open | (issue_enable & (start_bank == resp0_bank)));
   assign resp0_grant = resp0_open & ~issue_take[resp0_bank];
   assign resp1_grant = ~resp0_grant & resp1_open & ~issue_take[resp1_bank];
