@@ -1,11 +1,11 @@
-// Response unit. One answer taken from the completion queue waits parked
-// here, and in its first cycle the unit offers the tracker the parked answer
-// and whichever of the two queue heads lies in another bank, so that the
-// issue read seldom blocks both; the tracker grants whichever finds its bank
-// free. A Retry is never parked and is only ever taken as the oldest, so it
-// never passes a completion of its own domain. The record comes back the
-// next cycle together with the live and epoch compare, and in the third
-// cycle the unit retires the entry and sends the mesh response or the
+// Response unit. Up to two answers taken from the completion queue wait
+// parked here. In its first cycle the unit offers the tracker the oldest
+// answer and, beside it, the second parked answer when that lies in another
+// bank and otherwise the next in the queue; the tracker grants whichever finds
+// its bank free. A Retry is never parked and is only ever taken as the
+// oldest, so it never passes a completion of its own domain. The record comes
+// back the next cycle together with the live and epoch compare, and in the
+// third cycle the unit retires the entry and sends the mesh response or the
 // early-acknowledge release. A posted write that was not acknowledged early
 // gets a response without data. Errored requests from the ingress take the
 // same path without a tracker read.
@@ -105,52 +105,93 @@ module mha_response #(
   assign error_ready = error_count != 3'd4;
 
   // First cycle: choose
-  logic        room;
-  logic        head0_retry;
-  logic        head1_retry;
-  logic        park_valid;
-  logic [32:0] park;
-  logic        park_load;
-  logic        use_head1;
-  logic [32:0] offer0;
-  logic [32:0] offer1;
+  logic             room;
+  logic             head0_retry;
+  logic             head1_retry;
+  logic [1:0]       park_valid;
+  logic [1:0][32:0] park;
+  logic [32:0]      offer0;
+  logic [32:0]      offer1;
+  logic             park1_apart;
+  logic             head0_free;
+  logic             head1_free;
+  logic [1:0]       second;
 
   assign room = descriptor_room;
   assign head0_retry = head0[1:0] == KIND_RETRY;
   assign head1_retry = head1[1:0] == KIND_RETRY;
   assign error_pop = error_head_valid & room;
 
-  // Message bits [3:2] are the bank of the entry
-  assign use_head1 = park_valid & (head0[3:2] == park[3:2]) & head1_valid & ~head1_retry & (head1[3:2] != park[3:2]);
-  assign offer0 = park_valid ? park : head0;
-  assign offer1 = (park_valid & ~use_head1) ? head0 : head1;
+  // Second offer. Message bits [3:2] are the bank of the entry. Only the
+  // parked answers' banks are compared, so a queue head reaches the tracker
+  // through one more mux and no compare.
+  localparam logic [1:0] FROM_PARK = 2'd0;
+  localparam logic [1:0] FROM_HEAD0 = 2'd1;
+  localparam logic [1:0] FROM_HEAD1 = 2'd2;
 
-  assign resp0_valid = (park_valid | head0_valid) & room & ~error_pop;
+  assign offer0 = park_valid[0] ? park[0] : head0;
+  assign head0_free = park_valid[0] & head0_valid & ~head0_retry;
+  assign head1_free = head1_valid & ~head1_retry & ~head0_retry;
+  assign park1_apart = park[1][3:2] != park[0][3:2];
+
+  always_comb begin
+    if (park_valid[1] & (park1_apart | ~head0_free)) begin
+      second = FROM_PARK;
+    end else if (park_valid[0]) begin
+      second = FROM_HEAD0;
+    end else begin
+      second = FROM_HEAD1;
+    end
+  end
+
+  always_comb begin
+    case (second)
+      FROM_PARK:  offer1 = park[1];
+      FROM_HEAD0: offer1 = head0;
+      default:    offer1 = head1;
+    endcase
+  end
+
+  assign resp0_valid = (park_valid[0] | head0_valid) & room & ~error_pop;
   assign resp0_entry = offer0[10:2];
-  assign resp1_valid = (park_valid ? head0_valid : head1_valid & ~head1_retry) & ~head0_retry & room & ~error_pop;
+  assign resp1_valid = (park_valid[1] | head0_free | head1_free) & room & ~error_pop;
   assign resp1_entry = offer1[10:2];
 
-  // Parking. The queue head moves into the register when the parked answer
-  // is read, and when the register is empty and the head is not read.
-  assign park_load = head0_valid & ~head0_retry & (park_valid ? resp0_grant : ~resp0_grant);
-  assign take0 = park_load | (park_valid ? resp1_grant & ~use_head1 : resp0_grant);
-  assign take1 = resp1_grant & (~park_valid | use_head1);
+  // Parking. The queue head moves in behind the parked answers whenever it is
+  // not read and a place is free after this cycle's grant.
+  logic [1:0] park_stays;
+  logic       head0_taken;
+  logic       park_load;
+
+  assign park_stays[0] = park_valid[0] & ~resp0_grant;
+  assign park_stays[1] = park_valid[1] & ~(resp1_grant & (second == FROM_PARK));
+  assign head0_taken = (~park_valid[0] & resp0_grant) | (resp1_grant & (second == FROM_HEAD0));
+  assign park_load = head0_valid & ~head0_retry & ~head0_taken & ~(park_stays[0] & park_stays[1]);
+  assign take0 = head0_taken | park_load;
+  assign take1 = resp1_grant & (second == FROM_HEAD1);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      park_valid <= 1'b0;
+      park_valid <= '0;
     end else begin
-      park_valid <= park_load | (park_valid & ~resp0_grant);
+      park_valid[0] <= park_stays[0] | park_stays[1] | park_load;
+      park_valid[1] <= (park_stays[0] & park_stays[1]) | ((park_stays[0] | park_stays[1]) & park_load);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (park_load) begin
-      park <= head0;
+    if (~park_stays[0]) begin
+      park[0] <= park_stays[1] ? park[1] : head0;
+    end
+    if (~(park_stays[0] & park_stays[1])) begin
+      park[1] <= head0;
     end
   end
 
-  assign order_read = resp0_valid & ~park_valid & head0_retry;
+  second_park_behind_first : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    !park_valid[1] || park_valid[0]);
+
+  assign order_read = resp0_valid & ~park_valid[0] & head0_retry;
   assign order_entry = head0[10:2];
 
   // Second cycle: compare in the tracker
