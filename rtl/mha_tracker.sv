@@ -255,9 +255,9 @@ module mha_tracker #(
   end
 
   // A start that reads its bank keeps out of the bank that the completion
-  // read needs, and waits if no other candidate can go. The issue side then
-  // builds a backlog of a few records, which gives it the choice of bank that
-  // the completion queue lacks.
+  // read needs, and waits if no other candidate can go. The completion read
+  // can never make up a lost cycle, while the issue side then builds a
+  // backlog of a few records and with it more candidates to choose from.
   logic [3:0] completion_claim;
 
   // Start candidates, one a bank, chosen a cycle ahead so that their
@@ -355,8 +355,8 @@ module mha_tracker #(
 
   // Start bank. A candidate whose record is still buffered takes no SRAM
   // read, so it may go in any bank. Any other candidate
-  // waits while its bank buffer must write. A start stays out of the bank
-  // that the completion read needs and out of full buffers while another
+  // waits while its bank buffer must write or its bank is the one that the
+  // completion read needs, and stays out of full buffers while another
   // candidate can go. Within those rules the registered order decides.
   // The choice is made for each bank that the completion may need and each
   // bank that an allocation may push into, and the late terms only select
