@@ -600,14 +600,17 @@ module mha_tracker #(
   assign issue_cancel = stream_cancel;
 
   // Completion grants. The issue read has the bank first, unless its start
-  // is served by the buffer. A start's bank is known early, so beside a
-  // start the second completion keeps its bank from a waiting allocation
-  // write only when the start lies in the first completion's bank. Beside a
-  // stream it keeps the bank whenever it waits.
+  // is served by the buffer. The bank of a start or a resume is known early,
+  // so beside either of them the second completion keeps its bank from a
+  // waiting allocation write only when that read takes the first
+  // completion's bank from the SRAM. Beside a stream it keeps the bank
+  // whenever it waits.
   logic resp1_hold;
 
   assign completion_claim = completion_need & ~candidate_hit;
-  assign resp1_hold = resp1_open & (~start_any | ~resp0_open | (issue_enable & (start_bank == resp0_bank)));
+  assign resp1_hold = resp1_open & (~resp0_open
+                    | (start_any ? (issue_enable & (start_bank == resp0_bank) & ~candidate_hit[start_bank])
+                                 : (~resume_go | ((resume_bank == resp0_bank) & ~resume_hit))));
   assign resp0_grant = resp0_open & ~issue_take[resp0_bank];
   assign resp1_grant = ~resp0_grant & resp1_open & ~issue_take[resp1_bank];
 
