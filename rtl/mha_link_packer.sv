@@ -228,6 +228,8 @@ module mha_link_packer #(
   logic [2:0]   slot_read;
   logic [2:0]   slot_write;
   logic [3:0]   slot_count;
+  logic [1:0]   slot_in_count;
+  logic [1:0]   slot_out_count;
 
   // Data beat read last cycle
   logic       pending_valid;
@@ -397,7 +399,6 @@ module mha_link_packer #(
 
   // Slots entering this cycle, data before the next header
   logic [2:0][128:0] slot_in;
-  logic [1:0]        slot_in_count;
 
   always_comb begin
     slot_in = '0;
@@ -431,7 +432,6 @@ module mha_link_packer #(
   // that the queue cannot fill takes the data slots of the beat arriving now.
   // The first of them goes beside a lone queued slot, and a whole beat goes
   // out when the queue is empty.
-  logic [1:0]   slot_out_count;
   logic         lone_slot_ends;
   logic         slot_arriving;
   logic         beat_arriving;
