@@ -339,13 +339,13 @@ module mha_link_packer #(
     end
   end
 
-  assign next_has_data = ~next_message[100] & (next_message[1:0] != 2'd0);
   assign next_read_beat = next_header_done ? beat_after : next_message[15];
   assign next_credit_data = (credit_sum[1] > 10'd255) ? 8'd255 : credit_sum[1][7:0];
 
-  // No claim for a read that will find no room next cycle, since the pair
-  // would only be kept from the ingress. A flit is counted unless the link
-  // holds the one it has, so a link stall does not keep the claim.
+  // A message counts as having data to read only while its read will find
+  // room next cycle, so no claim keeps a pair from the ingress for nothing.
+  // A flit is counted unless the link holds the one it has, so a link stall
+  // does not keep the claim.
   logic [4:0] next_fill;
   logic [4:0] next_need;
   logic       next_room;
@@ -354,6 +354,7 @@ module mha_link_packer #(
                    + (read_now ? 5'(({read_beat, 1'b0} >= first_chunk)) + 5'(({read_beat, 1'b1} <= last_chunk)) : 5'd0);
   assign next_need = next_header_done ? 5'd2 : 5'd3 + 5'(next_message[101]);
   assign next_room = next_fill + next_need <= 5'(SLOT_DEPTH) + ((link_tx_valid & ~link_tx_ready) ? 5'd0 : 5'd2);
+  assign next_has_data = ~next_message[100] & (next_message[1:0] != 2'd0) & next_room;
 
   // No claim in a cycle in which the ingress writes, into the pair we want,
   // a second beat that our claim held last cycle or one of the write behind
@@ -366,8 +367,7 @@ module mha_link_packer #(
     if (!core_rst_n) begin
       claim <= 1'b0;
     end else begin
-      claim <= next_valid & next_has_data & (next_header_done | (next_credit_data != 8'd0)) & ~ingress_wants_pair
-             & next_room;
+      claim <= next_valid & next_has_data & (next_header_done | (next_credit_data != 8'd0)) & ~ingress_wants_pair;
     end
   end
 
