@@ -76,7 +76,12 @@ as these three cases show.
 
 If data were carried in whole flits, an 8-byte completion would take one and a
 half flits and reads would run at two every three cycles. The number of
-domains has no effect on any of these rates.
+domains has no effect on any of these rates, with one shortfall that is still
+open. Reads spread over every domain lose about three answers in a thousand
+cycles, when every answer on offer lies in the one tracker bank whose full
+allocation buffer must write (Memories). The workload run's 16-byte reads over
+16 domains are answered at 0.9965 a cycle, against 0.9990 and more over three
+domains (commit 6cf2b22).
 
 The rates also need enough credits. The eight mesh credits keep a beat a cycle
 flowing while the loop through the agent port registers and the mesh stop is
@@ -137,7 +142,9 @@ tracker.
        the domains whose next entry lies in that bank, so a start address
        comes from registers. When no other domain can start, a domain that
        is being read goes on with the next field of the record read in the
-       cycle before.
+       cycle before. A domain whose stream stopped in the cycle before while
+       it still had records starts again from the entry that the stream
+       left, when no candidate can start.
    * - I+1
      - The record comes out of the bank, through the bank mux and the
        write-buffer bypass. Its next field drives the bank address inputs
@@ -262,9 +269,15 @@ next entry (9 bits) and an early-acknowledged flag bring it to 116 bits, and a
 byte-mask flag with the 2-bit number of its mask slot to 119 of the 128.
 
 The packer reads the record at issue and the response unit reads it at
-completion. The issue read has priority. The response unit takes from its
-queue the oldest answer whose bank is free, within the order rule given under
-Ordering and replay. An allocation write waits in a two-entry buffer per bank,
+completion. The issue read has priority, but a start that would read the bank
+that the completion read needs waits instead (below). The
+response unit keeps up to two answers parked beside its queue, and offers the
+tracker the oldest answer together with the second parked one, when that lies
+in another bank, or else the next one in the queue. An answer that loses its
+bank is parked and tried again, and a Retry is never parked, so the order
+rule given under Ordering and replay still holds. The second answer holds its
+bank against a waiting allocation write only when it can be granted in that
+cycle. An allocation write waits in a two-entry buffer per bank,
 and both readers look in that buffer first. The buffer drains in any cycle in
 which neither read takes its bank. A full buffer into which an allocation
 pushes keeps both readers out of its SRAM in that cycle, so its head drains
@@ -279,11 +292,18 @@ every cycle. A start whose record is still in its bank's write buffer reads
 it from the slot and takes no SRAM read, so it can go in any bank, also in a
 cycle in which that buffer must write, and the completion read or the drain
 has the SRAM then. Any other start keeps out of a full buffer's bank and out
-of the bank that the completion read needs while another candidate can go,
-so the buffers drain. Among the rest, the bank with more domains waiting goes
+of the bank that the completion read needs, so the buffers drain and the
+answers keep flowing. Among the rest, the bank with more domains waiting goes
 first, and then the round robin. A domain that is being read goes on with
 the next field of its record only while no other domain can start, so a
-single domain still gets a record a cycle. The choice is made from registers
+single domain still gets a record a cycle. With two to four domains the
+candidates, chosen a cycle ahead without the domain being read, are often
+all of the domain that is still being read. When a stream gives way to a
+start, or stops at a bank whose full buffer must write, while its domain
+still has records, the tracker therefore keeps the stream's next entry,
+domain and epoch for one cycle, and the domain starts from that entry in the
+next cycle if no candidate can. A refused or rewound domain does not start
+this way. The choice is made from registers
 for each bank that the completion read or an allocation may take, and the
 late terms only select among the results.
 
@@ -309,7 +329,12 @@ packer wants, a second beat that the claim held in the cycle before, or the
 second beat of the write right behind a held beat, which has already lost
 that cycle in the check stage (the ingress keeps one flag for it). A second
 beat therefore waits for the claim at most one cycle, and the second beat of
-the write behind it not at all. The read buffer allocator works
+the write behind it not at all. The packer also makes no claim for a read
+whose slots would not fit in the slot queue in the next cycle, counting the
+slots queued, arriving and read now, less the two that a flit takes unless
+the link holds its flit. A full slot queue or a stalled link therefore never
+keeps a pair from the ingress, and a first beat whose lines of one parity
+have run out waits at most for one real read. The read buffer allocator works
 the same way against the macro that the mesh response reads. A read line is
 taken when the data arrives, and the completion queue entry carries its
 number. A read enters the packer only while a line is left for it, counting
@@ -326,7 +351,10 @@ mesh stop therefore runs out of credits after 265 one-beat writes, 256 in
 lines and nine waiting. Reads fill the tracker the same way, at 512 -
 ``DOMAINS`` + 9 requests (505 at 16 domains).
 
-The read buffer's sequencer reads one beat a cycle for ``mesh_rsp``. When the
+The read buffer's sequencer reads one beat a cycle for ``mesh_rsp``. The
+holding register that takes the receiver's writes waits while the sequencer
+reads its macro, and writes first only when a new receiver write arrives for
+that macro or the sequencer wants the held line itself. When the
 response at the head has two beats, nothing waits in front of the port
 register and no receiver write falls on either macro of its line, it reads
 both beats in one cycle. This pair read only refills the places in front of
@@ -383,7 +411,11 @@ fit in eight, counting the slots that a flit takes in that cycle.
 picks one. A 64-byte write adds five slots in two cycles against four that
 leave, so the queue fills during writes and covers the cycles in which the
 claim is off or a header waits. Reads add one slot each, so two in a row go
-in together.
+in together. When the queue cannot fill a flit, the flit takes data slots of
+the beat that arrives in that cycle: a lone queued slot that does not end its
+message goes out beside the first of them, and with the queue empty the whole
+beat goes out. Slots still leave in message order, so no empty slot sits
+inside a message.
 
 The completion queue holds 32 messages of about 40 bits (opcode, transaction
 ID, status, poison and read-buffer line), with 16 receive credits for each
@@ -1132,7 +1164,11 @@ seconds together.
        read in three, writes with ``link_tx_ready`` low in one cycle of ten
        and writes with one in sixteen gapped must keep a flit in every ready
        cycle, and 4-byte writes and 16-byte reads, each to a random domain,
-       must be taken at one a cycle and sent at 0.999 a cycle.
+       must be taken at one a cycle and sent at 0.999 a cycle. Five more
+       phases send 8-byte writes over two, three and four domains, and
+       16-byte reads over three domains and over every domain with the link
+       answering the domains in random order; requests must be taken at one
+       a cycle, and messages sent and reads answered at 0.999 a cycle.
    * - ``order_retry``
      - Ordering and Retry per domain. The link model retries the oldest of
        four in flight, sends two Retries in one flit, and counts how often
