@@ -232,6 +232,42 @@ this file give the reports and the reasoning.
      - 0
      - 0
      - see ``recovery_2_0.rst``
+   * - mainline: flow 6126e73, routed
+     - filled GDS, sign-off of size to goals
+     - RTL 1c55626
+     - +39.0 (sign-off)
+     - 0
+     - +12.4, shift +11.5 (sign-off)
+     - 0
+     - 0
+     - 14,652.1 (cells), see ``link_rates.rst``
+   * - mainline: flow 6d8e9f4 (delay cells for hold), routed
+     - filled GDS, sign-off of size to goals
+     - RTL 1c55626
+     - +17.2 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 14,568.9 (cells), see ``link_rates_2.rst``
+   * - mainline: flow aec8017 (30 ps routed aim), routed
+     - filled GDS, sign-off of size, slack, electrical, goals
+     - RTL 1c55626
+     - +40.5 (sign-off); 5 slew pins over
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 14,582.3 (cells), see ``link_rates_2.rst``
+   * - mainline: flow 043fbb3 (route ECO resizes and promotes), routed
+     - filled GDS, sign-off of size, placement, slack, electrical, goals
+     - RTL 6cf2b22
+     - +16.0 (sign-off); 3 slew pins over
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0
+     - 14,604.8 (cells), see ``link_rates_2.rst``
 
 Records:
 
@@ -258,3 +294,7 @@ Records:
   holding register planned for a new layout.
 * ``recovery_2_0.rst``: release 2.0, the measurements on 1.1, each change
   with its cause and gain, and the figures before and after.
+* ``link_rates.rst``: the first round of link and issue rates after release
+  2.0, the layout flow's estimate gap and the layout of commit 6126e73.
+* ``link_rates_2.rst``: the second round, its causes and fixes, the four
+  layout flow changes and the layout of commit 6cf2b22.
