@@ -164,7 +164,15 @@ whose room test now counts the flit that the link takes in the same cycle;
 synthesis had estimated 43.5 ps there. The repair behind the tree ended at
 -104.8 ps on the range decoder's path from the ingress, and the global-route
 estimate at -95.1 ps, while the detailed route read +26.5 ps and the route
-ECO +14.1 ps by the flow's extraction. ``runs/layout_mainline.png`` is the
+ECO +14.1 ps by the flow's extraction. The cells and wires of that path are
+the same after the detailed route and after the route ECO; what moved is the
+launch of the input delay, 310.4 ps after the detailed route and 322.0 ps
+after the ECO. The constraints count port budgets from the register whose
+clock arrives nearest the mean, so the reference jumps when the ECO's clock
+trunk reroute and sized cells move arrivals by a few picoseconds, while the
+mean at the port registers stayed at 300.0 and 299.9 ps. The repair on
+extracted parasitics aims at 30 ps and ended at 26.5 ps on this path, which
+leaves no room for such a jump. ``runs/layout_mainline.png`` is the
 routed layout, with its 104 clock gates in red.
 
 .. list-table::
