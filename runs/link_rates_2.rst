@@ -209,14 +209,22 @@ after one tracker change of 44 cells) the repair behind the tree left
 14,236.2 and 14,914.4 um2, so a single layout says little about the area
 of a change.
 
+A second sign-off run on the same layout, of the routing, DRC, LVS, corners
+and parasitics checks::
+
+  PASS  lvs          7 of 7 items passed, 235 s
+  PASS  drc          3 of 3 items passed, 472 s
+  PASS  parasitics   3 of 3 items passed, 658 s
+  PASS  corners      13 of 13 items passed, 670 s
+  PASS  routing      6 of 6 items passed, 852 s
+
 What was not run
 ----------------
 
-Power, IR drop, gate-level simulation, routing, DRC, LVS, corners,
-parasitics, the clock checks and the record check were not run on the layout
-of commit 6cf2b22, nor a whole sign-off, the project's own checks after the
-layout or a release run, since the layout misses setup, slew, area and cell
-goals. On an earlier layout of the integration, before commits 05b601a,
+Power and IR drop need a workload run that passes, and were not run on the
+layout of commit 6cf2b22, nor gate-level simulation, the record check, a
+whole sign-off, the project's own checks after the layout or a release run,
+since the layout misses setup, slew, area and cell goals. On an earlier layout of the integration, before commits 05b601a,
 d62e9c0 and 6cf2b22, with the route ECO of commit 33621d8, a sign-off run of
 the antenna and clock checks gave::
 
