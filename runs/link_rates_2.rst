@@ -218,13 +218,20 @@ and parasitics checks::
   PASS  corners      13 of 13 items passed, 670 s
   PASS  routing      6 of 6 items passed, 852 s
 
+The project's own checks after the layout, run on the same build: clock
+trunk layers (99.32 % of trunk wire on M6 and M7), floorplan check (34 of
+34), SLVT share (5.06 % of 102,684 cells against 28 %), the four-state run
+(no control output unknown after reset), scan shift through all 48 chains
+(17,199 flops), the clock tree report, cell growth (31 hold buffers on scan
+hops against the 1,000 bound) and the views with their check all pass.
+
 What was not run
 ----------------
 
 Power and IR drop need a workload run that passes, and were not run on the
 layout of commit 6cf2b22, nor gate-level simulation, the record check, a
-whole sign-off, the project's own checks after the layout or a release run,
-since the layout misses setup, slew, area and cell goals. On an earlier layout of the integration, before commits 05b601a,
+whole sign-off or a release run, since the layout misses setup, slew, area
+and cell goals. On an earlier layout of the integration, before commits 05b601a,
 d62e9c0 and 6cf2b22, with the route ECO of commit 33621d8, a sign-off run of
 the antenna and clock checks gave::
 
