@@ -218,6 +218,17 @@ and parasitics checks::
   PASS  corners      13 of 13 items passed, 670 s
   PASS  routing      6 of 6 items passed, 852 s
 
+A sign-off run of the gate-level simulation on the synthesized and routed
+netlists::
+
+  FAIL  gatesim      22 of 24 items passed, 301 s
+          fail synth/test=workload: ... 8-byte posted writes after
+          link_tx_ready stalls accepted at 0.9990 a cycle, below 1.0
+          fail final/test=workload: (the same, cycle 20561 as in the RTL run)
+
+Every other run passes on both netlists, and the workload run fails at the
+same cycle and figure as on the RTL; both rows are in ``signoff/pending``.
+
 The project's own checks after the layout, run on the same build: clock
 trunk layers (99.32 % of trunk wire on M6 and M7), floorplan check (34 of
 34), SLVT share (5.06 % of 102,684 cells against 28 %), the four-state run
@@ -229,8 +240,8 @@ What was not run
 ----------------
 
 Power and IR drop need a workload run that passes, and were not run on the
-layout of commit 6cf2b22, nor gate-level simulation, the record check, a
-whole sign-off or a release run, since the layout misses setup, slew, area
+layout of commit 6cf2b22, nor the record check, a whole sign-off or a
+release run, since the layout misses setup, slew, area
 and cell goals. On an earlier layout of the integration, before commits 05b601a,
 d62e9c0 and 6cf2b22, with the route ECO of commit 33621d8, a sign-off run of
 the antenna and clock checks gave::
