@@ -229,6 +229,11 @@ netlists::
 Every other run passes on both netlists, and the workload run fails at the
 same cycle and figure as on the RTL; both rows are in ``signoff/pending``.
 
+A sign-off run of the antenna and clock checks on the same layout::
+
+  N/A   antenna      the kit has no antenna rules
+  PASS  clocks       16 of 16 items passed, 4957 s
+
 The project's own checks after the layout, run on the same build: clock
 trunk layers (99.32 % of trunk wire on M6 and M7), floorplan check (34 of
 34), SLVT share (5.06 % of 102,684 cells against 28 %), the four-state run
