@@ -607,14 +607,18 @@ module mha_tb;
       6, 7, 8: return gen.write_request(1, rng.range(1, kind - 4), (count % 512) * 8, 2, 1);
       // 16-byte reads inside one chunk, each to one of three domains
       9: return gen.read_request(rng.range(1, 3), (count % 256) * 16, 4);
+      // 16-byte reads inside one chunk, each to one of four domains
+      11: return gen.read_request(rng.range(1, 4), (count % 256) * 16, 4);
       // 64-byte writes
       default: return gen.write_request(1, 1, line, 16, 1);
     endcase
   endfunction
 
   // One phase at the mesh's full rate: link bytes in each cycle that link_tx_ready was
-  // high, requests accepted, messages sent and mesh responses taken a cycle
+  // high, requests accepted, messages sent, answers taken from the link and mesh responses
+  // taken a cycle
   real mix_response_rate;
+  real mix_answer_rate;
 
   task automatic mix_phase(int kind, output real tx_bytes, output real request_rate,
                            output real message_rate, input int window = 2000);
@@ -623,6 +627,7 @@ module mha_tb;
     int messages_start = 0;
     int accepted_start = 0;
     int responses_start = 0;
+    int answers_start = 0;
     int ready_cycles = 0;
     longint window_start = 0;
     localparam int WARM = 300;
@@ -638,12 +643,14 @@ module mha_tb;
         messages_start = u_link.messages_taken;
         accepted_start = u_mesh.accepted_requests;
         responses_start = u_mesh.response_beats_taken;
+        answers_start = u_link.answers_sent;
         window_start = cycle;
       end
       if (c >= WARM && c < WARM + window && link_tx_ready)
         ready_cycles++;
     end
     mix_response_rate = real'(u_mesh.response_beats_taken - responses_start) / real'(cycle - window_start);
+    mix_answer_rate = real'(u_link.answers_sent - answers_start) / real'(cycle - window_start);
     tx_bytes = 32.0 * real'(u_link.flits_taken - flits_start) / real'((ready_cycles > 0) ? ready_cycles : 1);
     request_rate = real'(u_mesh.accepted_requests - accepted_start) / real'(cycle - window_start);
     message_rate = real'(u_link.messages_taken - messages_start) / real'(cycle - window_start);
@@ -722,6 +729,22 @@ module mha_tb;
                             over, request_rate, message_rate, mix_response_rate));
     end
     u_link.any_domain_order = 0;
+
+    // each request is answered once on the link, so one request a cycle needs one answer a
+    // cycle: answers taken more slowly hold entries and lines, and after some tens of thousands
+    // of cycles the request rate falls
+    mix_phase(4, tx_bytes, request_rate, message_rate, 10000);
+    $display("4-byte posted writes over %0d domains, 10,000 cycles: %0.4f accepted, %0.4f sent and %0.4f answered on the link a cycle",
+             domains, request_rate, message_rate, mix_answer_rate);
+    expect_that(request_rate >= 1.0 && message_rate >= 0.999 && mix_answer_rate >= 0.999,
+                $sformatf("4-byte posted writes over %0d domains accepted at %0.4f, sent at %0.4f and answered on the link at %0.4f a cycle over 10,000 cycles, below 1.0",
+                          domains, request_rate, message_rate, mix_answer_rate));
+    mix_phase(11, tx_bytes, request_rate, message_rate, 40000);
+    $display("16-byte reads over 4 domains, 40,000 cycles: %0.4f accepted, %0.4f sent, %0.4f answered on the link and %0.4f on mesh_rsp a cycle",
+             request_rate, message_rate, mix_answer_rate, mix_response_rate);
+    expect_that(request_rate >= 1.0 && message_rate >= 0.999 && mix_answer_rate >= 0.999 && mix_response_rate >= 0.999,
+                $sformatf("16-byte reads over 4 domains accepted at %0.4f, sent at %0.4f, answered on the link at %0.4f and on mesh_rsp at %0.4f a cycle over 40,000 cycles, below 1.0",
+                          request_rate, message_rate, mix_answer_rate, mix_response_rate));
   endtask
 
   // --------------------------------------------------------------------------
