@@ -1,7 +1,7 @@
 // Response unit. Up to two answers taken from the completion queue wait
 // parked here. In its first cycle the unit offers the tracker the oldest
-// answer and, beside it, the second parked answer when that lies in another
-// bank and otherwise the next in the queue; the tracker grants whichever finds
+// answer and, beside it, the first of the second parked answer and the two
+// queue heads that lies in another bank; the tracker grants whichever finds
 // its bank free. A Retry is never parked and is only ever taken as the
 // oldest, so it never passes a completion of its own domain. The record comes
 // back the next cycle together with the live and epoch compare, and in the
@@ -122,9 +122,10 @@ module mha_response #(
   assign head1_retry = head1[1:0] == KIND_RETRY;
   assign error_pop = error_head_valid & room;
 
-  // Second offer. Message bits [3:2] are the bank of the entry. Only the
-  // parked answers' banks are compared, so a queue head reaches the tracker
-  // through one more mux and no compare.
+  // Second offer. Message bits [3:2] are the bank of the entry. The first
+  // answer behind the oldest that lies in another bank is offered, so that
+  // one bank taken by the issue read or a buffer write does not hold both.
+  // With every answer in the oldest one's bank the order is as before.
   localparam logic [1:0] FROM_PARK = 2'd0;
   localparam logic [1:0] FROM_HEAD0 = 2'd1;
   localparam logic [1:0] FROM_HEAD1 = 2'd2;
@@ -134,8 +135,22 @@ module mha_response #(
   assign head1_free = head1_valid & ~head1_retry & ~head0_retry;
   assign park1_apart = park[1][3:2] != park[0][3:2];
 
+  logic [1:0] bank0;
+  logic       head0_apart;
+  logic       head1_apart;
+
+  assign bank0 = offer0[3:2];
+  assign head0_apart = head0[3:2] != bank0;
+  assign head1_apart = head1[3:2] != bank0;
+
   always_comb begin
-    if (park_valid[1] & (park1_apart | ~head0_free)) begin
+    if (park_valid[1] & park1_apart) begin
+      second = FROM_PARK;
+    end else if (head0_free & head0_apart) begin
+      second = FROM_HEAD0;
+    end else if (head1_free & head1_apart) begin
+      second = FROM_HEAD1;
+    end else if (park_valid[1] & ~head0_free) begin
       second = FROM_PARK;
     end else if (park_valid[0]) begin
       second = FROM_HEAD0;
