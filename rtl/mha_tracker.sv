@@ -1,5 +1,5 @@
 // Home tracker. Each of the 512 entries has a 128-bit record in one of four
-// banks (entry bits [1:0]), written once at allocation through a two-entry
+// banks (entry bits [1:0]), written once at allocation through a three-entry
 // write buffer per bank. Every domain keeps its entries as a list in
 // acceptance order and always holds one reserved free entry, so a new record
 // is written with its successor already in it. The issue read starts a domain
@@ -89,16 +89,16 @@ module mha_tracker #(
   logic [511:0] live_map;
 
   // Bank write buffers
-  logic [3:0][1:0]         buffer_valid;
-  logic [3:0][1:0][6:0]    buffer_address;
-  logic [3:0][1:0][127:0]  buffer_data;
-  logic [3:0]              buffer_head;
-  logic [3:0][1:0]         buffer_count;
+  logic [3:0][2:0]         buffer_valid;
+  logic [3:0][2:0][6:0]    buffer_address;
+  logic [3:0][2:0][127:0]  buffer_data;
+  logic [3:0][1:0]         buffer_head;
+  logic [3:0][2:0]         buffer_count;
   logic [3:0][127:0]       bank_rdata;
   logic [3:0]              buffer_full;
 
   for (genvar b = 0; b < 4; b++) begin : g_full
-    assign buffer_full[b] = buffer_count[b] == 2'd2;
+    assign buffer_full[b] = buffer_count[b] == 3'd3;
   end
 
   // Replay step from the completion compare
@@ -211,7 +211,7 @@ module mha_tracker #(
   logic [2:0]   resume_epoch;
   logic [1:0]   resume_bank;
   logic         resume_hit;
-  logic         resume_slot;
+  logic [1:0]   resume_slot;
   logic         resume_open;
   logic         resume_go;
 
@@ -513,7 +513,7 @@ module mha_tracker #(
   logic         next_hit;
   logic [127:0] next_hit_data;
   logic [1:0]   next_bank;
-  logic [3:0]   candidate_slot;
+  logic [3:0][1:0] candidate_slot;
   logic         start_hit;
   logic [127:0] start_hit_data;
 
@@ -525,20 +525,20 @@ module mha_tracker #(
     candidate_hit = '0;
     candidate_slot = '0;
     resume_hit = 1'b0;
-    resume_slot = 1'b0;
-    for (int s = 0; s < 2; s++) begin
+    resume_slot = '0;
+    for (int s = 0; s < 3; s++) begin
       if (buffer_valid[next_bank][s] & (buffer_address[next_bank][s] == stream_next[8:2])) begin
         next_hit = 1'b1;
         next_hit_data = buffer_data[next_bank][s];
       end
       if (buffer_valid[resume_bank][s] & (buffer_address[resume_bank][s] == resume_entry[8:2])) begin
         resume_hit = 1'b1;
-        resume_slot = 1'(s);
+        resume_slot = 2'(s);
       end
       for (int b = 0; b < 4; b++) begin
         if (buffer_valid[b][s] & (buffer_address[b][s] == start_row[b])) begin
           candidate_hit[b] = 1'b1;
-          candidate_slot[b] = 1'(s);
+          candidate_slot[b] = 2'(s);
         end
       end
     end
@@ -546,7 +546,7 @@ module mha_tracker #(
 
   // The start and the resume share the slot mux
   logic [1:0] hit_bank;
-  logic       hit_slot;
+  logic [1:0] hit_slot;
 
   assign start_hit = start_any ? candidate_hit[start_bank] : resume_hit;
   assign hit_bank = start_any ? start_bank : resume_bank;
@@ -630,7 +630,7 @@ module mha_tracker #(
     resp1_hit = 1'b0;
     resp0_hit_data = buffer_data[resp0_entry[1:0]][0];
     resp1_hit_data = buffer_data[resp1_entry[1:0]][0];
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 3; s++) begin
       if (buffer_valid[resp0_entry[1:0]][s] & (buffer_address[resp0_entry[1:0]][s] == resp0_entry[8:2])) begin
         resp0_hit = 1'b1;
         resp0_hit_data = buffer_data[resp0_entry[1:0]][s];
@@ -673,7 +673,7 @@ module mha_tracker #(
     // A completion that may be read keeps the bank's address, so the
     // buffered write waits. The hold comes from early terms, which keeps the
     // late issue decision to one mux level.
-    assign write_here = (buffer_count[b] != 2'd0) & ~issue_here & ~candidate0_here & ~candidate1_here;
+    assign write_here = (buffer_count[b] != 3'd0) & ~issue_here & ~candidate0_here & ~candidate1_here;
     assign other_address = candidate0_here ? resp0_entry[8:2] : (candidate1_here ? resp1_entry[8:2] : buffer_address[b][buffer_head[b]]);
     assign bank_address = issue_here ? issue_address[8:2] : other_address;
     assign write_word = buffer_data[b][buffer_head[b]];
@@ -701,38 +701,40 @@ module mha_tracker #(
     );
 
     // Write buffer of this bank
-    logic push_here;
-    logic tail;
+    logic       push_here;
+    logic [2:0] tail_sum;
+    logic [1:0] tail;
 
     assign push_here = alloc_valid & (alloc_bank == 2'(b));
-    assign tail = buffer_head[b] ^ (buffer_count[b] == 2'd1);
+    assign tail_sum = 3'(buffer_head[b]) + buffer_count[b];
+    assign tail = 2'((tail_sum >= 3'd3) ? tail_sum - 3'd3 : tail_sum);
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         buffer_valid[b] <= '0;
-        buffer_head[b] <= 1'b0;
+        buffer_head[b] <= '0;
         buffer_count[b] <= '0;
       end else begin
         if (write_here) begin
           buffer_valid[b][buffer_head[b]] <= 1'b0;
-          buffer_head[b] <= ~buffer_head[b];
+          buffer_head[b] <= (buffer_head[b] == 2'd2) ? 2'd0 : buffer_head[b] + 2'd1;
         end
         if (push_here) begin
           buffer_valid[b][tail] <= 1'b1;
         end
-        buffer_count[b] <= buffer_count[b] + 2'(push_here) - 2'(write_here);
+        buffer_count[b] <= buffer_count[b] + 3'(push_here) - 3'(write_here);
       end
     end
 
     // Buffer slots, each behind its own clock gate
-    for (genvar s = 0; s < 2; s++) begin : g_slot
+    for (genvar s = 0; s < 3; s++) begin : g_slot
       logic         slot_clock;
       logic [6:0]   address;
       logic [127:0] data;
 
       mha_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push_here & (tail == 1'(s))),
+        .enable    (push_here & (tail == 2'(s))),
         .test_mode (test_mode),
         .gated_clk (slot_clock)
       );
@@ -749,7 +751,7 @@ module mha_tracker #(
     // Assertions watch the pin reset too, because the synchronized reset
     // holds a random value until the pin has reached it.
     buffer_within_depth : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
-      !push_here || (buffer_count[b] != 2'd2) || write_here);
+      !push_here || (buffer_count[b] != 3'd3) || write_here);
   end
 
   // Completion compare
