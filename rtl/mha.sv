@@ -151,6 +151,7 @@ module mha #(
   logic         line_half;
   logic         line_ready;
   logic [7:0]   line_number;
+  logic         line_swap;
   logic         beat_write;
   logic [7:0]   beat_line;
   logic         beat_half;
@@ -201,6 +202,7 @@ module mha #(
     .line_half            (line_half),
     .line_ready           (line_ready),
     .line_number          (line_number),
+    .line_swap            (line_swap),
     .beat_write           (beat_write),
     .beat_line            (beat_line),
     .beat_half            (beat_half),
@@ -265,6 +267,7 @@ module mha #(
     .alloc_half         (line_half),
     .alloc_ready        (line_ready),
     .alloc_line         (line_number),
+    .alloc_swap         (line_swap),
     .write_valid        (beat_write),
     .write_line         (beat_line),
     .write_half         (beat_half),

@@ -35,6 +35,8 @@ module mha_ingress (
   output logic         line_half,
   input  logic         line_ready,
   input  logic [7:0]   line_number,
+  // open, and so 0, in the harness of the claim proof
+  input  logic         line_swap = 1'b0,
   output logic         beat_write,
   output logic [7:0]   beat_line,
   output logic         beat_half,
@@ -382,12 +384,18 @@ module mha_ingress (
     end
   end
 
-  // Beat into the write buffer
+  // Beat into the write buffer. A one-beat write whose line has the parity
+  // of the claimed pair goes into the line's other beat, so it never waits
+  // for the claim. After a link stall the lines of one parity can run out
+  // for hundreds of cycles while every cycle has a claim.
+  logic s2_swap;
+
+  assign s2_swap = s2_first & s2_last & line_swap;
   assign line_take = s2_need_line & s2_go;
   assign line_half = s2_half;
   assign beat_write = s2_go & need_beat_write;
   assign beat_line = s2_line;
-  assign beat_half = s2_half;
+  assign beat_half = s2_half ^ s2_swap;
   assign beat_data = s2_data;
   assign line_free = s2_go & s2_last & ~s2_first & request_has_line & ~s2_ok;
   assign line_free_number = request_line;
@@ -465,6 +473,7 @@ module mha_ingress (
     alloc_record[106] = eack_early;
     alloc_record[116] = s2_is_write & request_gap;
     alloc_record[118:117] = mask_slot;
+    alloc_record[119] = s2_is_write & s2_swap;
   end
 
   // Early acknowledge check

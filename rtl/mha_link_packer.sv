@@ -61,7 +61,7 @@ module mha_link_packer #(
   input  logic [DOMAINS-1:0][5:0] domain_target
 );
 
-  localparam int MESSAGE_BITS = 104;
+  localparam int MESSAGE_BITS = 105;
   localparam int SLOT_DEPTH = 8;
 
   // Message queue
@@ -76,7 +76,7 @@ module mha_link_packer #(
 
   logic                    message_push;
 
-  assign message_in = {issue_record[118:116], issue_cancel, issue_epoch, issue_entry, issue_record[105:84], issue_record[65:0]};
+  assign message_in = {issue_record[119:116], issue_cancel, issue_epoch, issue_entry, issue_record[105:84], issue_record[65:0]};
   assign message_push = issue_valid & (issue_wait == 3'd0);
 
   mha_fifo #(.WIDTH(MESSAGE_BITS), .DEPTH(8)) u_messages (
@@ -129,6 +129,7 @@ module mha_link_packer #(
   logic [2:0]  epoch;
   logic        cancel;
   logic        byte_mask;
+  logic        swap;
 
   assign request_opcode = message[1:0];
   assign memory_type = message[3:2];
@@ -145,6 +146,7 @@ module mha_link_packer #(
   assign cancel = message[100];
   assign byte_mask = message[101] & ~cancel;
   assign mask_slot = message[103:102];
+  assign swap = message[104];
 
   logic       has_data;
   logic       is_read;
@@ -286,7 +288,7 @@ module mha_link_packer #(
                      & ~(byte_mask & pending_valid);
   assign read_beat = header_done ? next_beat : first_chunk[1];
   assign read_now = message_valid & has_data & (header_done | push_header) & room
-                  & claim & (claim_pair == (read_beat ^ line[0]));
+                  & claim & (claim_pair == (read_beat ^ swap ^ line[0]));
   assign last_read = read_beat == last_chunk[1];
 
   // A header may go out in a cycle without its first read, so the beat to
@@ -319,6 +321,7 @@ module mha_link_packer #(
   logic                    next_header_done;
   logic                    next_has_data;
   logic                    next_read_beat;
+  logic                    next_pair;
   logic [7:0]              next_credit_data;
 
   always_comb begin
@@ -340,6 +343,7 @@ module mha_link_packer #(
   end
 
   assign next_read_beat = next_header_done ? beat_after : next_message[15];
+  assign next_pair = next_read_beat ^ next_message[104] ^ next_message[80];
   assign next_credit_data = (credit_sum[1] > 10'd255) ? 8'd255 : credit_sum[1][7:0];
 
   // A message counts as having data to read only while its read will find
@@ -361,7 +365,7 @@ module mha_link_packer #(
   // it.
   logic ingress_wants_pair;
 
-  assign ingress_wants_pair = ingress_second & (ingress_second_pair == (next_read_beat ^ next_message[80]));
+  assign ingress_wants_pair = ingress_second & (ingress_second_pair == next_pair);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -372,14 +376,14 @@ module mha_link_packer #(
   end
 
   always_ff @(posedge clk) begin
-    claim_pair <= next_read_beat ^ next_message[80];
+    claim_pair <= next_pair;
   end
 
   assign data_claim = claim;
   assign data_claim_pair = claim_pair;
   assign data_read = read_now;
   assign data_line = line;
-  assign data_half = read_beat;
+  assign data_half = read_beat ^ swap;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

@@ -4,7 +4,9 @@
 // from a register and reads only inside it; the allocator picks a line whose
 // first beat lands in the other pair, and the ingress stalls a beat when its
 // write falls in the claimed one. The packer leaves the pair of a held second
-// beat unclaimed in the next cycle (mha_link_packer).
+// beat unclaimed in the next cycle (mha_link_packer). When the lines of the
+// parity wanted have run out, a one-beat write goes into the other beat of
+// its line, and its record says so.
 module mha_write_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,6 +19,7 @@ module mha_write_buffer (
   input  logic         alloc_half,
   output logic         alloc_ready,
   output logic [7:0]   alloc_line,
+  output logic         alloc_swap,
 
   // beat write from the ingress
   input  logic         write_valid,
@@ -77,6 +80,7 @@ module mha_write_buffer (
 
   assign alloc_ready = even_found | odd_found;
   assign alloc_line = take_odd ? {odd_index, 1'b1} : {even_index, 1'b0};
+  assign alloc_swap = claim_valid & ~(want_odd ? odd_found : even_found);
   assign write_ready = ~(claim_valid & ((write_half ^ write_line[0]) == claim_pair));
 
   always_ff @(posedge clk) begin
