@@ -119,9 +119,10 @@ foreach cell $macro_cells {
       lappend registers [sta::sta_to_db_inst [get_cells -of_objects $end]]
     }
   }
+  # An endpoint may also be a logic cell whose outputs are left unloaded
   set kept {}
   foreach register [lsort -unique $registers] {
-    if {![[$register getMaster] isBlock]} {
+    if {![[$register getMaster] isBlock] && [$register findITerm CLK] ne "NULL"} {
       lappend kept $register
     }
   }
