@@ -45,16 +45,17 @@ module mha_read_buffer (
   output logic              reserve_release
 );
 
-  // Free lines. Each parity offers its lowest free line from a register;
-  // the search runs on the map of the cycle before, so the parity that gave
-  // the last line sits out one cycle and the two take turns.
+  // Free lines. Each parity offers a free line from a register. The search
+  // leaves out the line on offer, so the next offer is never the line taken
+  // now and both parities can give a line in every cycle. An offer that the
+  // search finds no other line for stays until it is taken, so that the last
+  // free line of a parity is on offer in every cycle.
   logic [127:0]   free_map;
   logic [1:0]     parity_found;
   logic [1:0][5:0] parity_index;
   logic [1:0]     offer_valid;
   logic [1:0][5:0] offer_index;
-  logic [1:0]     offer_eligible;
-  logic           last_taken;
+  logic [1:0]     offer_taken;
   logic           last_parity;
   logic           take_odd;
 
@@ -62,7 +63,7 @@ module mha_read_buffer (
     logic [63:0] parity_free;
 
     for (genvar i = 0; i < 64; i++) begin : g_bit
-      assign parity_free[i] = free_map[2 * i + p];
+      assign parity_free[i] = free_map[2 * i + p] & ~(offer_valid[p] & (offer_index[p] == 6'(i)));
     end
 
     mha_find_first #(.WIDTH(64)) u_find (
@@ -71,26 +72,28 @@ module mha_read_buffer (
       .index (parity_index[p])
     );
 
-    assign offer_eligible[p] = offer_valid[p] & ~(last_taken & (last_parity == 1'(p)));
+    assign offer_taken[p] = alloc_take & (take_odd == 1'(p));
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       offer_valid <= '0;
-      last_taken <= 1'b0;
+      last_parity <= 1'b0;
     end else begin
-      offer_valid <= parity_found;
-      last_taken <= alloc_take;
+      offer_valid <= parity_found | (offer_valid & ~offer_taken);
+      last_parity <= take_odd;
     end
   end
 
   always_ff @(posedge clk) begin
-    offer_index <= parity_index;
-    last_parity <= take_odd;
+    for (int p = 0; p < 2; p++) begin
+      if (parity_found[p]) begin
+        offer_index[p] <= parity_index[p];
+      end
+    end
   end
 
-  assign take_odd = ~offer_eligible[0];
-  assign alloc_ready = offer_eligible != 2'd0;
+  assign alloc_ready = offer_valid != 2'd0;
   assign alloc_line = {offer_index[take_odd], take_odd};
 
   // Responses with data and responses without data wait in queues of their
@@ -221,6 +224,11 @@ module mha_read_buffer (
   end
 
   assign can_defer = ~(hold_valid & macro_written[hold_macro]);
+
+  // The receiver's line goes to the parity that the held write is not in,
+  // because a new write for the held macro costs a sequencer cycle whenever
+  // the sequencer reads that macro too. The parities take turns otherwise.
+  assign take_odd = offer_valid[1] & (~offer_valid[0] | (hold_valid ? ~hold_macro[0] : ~last_parity));
 
   assign send_pair = head_valid & head_data & ~second_beat & ~head_header[29] & last_word[3]
                    & (waiting_valid == 2'd0)
