@@ -243,6 +243,7 @@ module mha_link_packer #(
 
   // Credits, reservations and the claimed pair
   logic [1:0][9:0] credit_sum;
+  logic [1:0]      credit_pin;
   logic            claim;
   logic            claim_pair;
   logic [7:0] reservations;
@@ -315,68 +316,102 @@ module mha_link_packer #(
   // Write-data read. The claim names, from registers, the pair that the
   // head message may read this cycle, and a read happens only inside it.
   // It is formed a cycle ahead from the message that will be at the head,
-  // so the ingress can test it early in the cycle.
-  logic [MESSAGE_BITS-1:0] next_message;
-  logic                    next_valid;
-  logic                    next_header_done;
-  logic                    next_has_data;
-  logic                    next_read_beat;
-  logic                    next_pair;
-  logic [7:0]              next_credit_data;
-
-  always_comb begin
-    next_header_done = 1'b0;
-    if (message_valid & ~message_pop) begin
-      next_message = message;
-      next_valid = 1'b1;
-      next_header_done = header_done | push_header;
-    end else if ((message_count >= 4'd2) & message_pop & ~pair_pop) begin
-      next_message = message_second;
-      next_valid = 1'b1;
-    end else if ((message_count >= 4'd3) & pair_pop) begin
-      next_message = message_third;
-      next_valid = 1'b1;
-    end else begin
-      next_message = message_in;
-      next_valid = message_push;
-    end
-  end
-
-  assign next_read_beat = next_header_done ? beat_after : next_message[15];
-  assign next_pair = next_read_beat ^ next_message[104] ^ next_message[80];
-  assign next_credit_data = (credit_sum[1] > 10'd255) ? 8'd255 : credit_sum[1][7:0];
-
+  // so the ingress can test it early in the cycle. link_tx_ready arrives
+  // late and steers the whole step through the room test, so the step is
+  // formed for both of its values and link_tx_ready only picks the result.
+  //
   // A message counts as having data to read only while its read will find
   // room next cycle, so no claim keeps a pair from the ingress for nothing.
   // A flit is counted unless the link holds the one it has, so a link stall
-  // does not keep the claim.
-  logic [4:0] next_fill;
-  logic [4:0] next_need;
-  logic       next_room;
+  // does not keep the claim. No claim is made in a cycle in which the
+  // ingress writes, into the pair we want, a second beat that our claim held
+  // last cycle or one of the write behind it.
+  logic [1:0] claim_after;
+  logic [1:0] claim_pair_after;
 
-  assign next_fill = 5'(slot_count) + 5'(slot_in_count) - 5'(slot_out_count)
-                   + (read_now ? 5'(({read_beat, 1'b0} >= first_chunk)) + 5'(({read_beat, 1'b1} <= last_chunk)) : 5'd0);
-  assign next_need = next_header_done ? 5'd2 : 5'd3 + 5'(next_message[101]);
-  assign next_room = next_fill + next_need <= 5'(SLOT_DEPTH) + ((link_tx_valid & ~link_tx_ready) ? 5'd0 : 5'd2);
-  assign next_has_data = ~next_message[100] & (next_message[1:0] != 2'd0) & next_room;
+  for (genvar r = 0; r < 2; r++) begin : g_ready
+    logic                    flit_out;
+    logic                    head_room;
+    logic                    head_pair_room;
+    logic                    header_in;
+    logic                    pair_in;
+    logic                    read_in;
+    logic                    beat_then;
+    logic                    pop;
+    logic [MESSAGE_BITS-1:0] next_message;
+    logic                    next_valid;
+    logic                    next_header_done;
+    logic                    next_read_beat;
+    logic                    next_pair;
+    logic [1:0]              slots_in;
+    logic [4:0]              next_fill;
+    logic [4:0]              next_need;
+    logic                    next_room;
+    logic                    next_has_data;
+    logic [9:0]              data_credits;
+    logic [7:0]              next_credit_data;
+    logic                    ingress_wants_pair;
 
-  // No claim in a cycle in which the ingress writes, into the pair we want,
-  // a second beat that our claim held last cycle or one of the write behind
-  // it.
-  logic ingress_wants_pair;
+    assign flit_out = (~link_tx_valid | 1'(r)) & flit_possible;
+    assign head_room = flit_out ? room_with_flit : room_without_flit;
+    assign head_pair_room = flit_out ? (room_needed < 5'(SLOT_DEPTH) + 5'(flit_slots)) : (room_needed < 5'(SLOT_DEPTH));
+    assign header_in = message_valid & ~header_done & header_allowed & head_room
+                     & ~(byte_mask & pending_valid);
+    assign pair_in = header_in & ~has_data & second_plain & (pending_slots <= 2'd1) & head_pair_room;
+    assign read_in = message_valid & has_data & (header_done | header_in) & head_room
+                   & claim & (claim_pair == (read_beat ^ swap ^ line[0]));
+    assign beat_then = read_in ? ~read_beat : (header_in ? first_chunk[1] : next_beat);
+    assign pop = (header_in & ~has_data) | (read_in & last_read);
 
-  assign ingress_wants_pair = ingress_second & (ingress_second_pair == next_pair);
+    always_comb begin
+      next_header_done = 1'b0;
+      if (message_valid & ~pop) begin
+        next_message = message;
+        next_valid = 1'b1;
+        next_header_done = header_done | header_in;
+      end else if ((message_count >= 4'd2) & pop & ~pair_in) begin
+        next_message = message_second;
+        next_valid = 1'b1;
+      end else if ((message_count >= 4'd3) & pair_in) begin
+        next_message = message_third;
+        next_valid = 1'b1;
+      end else begin
+        next_message = message_in;
+        next_valid = message_push;
+      end
+    end
+
+    assign next_read_beat = next_header_done ? beat_then : next_message[15];
+    assign next_pair = next_read_beat ^ next_message[104] ^ next_message[80];
+
+    assign slots_in = 2'(pending_valid & pending_mask[0]) + 2'(pending_valid & pending_mask[1])
+                    + 2'(header_in) + 2'(header_in & byte_mask) + 2'(pair_in);
+    assign next_fill = 5'(slot_count) + 5'(slots_in) - (flit_out ? 5'(flit_slots) : 5'd0)
+                     + (read_in ? 5'(({read_beat, 1'b0} >= first_chunk)) + 5'(({read_beat, 1'b1} <= last_chunk)) : 5'd0);
+    assign next_need = next_header_done ? 5'd2 : 5'd3 + 5'(next_message[101]);
+    assign next_room = next_fill + next_need <= 5'(SLOT_DEPTH) + ((link_tx_valid & ~1'(r)) ? 5'd0 : 5'd2);
+    assign next_has_data = ~next_message[100] & (next_message[1:0] != 2'd0) & next_room;
+
+    assign data_credits = 10'(credit_count[1]) + (credit_add_valid ? 10'(credit_add[1]) : 10'd0)
+                        + 10'(credit_pin[1]) - 10'(header_in & has_data);
+    assign next_credit_data = (data_credits > 10'd255) ? 8'd255 : data_credits[7:0];
+
+    assign ingress_wants_pair = ingress_second & (ingress_second_pair == next_pair);
+    assign claim_after[r] = next_valid & next_has_data & (next_header_done | (next_credit_data != 8'd0))
+                          & ~ingress_wants_pair;
+    assign claim_pair_after[r] = next_pair;
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       claim <= 1'b0;
     end else begin
-      claim <= next_valid & next_has_data & (next_header_done | (next_credit_data != 8'd0)) & ~ingress_wants_pair;
+      claim <= link_tx_ready ? claim_after[1] : claim_after[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    claim_pair <= next_pair;
+    claim_pair <= link_tx_ready ? claim_pair_after[1] : claim_pair_after[0];
   end
 
   assign data_claim = claim;
@@ -495,7 +530,6 @@ module mha_link_packer #(
     slot_count <= 4'(SLOT_DEPTH));
 
   // Transmit credits
-  logic [1:0]      credit_pin;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
