@@ -75,13 +75,20 @@ as these three cases show.
   cycle with the receive link full.
 
 If data were carried in whole flits, an 8-byte completion would take one and a
-half flits and reads would run at two every three cycles. The number of
-domains has no effect on any of these rates, with one shortfall that is still
-open. Reads spread over every domain lose about three answers in a thousand
-cycles, when every answer on offer lies in the one tracker bank whose full
-allocation buffer must write (Memories). The workload run's 16-byte reads over
-16 domains are answered at 0.9965 a cycle, against 0.9990 and more over three
-domains (commit 6cf2b22).
+half flits and reads would run at two every three cycles. Over long runs the
+number of domains has no effect on these rates. In the workload run on the
+RTL of commit 634b81b, 4-byte writes over every domain for 10,000 cycles are
+answered at 0.9996 to 0.9999 a cycle, and 16-byte reads over four domains
+for 40,000 cycles at 0.9996 to 1.0000 on the link and 0.9993 to 1.0000 on
+``mesh_rsp`` (seeds 1 to 5). One shortfall is still open. Each request takes
+three accesses of the four single-port tracker banks (the allocation write,
+the issue read and the completion read), and a read that finds the only bank
+it can use taken by the other read or by a full allocation buffer loses its
+cycle for good. Spread over every domain, where few candidates are ready,
+this costs about one cycle in a thousand. In the 2,000-cycle windows of the
+workload run over 16 domains, 16-byte reads are answered at 0.9980 to 0.9995
+a cycle and 4-byte writes sent at 0.9985 to 1.0000 (seeds 1 to 5), against
+0.999.
 
 The rates also need enough credits. The eight mesh credits keep a beat a cycle
 flowing while the loop through the agent port registers and the mesh stop is
@@ -265,21 +272,28 @@ that the link message and the mesh response need, the write-buffer line and
 the next entry of the domain. As a check on its width, the address (bits 47:2,
 46 bits), opcode, memory type, QoS, length, first and last byte enables, mesh
 transaction and source, poison and domain take 98 bits. The line (8 bits), the
-next entry (9 bits) and an early-acknowledged flag bring it to 116 bits, and a
-byte-mask flag with the 2-bit number of its mask slot to 119 of the 128.
+next entry (9 bits) and an early-acknowledged flag bring it to 116 bits, a
+byte-mask flag with the 2-bit number of its mask slot to 119, and the flag of
+a one-beat write placed in the other beat of its line (below) to 120 of the
+128.
 
 The packer reads the record at issue and the response unit reads it at
 completion. The issue read has priority, but a start that would read the bank
 that the completion read needs waits instead (below). The
 response unit keeps up to two answers parked beside its queue, and offers the
-tracker the oldest answer together with the second parked one, when that lies
-in another bank, or else the next one in the queue. An answer that loses its
+tracker the oldest answer together with the first of the second parked answer
+and the two queue heads that lies in another bank, so that one bank taken by
+the issue read or a buffer write rarely holds both. An answer that loses its
 bank is parked and tried again, and a Retry is never parked, so the order
 rule given under Ordering and replay still holds. The second answer holds its
 bank against a waiting allocation write only when it can be granted in that
-cycle. An allocation write waits in a two-entry buffer per bank,
+cycle. An allocation write waits in a three-entry buffer per bank,
 and both readers look in that buffer first. The buffer drains in any cycle in
-which neither read takes its bank. A full buffer into which an allocation
+which neither read takes its bank. With two entries, the buffer of a bank
+that both reads kept busy filled within a few allocations and then took the
+bank from the completion read, which never makes up a lost cycle; the third
+entry lets it wait out such runs, and more starts then find their record
+still in the buffer. A full buffer into which an allocation
 pushes keeps both readers out of its SRAM in that cycle, so its head drains
 then and the allocation is taken. Allocation therefore never waits for a
 bank, and the early acknowledge keeps cycle 3. The bank mux and the compare
@@ -334,8 +348,14 @@ whose slots would not fit in the slot queue in the next cycle, counting the
 slots queued, arriving and read now, less the two that a flit takes unless
 the link holds its flit. A full slot queue or a stalled link therefore never
 keeps a pair from the ingress, and a first beat whose lines of one parity
-have run out waits at most for one real read. The read buffer allocator works
-the same way against the macro that the mesh response reads. A read line is
+have run out waits at most for one real read. After ``link_tx_ready`` stalls
+the lines of one parity can stay used up for hundreds of cycles while the
+packer claims a pair in every cycle, because each line is freed some 28
+cycles after it is read and the stalls leave runs of reads of one parity.
+A one-beat write whose parity has run out therefore goes into the other beat
+of its line, which its line leaves unused, and a record flag tells the packer
+to read that beat. It never meets the claim, and with the mesh at full rate
+no request is lost to it. A read line is
 taken when the data arrives, and the completion queue entry carries its
 number. A read enters the packer only while a line is left for it, counting
 the lines that earlier reads still hold, so arriving data always finds a line.
@@ -354,7 +374,14 @@ lines and nine waiting. Reads fill the tracker the same way, at 512 -
 The read buffer's sequencer reads one beat a cycle for ``mesh_rsp``. The
 holding register that takes the receiver's writes waits while the sequencer
 reads its macro, and writes first only when a new receiver write arrives for
-that macro or the sequencer wants the held line itself. When the
+that macro or the sequencer wants the held line itself. The macros take one
+access a cycle, so a new receiver write in the macro of the held write and
+the sequencer's read would cost the sequencer a cycle that it never makes
+up, and once the descriptor queue is full the response unit would lose
+answers. The allocator therefore offers a line of each parity in every
+cycle (each search leaves out the line on offer, and a parity's last free
+line stays on offer until taken), and the receiver takes its line from the
+parity that the held write is not in, alternating otherwise. When the
 response at the head has two beats, nothing waits in front of the port
 register and no receiver write falls on either macro of its line, it reads
 both beats in one cycle. This pair read only refills the places in front of
@@ -408,7 +435,8 @@ without data in a row. A header goes in, with the first beat read of a write,
 only while the slots queued and arriving and the two that its read will bring
 fit in eight, counting the slots that a flit takes in that cycle.
 ``link_tx_ready`` arrives late, so both outcomes are compared early and it
-picks one. A 64-byte write adds five slots in two cycles against four that
+picks one. The next cycle's claim is formed the same way, once for each value
+of ``link_tx_ready``, which then picks the result. A 64-byte write adds five slots in two cycles against four that
 leave, so the queue fills during writes and covers the cycles in which the
 claim is off or a header waits. Reads add one slot each, so two in a row go
 in together. When the queue cannot fill a flit, the flit takes data slots of
@@ -1168,7 +1196,12 @@ seconds together.
        phases send 8-byte writes over two, three and four domains, and
        16-byte reads over three domains and over every domain with the link
        answering the domains in random order; requests must be taken at one
-       a cycle, and messages sent and reads answered at 0.999 a cycle.
+       a cycle, and messages sent and reads answered at 0.999 a cycle. The
+       last two phases hold 4-byte writes over every domain for 10,000
+       cycles and 16-byte reads over domains 1 to 4 for 40,000 cycles, and
+       also count the answers that the link controller sends, which must
+       reach 0.999 a cycle, since an answer taken late holds its tracker
+       entry and buffer line until the request rate falls.
    * - ``order_retry``
      - Ordering and Retry per domain. The link model retries the oldest of
        four in flight, sends two Retries in one flit, and counts how often
