@@ -64,6 +64,7 @@ module mha_tracker #(
 );
 
   localparam int NEXT_LOW = 107;
+  localparam int RECORD_USED = 120;
 
   // Domain state
   logic [8:0] reserved [DOMAINS];
@@ -177,6 +178,9 @@ module mha_tracker #(
     alloc_word = alloc_record;
     alloc_word[NEXT_LOW +: 9] = alloc_next;
   end
+
+  record_top_bits_unused : assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
+    !alloc_valid || (alloc_record[127:RECORD_USED] == '0));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -726,11 +730,12 @@ module mha_tracker #(
       end
     end
 
-    // Buffer slots, each behind its own clock gate
+    // Buffer slots, each behind its own clock gate. Record bits from
+    // RECORD_USED up are always zero, so the slots leave them out.
     for (genvar s = 0; s < 3; s++) begin : g_slot
-      logic         slot_clock;
-      logic [6:0]   address;
-      logic [127:0] data;
+      logic                   slot_clock;
+      logic [6:0]             address;
+      logic [RECORD_USED-1:0] data;
 
       mha_clock_gate u_gate (
         .clk       (clk),
@@ -741,11 +746,11 @@ module mha_tracker #(
 
       always_ff @(posedge slot_clock) begin
         address <= alloc_entry[8:2];
-        data <= alloc_word;
+        data <= alloc_word[RECORD_USED-1:0];
       end
 
       assign buffer_address[b][s] = address;
-      assign buffer_data[b][s] = data;
+      assign buffer_data[b][s] = 128'(data);
     end
 
     // Assertions watch the pin reset too, because the synchronized reset
