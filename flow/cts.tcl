@@ -404,7 +404,12 @@ proc larger_drivers {master_name} {
 # all seven such gates went to the parents of their own macros' leaves, which
 # were one net; with its largest buffer that net kept 65.1 ps by the
 # estimate, and its extracted slews read up to 83.4 ps at SS_aged against
-# the 60 ps limit.
+# the 60 ps limit. A parent whose driver lies farther than sram_gate_reach
+# from the gate is passed over, because the estimate does not see how the
+# route to a gate beside a macro's pin runs: in the layout of commit 25c8771
+# two read-buffer gates on a parent driven from 63 and 74 um away read
+# 47.4 ps by the estimate and 169 ps routed at SS_aged, and the macros behind
+# them missed the hold margin at FF by 2.7 ps.
 proc slew_with_largest {net} {
   global clock_buffers
   set driver [leaf_driver $net]
@@ -426,10 +431,14 @@ dict for {port leaves} $free_leaves {
   }
 }
 proc nearest_parents {gate port count} {
-  global parent_nets
+  global parent_nets sram_gate_reach
   lassign [$gate getLocation] gx gy
   set ranked {}
   dict for {name net} [dict get $parent_nets $port] {
+    lassign [[leaf_driver $net] getLocation] dx dy
+    if {abs($dx - $gx) + abs($dy - $gy) > [dbu $sram_gate_reach]} {
+      continue
+    }
     set nearest {}
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] x y
