@@ -251,12 +251,18 @@ puts "registers far from their leaf: $far_moved moved, $far_left left"
 # nearest leaf of the register tree serves, since the tree is balanced.
 # Gated and inverted leaves are passed over.
 #
-# A macro behind a clock gate of its own keeps the gate, which moves beside
-# the macro's clock pin, ahead of the buffer. The gate cannot take the
-# buffer's place: by the kit's tables a gate that drives the macro's clock
-# pin within the slew aim (ICGx8DC) has nearly seven times the input
-# capacitance of a BUFx8, and in a trial with such gates most parents missed
-# the 60 ps limit even behind BUFx24. The gate hangs on the grandparent, the
+# A macro behind a clock gate of its own keeps the gate, ahead of the
+# buffer. The gate stands beside the driver of the leaf chosen for the macro,
+# among the sinks of its clock's branch, and its own net of one load runs on
+# to the buffer at the clock pin. Beside the pin it pulled its branch down
+# the channel to the macro's corner: in the layout of commit 25c8771 two
+# read-buffer gates at the foot of the die were estimated at 47.4 ps on
+# their net and read 169 ps routed at SS_aged, with the leaf buffers of that
+# net, and the macros behind them missed the hold margin at FF by 2.7 ps.
+# The gate cannot take the buffer's place: by the kit's tables a gate that
+# drives the macro's clock pin within the slew aim (ICGx8DC) has nearly
+# seven times the input capacitance of a BUFx8, and in a trial with such
+# gates most parents missed the 60 ps limit even behind BUFx24. The gate hangs on the grandparent, the
 # net that drives the parent's buffer, so that the macro keeps the depth of
 # its registers. Hung on the parent, the gated macros were clocked about
 # 80 ps after the mean flop at SS_aged, and hold at their inputs took twice
@@ -323,7 +329,8 @@ dict for {name record} $sram_clocks {
     if {$hang_net ne $parent} {
       dict lappend gate_hangs [$hang_net getName] [list $gate $parent]
     }
-    $gate setLocation [$pin_box xCenter] [$pin_box yCenter]
+    lassign [$driver getLocation] leaf_x leaf_y
+    $gate setLocation $leaf_x $leaf_y
     $gate setPlacementStatus PLACED
     lappend sram_nets [$iterm getNet]
     incr moved_gates
@@ -345,7 +352,7 @@ dict for {name record} $sram_clocks {
 }
 close $hung
 
-# Gates and buffers of gated macros sit on the clock pins until legalized.
+# Gates on leaf drivers and buffers on clock pins sit there until legalized.
 if {$moved_gates > 0} {
   detailed_placement
   check_placement -verbose
@@ -404,12 +411,7 @@ proc larger_drivers {master_name} {
 # all seven such gates went to the parents of their own macros' leaves, which
 # were one net; with its largest buffer that net kept 65.1 ps by the
 # estimate, and its extracted slews read up to 83.4 ps at SS_aged against
-# the 60 ps limit. A parent whose driver lies farther than sram_gate_reach
-# from the gate is passed over, because the estimate does not see how the
-# route to a gate beside a macro's pin runs: in the layout of commit 25c8771
-# two read-buffer gates on a parent driven from 63 and 74 um away read
-# 47.4 ps by the estimate and 169 ps routed at SS_aged, and the macros behind
-# them missed the hold margin at FF by 2.7 ps.
+# the 60 ps limit.
 proc slew_with_largest {net} {
   global clock_buffers
   set driver [leaf_driver $net]
@@ -431,14 +433,10 @@ dict for {port leaves} $free_leaves {
   }
 }
 proc nearest_parents {gate port count} {
-  global parent_nets sram_gate_reach
+  global parent_nets
   lassign [$gate getLocation] gx gy
   set ranked {}
   dict for {name net} [dict get $parent_nets $port] {
-    lassign [[leaf_driver $net] getLocation] dx dy
-    if {abs($dx - $gx) + abs($dy - $gy) > [dbu $sram_gate_reach]} {
-      continue
-    }
     set nearest {}
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] x y

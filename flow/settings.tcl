@@ -104,8 +104,6 @@ set clock_tree_slew 50
 set clock_tree_skew 30
 set clock_leaf_span 15
 set sram_leaf_reach 20
-# Largest distance from a lowered SRAM clock gate to the driver of its net (um)
-set sram_gate_reach 30
 # Placement estimates read below extraction too (+28.0 against +52.2 ps on
 # the layout of commit 0328dfc), so the repair behind the tree aims at 10 ps
 set cts_setup_margin 10
