@@ -555,7 +555,7 @@ module mha_tracker #(
   assign start_hit = start_any ? candidate_hit[start_bank] : resume_hit;
   assign hit_bank = start_any ? start_bank : resume_bank;
   assign hit_slot = start_any ? candidate_slot[start_bank] : resume_slot;
-  assign start_hit_data = buffer_data[hit_bank][hit_slot];
+  assign start_hit_data = buffer_data[hit_bank][(hit_slot == 2'd3) ? 2'd0 : hit_slot];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -678,9 +678,14 @@ module mha_tracker #(
     // buffered write waits. The hold comes from early terms, which keeps the
     // late issue decision to one mux level.
     assign write_here = (buffer_count[b] != 3'd0) & ~issue_here & ~candidate0_here & ~candidate1_here;
-    assign other_address = candidate0_here ? resp0_entry[8:2] : (candidate1_here ? resp1_entry[8:2] : buffer_address[b][buffer_head[b]]);
+    // The head never reaches 3, a slot that does not exist; it reads slot 0
+    // there, so that no state of the registers reads past the slots.
+    logic [1:0] head_slot;
+
+    assign head_slot = (buffer_head[b] == 2'd3) ? 2'd0 : buffer_head[b];
+    assign other_address = candidate0_here ? resp0_entry[8:2] : (candidate1_here ? resp1_entry[8:2] : buffer_address[b][head_slot]);
     assign bank_address = issue_here ? issue_address[8:2] : other_address;
-    assign write_word = buffer_data[b][buffer_head[b]];
+    assign write_word = buffer_data[b][head_slot];
 
     mha_sram_128x64 u_low (
       .clk       (clk),
