@@ -36,7 +36,11 @@ set eco_move_limit 3.0
 set eco_rounds 4
 set eco_shares {0.5 0.35 0.65 0.25 0.75}
 # A driver whose own slew lies above this gets the next size of its
-# function, where that fits within eco_move_limit of its place.
+# function, where that fits within eco_move_limit of its place, and so does
+# the driver of a load pin above it whose wire adds less than
+# routed_slew_wire: on the layout of commit 3871ff0 a buffer's input read
+# 93.6 ps with 79.9 ps from its driver, was only listed, and sign-off read
+# it at 90.11 ps.
 set routed_driver_aim 86
 # A slew buffer costs its path time: on the layout of commit 33621d8 one
 # on a 95.7 um net took a path to a read-buffer SRAM from +30.8 to
@@ -273,7 +277,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   set to_promote {}
   foreach entry [pins_over_aim $routed_slew_aim] {
     lassign $entry pin slew driver_slew
-    if {$driver_slew > $routed_driver_aim} {
+    if {$driver_slew > $routed_driver_aim || ($slew > $routed_driver_aim && $slew - $driver_slew < $routed_slew_wire)} {
       set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       set driver_inst [get_name [get_cells -of_objects $driver]]
       if {![dict exists $drivers $driver_inst]} {
@@ -290,6 +294,8 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     } elseif {$slew - $driver_slew >= $routed_slew_wire} {
       dict lappend by_net $net_name $pin
       puts $report [format "%-50s %6.1f %6.1f buffered" [get_full_name $pin] $slew $driver_slew]
+    } elseif {$slew > $routed_driver_aim} {
+      puts $report [format "%-50s %6.1f %6.1f driver resized" [get_full_name $pin] $slew $driver_slew]
     } else {
       puts $report [format "%-50s %6.1f %6.1f listed: the driver's own slew" [get_full_name $pin] $slew $driver_slew]
     }
