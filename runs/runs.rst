@@ -268,6 +268,33 @@ this file give the reports and the reasoning.
      - 0
      - 0
      - 14,604.8 (cells), see ``link_rates_2.rst``
+   * - mainline: RTL and flow 25c8771 (three-entry bank buffers), routed
+     - filled GDS, sign-off of size, placement, slack, electrical, goals
+     - RTL 25c8771
+     - +41.4 (sign-off); 6 clock slew pins over, up to 169 ps
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0
+     - 15,112 (cells), see ``link_rates_3.rst``
+   * - mainline: flow 3871ff0 (SRAM gates at their leaf drivers), routed
+     - filled GDS, sign-off of size, placement, slack, electrical, goals
+     - RTL 25c8771
+     - +37.4 (sign-off); 1 slew pin at 90.11 ps
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 15,007 (cells), see ``link_rates_3.rst``
+   * - mainline: flow ea3ac11 (route ECO resizes drivers of slow pins), routed
+     - filled GDS, whole sign-off with ``--record``
+     - RTL 22e59ca
+     - +36.1 (sign-off); no slew pin over
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 15,506.2 (cells), see ``link_rates_3.rst``
 
 Records:
 
@@ -298,3 +325,6 @@ Records:
   2.0, the layout flow's estimate gap and the layout of commit 6126e73.
 * ``link_rates_2.rst``: the second round, its causes and fixes, the four
   layout flow changes and the layout of commit 6cf2b22.
+* ``link_rates_3.rst``: the third round, the answers taken below one a
+  cycle, the equivalence check's lost answer, and the layouts of commits
+  25c8771 and 22e59ca.
